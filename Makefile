@@ -1,0 +1,29 @@
+# Lorandite-DMC block dmc
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+CONFIG := signoff/dmc.toml
+
+.PHONY: all test bench early signoff clean help
+
+all: place
+
+help:
+	@echo "make test        CI: lock, design and bench checks, flow through global placement, early sign-off, floorplan check"
+	@echo "make bench       sign-off bench on the RTL"
+	@echo "make synth       synthesis and cell counts"
+	@echo "make place       flow through detailed placement with the placed timing report"
+	@echo "make early       early sign-off on the placed database"
+	@echo "make model       Murphi protocol models (outside CI)"
+	@echo "make modeswitch  mode-switch testbench"
+	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+-include flow/flow.mk
+-include tests/tests.mk
+-include model/model.mk
+
+clean:
+	rm -rf build/*
