@@ -31,22 +31,11 @@ package dmc_pkg;
     logic [11:0] interval;
   } refresh_t;
 
-  localparam timing_t TIMING_DEFAULT = '{
-    cas_latency: 2'd3,
-    t_mrd:       4'd2,
-    t_rfc:       4'd7,
-    t_wr:        4'd2,
-    t_rrd:       4'd2,
-    t_rc:        4'd7,
-    t_ras:       4'd5,
-    t_rp:        4'd2,
-    t_rcd:       4'd2
-  };
+  // CAS latency 3, tMRD 2, tRFC 7, tWR 2, tRRD 2, tRC 7, tRAS 5, tRP 2, tRCD 2
+  localparam timing_t TIMING_DEFAULT = {2'd3, 4'd2, 4'd7, 4'd2, 4'd2, 4'd7, 4'd5, 4'd2, 4'd2};
 
-  localparam refresh_t REFRESH_DEFAULT = '{
-    postpone_limit: 4'd8,
-    interval:       12'd750
-  };
+  // postpone limit 8, interval 7.5 us
+  localparam refresh_t REFRESH_DEFAULT = {4'd8, 12'd750};
 
   localparam logic [15:0] PERIOD_DEFAULT = 16'd1024;
   localparam logic [7:0]  BUDGET_DEFAULT = 8'd32;
