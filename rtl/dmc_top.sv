@@ -199,6 +199,7 @@ module dmc_top #(
   logic [3:0][4:0]   offer_slot;
   logic [3:0]        grant_take;
 
+  logic [3:0]        mask_follow;
   logic [4:0]        mask_slot;
   logic [3:0][31:0]  mask_data;
 
@@ -262,6 +263,7 @@ module dmc_top #(
     .offer_column    (offer_column[0]),
     .offer_slot      (offer_slot[0]),
     .grant_take      (grant_take[0]),
+    .mask_follow     (mask_follow[0]),
     .mask_slot       (mask_slot),
     .mask_data       (mask_data[0]),
     .cfg_beat_valid  (cfg_beat_valid),
@@ -322,6 +324,7 @@ module dmc_top #(
     .offer_column    (offer_column[1]),
     .offer_slot      (offer_slot[1]),
     .grant_take      (grant_take[1]),
+    .mask_follow     (mask_follow[1]),
     .mask_slot       (mask_slot),
     .mask_data       (mask_data[1]),
     .cfg_beat_valid  (),
@@ -332,7 +335,7 @@ module dmc_top #(
     .cfg_commit      (),
     .cfg_abort       (),
     .cfg_release     (),
-    .cfg_idle        (1'b1),
+    .cfg_idle        (1'b0),
     .cfg_ready       (1'b0),
     .cfg_done        (1'b0),
     .cfg_entries     (2'd0)
@@ -382,6 +385,7 @@ module dmc_top #(
     .offer_column    (offer_column[2]),
     .offer_slot      (offer_slot[2]),
     .grant_take      (grant_take[2]),
+    .mask_follow     (mask_follow[2]),
     .mask_slot       (mask_slot),
     .mask_data       (mask_data[2]),
     .cfg_beat_valid  (),
@@ -392,7 +396,7 @@ module dmc_top #(
     .cfg_commit      (),
     .cfg_abort       (),
     .cfg_release     (),
-    .cfg_idle        (1'b1),
+    .cfg_idle        (1'b0),
     .cfg_ready       (1'b0),
     .cfg_done        (1'b0),
     .cfg_entries     (2'd0)
@@ -442,6 +446,7 @@ module dmc_top #(
     .offer_column    (offer_column[3]),
     .offer_slot      (offer_slot[3]),
     .grant_take      (grant_take[3]),
+    .mask_follow     (mask_follow[3]),
     .mask_slot       (mask_slot),
     .mask_data       (mask_data[3]),
     .cfg_beat_valid  (),
@@ -452,7 +457,7 @@ module dmc_top #(
     .cfg_commit      (),
     .cfg_abort       (),
     .cfg_release     (),
-    .cfg_idle        (1'b1),
+    .cfg_idle        (1'b0),
     .cfg_ready       (1'b0),
     .cfg_done        (1'b0),
     .cfg_entries     (2'd0)
@@ -461,7 +466,12 @@ module dmc_top #(
   // arbitration, credits and burst generation
   logic              grant_valid;
   logic [1:0]        grant_port;
+  logic [1:0]        grant_kind;
   logic [2:0]        grant_bursts;
+  logic [1:0]        grant_bank;
+  logic [12:0]       grant_row;
+  logic [5:0]        grant_column;
+  logic [4:0]        grant_slot;
   logic              grant_ready;
   logic [3:0]        has_credit;
   logic [15:0]       cfg_period;
@@ -479,18 +489,27 @@ module dmc_top #(
   logic [3:0]        cf_wr_count;
 
   dmc_arbiter u_arbiter (
-    .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
-    .link_run_core   (link_run_core),
-    .link_clear_core (link_clear_core),
-    .offer_valid     (offer_valid),
-    .offer_bursts    (offer_bursts),
-    .has_credit      (has_credit),
-    .grant_valid     (grant_valid),
-    .grant_port      (grant_port),
-    .grant_bursts    (grant_bursts),
-    .grant_ready     (grant_ready),
-    .grant_take      (grant_take)
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .link_run_core (link_run_core),
+    .offer_valid   (offer_valid),
+    .offer_kind    (offer_kind),
+    .offer_bursts  (offer_bursts),
+    .offer_bank    (offer_bank),
+    .offer_row     (offer_row),
+    .offer_column  (offer_column),
+    .offer_slot    (offer_slot),
+    .has_credit    (has_credit),
+    .grant_valid   (grant_valid),
+    .grant_port    (grant_port),
+    .grant_kind    (grant_kind),
+    .grant_bursts  (grant_bursts),
+    .grant_bank    (grant_bank),
+    .grant_row     (grant_row),
+    .grant_column  (grant_column),
+    .grant_slot    (grant_slot),
+    .grant_ready   (grant_ready),
+    .grant_take    (grant_take)
   );
 
   dmc_credit u_credit (
@@ -511,13 +530,14 @@ module dmc_top #(
     .link_clear_core (link_clear_core),
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
+    .grant_kind      (grant_kind),
     .grant_bursts    (grant_bursts),
+    .grant_bank      (grant_bank),
+    .grant_row       (grant_row),
+    .grant_column    (grant_column),
+    .grant_slot      (grant_slot),
     .grant_ready     (grant_ready),
-    .offer_kind      (offer_kind),
-    .offer_bank      (offer_bank),
-    .offer_row       (offer_row),
-    .offer_column    (offer_column),
-    .offer_slot      (offer_slot),
+    .mask_follow     (mask_follow),
     .mask_slot       (mask_slot),
     .mask_data       (mask_data),
     .cfg_timing      (cfg_timing),

@@ -1,0 +1,87 @@
+// Round-robin arbiter over the ports' head requests, credit holders first
+module dmc_arbiter (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             link_run_core,
+
+  // head requests of the ports
+  input  logic [3:0]       offer_valid,
+  input  logic [3:0][1:0]  offer_kind,
+  input  logic [3:0][2:0]  offer_bursts,
+  input  logic [3:0][1:0]  offer_bank,
+  input  logic [3:0][12:0] offer_row,
+  input  logic [3:0][5:0]  offer_column,
+  input  logic [3:0][4:0]  offer_slot,
+  input  logic [3:0]       has_credit,
+
+  // grant register, holding the granted request
+  output logic             grant_valid,
+  output logic [1:0]       grant_port,
+  output logic [1:0]       grant_kind,
+  output logic [2:0]       grant_bursts,
+  output logic [1:0]       grant_bank,
+  output logic [12:0]      grant_row,
+  output logic [5:0]       grant_column,
+  output logic [4:0]       grant_slot,
+  input  logic             grant_ready,
+  output logic [3:0]       grant_take
+);
+
+  logic [1:0] search_start;
+  logic [3:0] candidate;
+  logic [3:0] credited;
+  logic [3:0] pool;
+  logic       found;
+  logic [1:0] pick;
+  logic       load;
+
+  assign grant_take = (grant_valid && grant_ready) ? 4'b0001 << grant_port : 4'b0000;
+
+  // A port whose offer is taken at this edge still shows it for one clock, so it is left out.
+  assign candidate = offer_valid & ~grant_take;
+  assign credited = candidate & has_credit;
+  assign pool = (credited != 4'b0000) ? credited : candidate;
+
+  // first port in pool from search_start
+  always_comb begin
+    found = 1'b0;
+    pick = search_start;
+    for (int step = 0; step < 4; step++) begin
+      if (!found && pool[2'(search_start + step)]) begin
+        found = 1'b1;
+        pick = 2'(search_start + step);
+      end
+    end
+  end
+
+  assign load = !grant_valid || grant_ready;
+
+  // grant register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_port <= 2'd0;
+      search_start <= 2'd0;
+    end else if (!link_run_core) begin
+      grant_valid <= 1'b0;
+    end else if (load) begin
+      grant_valid <= found;
+      if (found) begin
+        grant_port <= pick;
+        search_start <= pick + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      grant_kind <= offer_kind[pick];
+      grant_bursts <= offer_bursts[pick];
+      grant_bank <= offer_bank[pick];
+      grant_row <= offer_row[pick];
+      grant_column <= offer_column[pick];
+      grant_slot <= offer_slot[pick];
+    end
+  end
+
+endmodule

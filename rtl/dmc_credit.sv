@@ -1,0 +1,59 @@
+// Per-port credit budgets, reloaded every credit period
+module dmc_credit
+  import dmc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [15:0] cfg_period,
+  input  logic [31:0] cfg_budget,
+  input  logic        cfg_apply,
+
+  input  logic [3:0]  grant_take,
+  input  logic [2:0]  grant_bursts,
+
+  output logic [3:0]  has_credit
+);
+
+  logic [15:0] period_count;
+  logic        reload;
+
+  // A new setting restarts the period so that period and budgets change together.
+  assign reload = period_count == 16'd0 || cfg_apply;
+
+  // period counter, a period of 0 counts 65536 clocks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_count <= PERIOD_DEFAULT - 16'd1;
+    end else if (reload) begin
+      period_count <= cfg_period - 16'd1;
+    end else begin
+      period_count <= period_count - 16'd1;
+    end
+  end
+
+  // credit counters
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic [7:0] credit;
+    logic [7:0] base;
+    logic [7:0] spent;
+    logic [8:0] difference;
+    logic [7:0] credit_next;
+
+    assign base = reload ? cfg_budget[8*p +: 8] : credit;
+    assign spent = grant_take[p] ? {5'd0, grant_bursts} : 8'd0;
+    assign difference = {1'b0, base} - {1'b0, spent};
+    assign credit_next = difference[8] ? 8'd0 : difference[7:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit <= BUDGET_DEFAULT;
+        has_credit[p] <= 1'b1;
+      end else begin
+        credit <= credit_next;
+        has_credit[p] <= credit_next != 8'd0;
+      end
+    end
+  end
+
+endmodule
