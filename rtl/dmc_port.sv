@@ -14,6 +14,7 @@ module dmc_port
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
 
   // request channel
   input  logic        req_valid,
@@ -169,10 +170,8 @@ module dmc_port
       read_pointer <= 1'b0;
       skid_count <= 2'd0;
       skid_stale <= 2'b00;
-      req_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      req_ready <= port_open && skid_count_next != 2'd2;
       if (accept) begin
         write_pointer <= !write_pointer;
       end
@@ -186,6 +185,16 @@ module dmc_port
           skid_stale[entry] <= 1'b1;
         end
       end
+    end
+  end
+
+  // Ready also clears at once on a memory reset, before the link has seen it, so that no beat is
+  // taken while the memory side is in reset.
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= port_open && skid_count_next != 2'd2;
     end
   end
 
@@ -884,6 +893,7 @@ module dmc_port
       rsp_last <= 1'b0;
       rsp_write <= 1'b0;
       rsp_err <= 1'b0;
+      rsp_rdata <= 64'd0;
       quiet_done <= 1'b0;
     end else begin
       head_stored <= head_stored_next;
@@ -894,20 +904,17 @@ module dmc_port
         rsp_last <= spare_response.last;
         rsp_write <= spare_response.write;
         rsp_err <= spare_response.err;
+        rsp_rdata <= spare_response.data;
       end else if (head_free && push) begin
         rsp_last <= pushed.last;
         rsp_write <= pushed.write;
         rsp_err <= pushed.err;
+        rsp_rdata <= pushed.data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && spare_stored) begin
-      rsp_rdata <= spare_response.data;
-    end else if (head_free && push) begin
-      rsp_rdata <= pushed.data;
-    end
     if (push && (head_free ? spare_stored : 1'b1)) begin
       spare_response <= pushed;
     end

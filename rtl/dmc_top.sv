@@ -137,6 +137,20 @@ module dmc_top #(
     .rst_sync_n (rst_core_sync_n)
   );
 
+  // The memory reset also closes the request ports at once, through its own synchronizer on the core
+  // root, while the link takes a few clocks to see it.
+  logic mem_reset_core_n;
+  logic port_ready_rst_n;
+
+  dmc_reset_sync u_mem_reset_core (
+    .clk        (clk_core),
+    .rst_n      (rst_mem_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (mem_reset_core_n)
+  );
+
+  assign port_ready_rst_n = rst_core_sync_n & mem_reset_core_n;
+
   dmc_reset_sync u_mem_reset (
     .clk        (clk_mem),
     .rst_n      (rst_mem_n),
@@ -225,6 +239,7 @@ module dmc_top #(
   ) u_port0 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p0_req_valid),
     .req_ready       (p0_req_ready),
     .req_addr        (p0_req_addr),
@@ -286,6 +301,7 @@ module dmc_top #(
   ) u_port1 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p1_req_valid),
     .req_ready       (p1_req_ready),
     .req_addr        (p1_req_addr),
@@ -347,6 +363,7 @@ module dmc_top #(
   ) u_port2 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p2_req_valid),
     .req_ready       (p2_req_ready),
     .req_addr        (p2_req_addr),
@@ -408,6 +425,7 @@ module dmc_top #(
   ) u_port3 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p3_req_valid),
     .req_ready       (p3_req_ready),
     .req_addr        (p3_req_addr),
