@@ -1,0 +1,201 @@
+==============================
+Lorandite-DMC design review
+==============================
+
+The plan was reviewed before any design work by reviewers who had no part in it. They worked
+concrete cases through it by hand and reported only faults they could show. The first review found
+R1 to R18, and a second review of the plan found S1 to S5. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the test or run that covers
+it. Bench runs are named as in the specification, section Verification.
+
+The fix for S2, the crossing handshake, is a change of the architecture. It replaced the
+asynchronous reset group that R6 had introduced, and its row says what it changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 64-byte write paused 20 core clocks after beat 3. Its second WR read the slot before beats
+       4 to 7 arrived, and stale data reached the DRAM with an OK response.
+     - Serious
+     - A write is offered to the arbiter only once its last beat is in the write buffer. The
+       6-clock latency counts from that beat.
+     - ``mixed`` (seeds 1 and 2) with stalled write beats, checked against the DRAM model
+   * - R2
+     - A 16-byte write at 0x100 with strobes 0x0F and 0x00 wrote bytes 0x104 to 0x10F from old
+       slot contents.
+     - Serious
+     - Each port builds a 32-bit byte mask per burst, carried in the FIFO entry to ``phy_wmask``.
+     - ``mixed`` with random sparse strobes, compared byte by byte
+   * - R3
+     - Software set CL 2 but the DRAM stayed at CL 3, so a WR at RD + 10 hit the last read word. A
+       tRCD change from 3 to 4, crossing as loose bits, could be sampled as 0 or 7.
+     - Serious
+     - Memory-side settings travel as FIFO entries applied as a barrier, with PRECHARGE ALL, MRS
+       and tMRD on a new CL. The write response follows the pop of the entry.
+     - ``config``, with the DRAM model checking the mode register and every timing
+   * - R4
+     - Switching from safe to full rate, the fast gate opened at 14.8 ns and the safe gate closed
+       at 40 ns. The root had low pulses of 0.21 and 0.5 ns and rising edges 3.8 ns apart.
+     - Serious
+     - Cross-coupled enables. Each side samples its request AND NOT the other side's latched
+       enable.
+     - Mode-switch testbench pulse check, clock mux unit test at random phases
+   * - R5
+     - Our core root switched one ``clk_safe`` cycle before the interconnect's, and the input
+       register took three 140 MHz beats as one. At the PHY a command could be missed or taken
+       twice.
+     - Serious
+     - The switch is a handshake. The domain quiets its boundary, switches, reports the status to
+       the chip and stays quiet for 32 clocks of the new source.
+     - Mode-switch testbench with models of the chip's muxes, ``switch``
+   * - R6
+     - A memory reset cleared the FIFO read pointer while the core kept 9, and nine old bursts
+       were replayed. A read-buffer pointer cleared to 0 against the core's 10 answered the next
+       read at once with stale data.
+     - Serious
+     - First one asynchronous reset group for all crossing state, now replaced by the link of S2.
+       The core answers unfinished requests with errors from its own records.
+     - ``core_reset``, ``mem_reset``, ``both_resets``
+   * - R7
+     - Eight refreshes were postponed, then a memory reset and an initialization with two
+       refreshes left the DRAM 14 behind. A REF just before a short reset put PRECHARGE ALL inside
+       tRFC.
+     - Serious
+     - Initialization waits 100 us, then tRFC, precharges all, issues nine refreshes and an MRS,
+       and the core replays the configuration. The 100 us wait alone exceeds eight refresh
+       intervals, so DRAM contents are declared lost at a memory reset, and the DRAM model counts
+       refresh afresh after initialization.
+     - ``mem_reset`` at the largest debt, DRAM model refresh check
+   * - R8
+     - The write-buffer pointer advanced at beat 5, a memory reset at beat 6 cleared the PHY
+       registers, and beats 6 and 7 were written from reset values with an OK response.
+     - Serious
+     - The pointer passes a slot only after the last word has left ``phy_wdata`` and tWR has
+       passed. ``phy_wmask`` resets to all lanes masked.
+     - ``mem_reset`` with a reset in each beat of a write burst
+   * - R9
+     - The mux chain alone is 0.51 ns at the slow corner, not 0.4, and the route from a north pin
+       to a centre mux and out to the north-west corner is about 2.26 mm, about 2.9 ns against
+       2.7.
+     - Serious
+     - Each mux at its domain's centre of sinks, ``clk_safe`` down the spine in a scripted
+       ``sg13g2_buf_16`` trunk, memory logic within 400 um of the south centre, and a budget of
+       0.5 + 0.55 + 1.5 ns.
+     - Clock script on the trial placement (estimate) and on routed runs
+   * - R10
+     - Two reads of one bank at CL 3 precharged at clock 13 where 10 is legal, losing three clocks
+       per bank conflict.
+     - Minor
+     - PRE at max(ACT + tRAS, RD + 8) for reads and max(ACT + tRAS, WR + 7 + tWR) for writes.
+     - ``workload`` and ``mixed``, with the DRAM model's earliest-PRE check
+   * - R11
+     - Write data reached the PHY two clocks after its WR, since the SRAM read and the
+       ``phy_wdata`` register take two clocks.
+     - Minor
+     - The memory side prefetches the first words of the head write burst, and WR waits for them.
+     - ``mixed``, with the DRAM model checking every write word
+   * - R12
+     - Initialization had no power-up wait.
+     - Minor
+     - 100 us of NOP with CKE high before PRECHARGE ALL.
+     - Every bench run at power-up and ``mem_reset``. The DRAM model rejects any other command in
+       the first 100 us.
+   * - R13
+     - The refresh timer lost time at each switch, because the status arrives late and the root
+       stops.
+     - Minor
+     - Refresh every 7.5 us against 7.8 us. The margin absorbs one memory switch per interval,
+       which the integration notes ask of the chip.
+     - Mode-switch testbench and ``switch``, DRAM model refresh check
+   * - R14
+     - An error read took a slot that no memory pointer ever passes, so every later read waited one
+       read too long and the last one hung.
+     - Minor
+     - Error requests and configuration packets take no slot. The interface defines misaligned
+       addresses, early or missing last beats, configuration reads and error beat counts.
+     - ``errors``
+   * - R15
+     - A fast source that stopped left its domain with no clock.
+     - Minor
+     - A domain reset with the select high recovers it, as the integration notes say. S1 made
+       this work.
+     - Clock mux unit test with the fast source stopped high and low
+   * - R16
+     - The locked ceiling of 60,000 cells allows twice the planned 30,000.
+     - Minor
+     - No change to the limit, because synthesis settings alone move the count by half. We count
+       cells at the first synthesis, set ``QUEUE_DEPTH`` within 8 to 24 to come nearest 30,000
+       and report the count against 30,000.
+     - Trial synthesis run
+   * - R17
+     - The 53% was counted before scan. Scan replacement adds about 0.1 mm², so placement would
+       start near 57%.
+     - Minor
+     - Utilization is counted on the scan-replaced netlist at the floorplan, which gives a core of
+       about 1990 by 1327 um.
+     - Placed-design CI check
+   * - R18
+     - A 60 um spine with 40 um halos had no rows, and a row segment narrower than the 75.6 um
+       stripe pitch could float.
+     - Minor
+     - A spine of about 140 um, stated halos, and a VDD and a VSS TopMetal1 stripe over every
+       channel and the spine, placed by query.
+     - Placed-design CI check, sign-off power-grid check
+   * - S1
+     - The fast source stopped and the chip reset the domain with the select high. The reset
+       stopped the root, the request flop on that root kept a value pointing at the fast source,
+       and a source stopped high held its gate latch open and the root at 1.
+     - Serious
+     - The mux request resets to ``clk_safe``. Each gate is a low-transparent latch with
+       asynchronous clear and an AND. The latches are cleared once the reset has lasted two
+       ``clk_safe`` edges, so a running pulse is never cut short, and the minimum reset length
+       is 60 ns.
+     - Clock mux unit test (source stopped high and low, reset with the select high),
+       mode-switch testbench
+   * - S2
+     - ``rst_core_n`` fell just before a memory edge while the scheduler loaded FIFO entry 5. The
+       read pointer cleared asynchronously, and a mixture of entries 5 and 0 was written to the
+       DRAM. A memory reset moved the core's copy of a write pointer from 20 to 0, which could
+       read as a completed write.
+     - Serious
+     - The crossing handshake. Domain resets no longer touch the crossing state. Each side runs a
+       four-state link (RST, CLR, RUN, DRN) shown to the other through synchronizers, the running
+       side drains before either side clears, and every clear is synchronous. A side in RST waits
+       for its peer's answer and leaves CLR only when its pointer copies read zero. Ports open
+       only while the link runs. The handshake moved from the reset's minimum length into the
+       reopening time. It adds the unit ``dmc_link``.
+     - Protocol model (both links, a reset at any step), ``core_reset``, ``mem_reset`` and
+       ``both_resets`` in each cycle of a pointer transfer
+   * - S3
+     - In safe mode a core reset cleared the safe enable, so ``safe_active_core`` fell and the
+       interconnect headed for 140 MHz. The ports reopened a few clocks after release, and one
+       20 ns ready cycle spanned two or three interconnect edges, losing requests.
+     - Serious
+     - After every reset, as after a switch, the boundary stays quiet for 32 root clocks from the
+       restart. The integration notes require the chip's muxes to follow every status change,
+       the pulse around a reset included, within 32 root clocks.
+     - Mode-switch testbench with a core reset in safe mode, ``core_reset``
+   * - S4
+     - Port 1 had taken 6 of the 16 beats of a 128-byte write when ``rst_mem_n`` was pulsed. When
+       ready returned, beat 7 would be taken as a new first beat. A read cut after 3 of 8 beats
+       left the master unsure what would follow.
+     - Serious
+     - The port takes and discards the remaining write beats through ``pN_req_last`` before the
+       error response. An interrupted read returns only its remaining beats, marked as errors.
+     - ``mem_reset`` with resets in the middle of multi-beat writes and reads
+   * - S5
+     - ``p2_rsp_valid`` was high with ready low when ``safe_sel_core`` rose, and the quiet boundary
+       withdrew the beat. An interconnect that registers the offer and takes it later would get
+       it twice after the switch.
+     - Serious
+     - An offered beat is held until it is accepted, and the mux request goes out only when no
+       beat is offered. The integration notes say that the stall adds to the switch time.
+     - Mode-switch testbench with a check that valid and data hold until accepted, and a switch
+       while ready is held low. ``switch``.

@@ -1,0 +1,10 @@
+=============
+Lorandite-DMC
+=============
+
+Scheduler and data buffering of a predictable SDR DRAM controller in IHP SG13G2.
+
+* `Specification <spec.rst>`_, the design with its floorplan, clocking and verification plan
+* `Interface <interface.rst>`_, what is seen at every port and register
+* `Integration notes <integration.rst>`_, the chip's side of clocks, resets, test and hand-off
+* `Design review <design_review.rst>`_, the review findings and what covers them

@@ -1,0 +1,216 @@
+===========================
+Lorandite-DMC integration
+===========================
+
+The chip places ``dmc`` between its interconnect on the north side and the DRAM PHY and pad ring on
+the south side. Each of our two clock domains has its own glitch-free root mux, and so do the
+chip's interconnect and PHY. The chip's clock controller keeps the four in step through a select
+and status handshake. These notes give what the chip must provide and what it can rely on. The
+ports and registers are specified in the Lorandite-DMC interface document.
+
+
+Clock controller handshake
+==========================
+
+There is one select and one status per domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Signal
+     - Dir
+     - Use
+   * - ``safe_sel_core``, ``safe_sel_mem``
+     - in
+     - The controller asks for ``clk_safe`` with 1 and for the fast source with 0. Asynchronous.
+   * - ``safe_active_core``, ``safe_active_mem``
+     - out
+     - 1 while our root runs from ``clk_safe``. Asynchronous, from a flop on ``clk_safe``.
+
+A switch runs as follows, shown for the core going to safe mode.
+
+#. The controller raises ``safe_sel_core`` and holds it until ``safe_active_core`` has followed.
+#. We synchronize it, drop every ``pN_req_ready`` and wait until every offered response beat has
+   been accepted.
+#. Our mux switches, and ``safe_active_core`` rises.
+#. The controller switches the interconnect's root to ``clk_safe``, driven by
+   ``safe_active_core``.
+#. We keep the ports closed for 32 clocks of the new source, then open them.
+
+The chip's interconnect mux must follow ``safe_active_core``, and its PHY mux ``safe_active_mem``.
+Within 32 of our root's clocks after any change of a status, the chip's root must run from the
+source that the status names at that time. That is 640 ns after a change to ``clk_safe``, 229 ns
+after a change to ``clk_core_src`` and 320 ns after a change to ``clk_mem_src``.
+
+The status also moves around a reset, and the same rule applies there. Every reset restarts the
+domain on ``clk_safe``.
+
+* At full rate (select low) the status is low during the reset, rises about 110 ns after release
+  and falls again about 0.8 us later, when the domain moves back to its fast source. Our ports stay
+  closed through all of it.
+* In safe mode (select high) the status falls when the reset is asserted and rises again about
+  110 ns after release. Our ports stay closed until 32 ``clk_safe`` clocks after it has risen.
+
+A chip mux that ignores such a short pulse meets the rule as well, since the rule asks only where
+it stands 32 clocks after each change.
+
+
+Responses held during a switch
+==============================
+
+An offered response beat is never withdrawn, so a core switch waits until the interconnect has
+taken every beat that we offer. The interconnect may hold one off for as long as it likes, and all
+four request ports stay closed meanwhile. Its stall adds directly to the switch time, so a chip
+that needs a bounded switch time must bound the stall too. If the interconnect never takes the
+beat, the switch never completes.
+
+
+Switch time and rate
+====================
+
+Without a stall, a core switch completes in about 0.75 us to ``clk_safe`` and 0.37 us back. A memory
+switch waits for the bursts in flight and any refresh batch and completes in at most about 1.5 us to
+``clk_safe`` and 2.0 us back.
+
+The refresh timer loses up to 0.1 us at each memory switch, and the refresh margin absorbs one
+switch per refresh interval. The controller must therefore switch the memory domain at most once in
+any 7.5 us (or once per interval, if software sets a shorter one). The core domain has no such
+limit.
+
+
+Stopped fast source
+===================
+
+If ``clk_core_src`` or ``clk_mem_src`` stops, high or low, the root of its domain stops with it, and
+no switch can complete, because the switch logic runs on that root. The domain is recovered by a
+reset.
+
+#. Raise the domain's select and keep it high.
+#. Assert the domain's reset for at least 60 ns while ``clk_safe`` runs. The reset clears both
+   gates of the mux, also one whose source stopped high, and sets the mux request to ``clk_safe``.
+#. Release the reset. The domain restarts on ``clk_safe`` and ``safe_active`` rises.
+
+Keep the select high until the fast source runs again. Lowering it with a dead source stops the
+root again, and only another reset with the select high brings it back.
+
+
+Resets
+======
+
+``rst_core_n`` and ``rst_mem_n`` are active low. They can be asserted and released at any time,
+independently. Each must stay low for at least 60 ns, three ``clk_safe`` periods, and ``clk_safe``
+must run whenever a reset is released, since every restart begins on it.
+
+A core reset drops every outstanding request without a response and withdraws offered response
+beats. The chip must reset the interconnect's side of the four ports together with ``rst_core_n``.
+A memory reset initializes the DRAM again, which takes about 101 us at full rate. DRAM contents are
+not kept across a memory reset, because the initialization leaves the DRAM without refresh for
+longer than eight intervals. At power-up both resets are asserted together.
+
+The interface document, section Resets, gives what the masters see.
+
+
+Test mode and scan
+==================
+
+``test_mode`` is static. While it is high, both roots run from ``clk_scan`` through the test MUX2
+after each glitch-free mux, and the reset pins act on the flops directly, bypassing the reset
+synchronizers. Shift is ``test_mode`` and ``scan_en`` high, at 25 MHz. Capture is ``test_mode``
+high and ``scan_en`` low. Outside scan test both must be low.
+
+There are eight chains. ``scan_in[5:0]`` and ``scan_out[5:0]`` are the core-domain chains and
+``scan_in[7:6]``, ``scan_out[7:6]`` the memory-domain chains. The flops of the glitch-free muxes'
+enable chains and reset synchronizers are clocked by the sources and are not on any chain. The
+SRAMs are not tested through the chains, and their BIST inputs are tied off.
+
+
+PHY expectations
+================
+
+* The PHY's root follows ``safe_active_mem`` as described above.
+* Commands are 1:1 with the memory root. The PHY must give commands and write data the same delay
+  to the DRAM, since word 0 of a write leaves with its WR.
+* Read data may come back after any finite latency. Each RD must return exactly eight words, in
+  the order of the RDs, each flagged by ``phy_rvalid``. Idle clocks between words are allowed.
+* ``phy_cke`` stays high, and the block drives NOP during reset, the initialization wait and every
+  memory switch.
+
+
+Port timing budgets
+===================
+
+Every port output comes from a flop and every input goes into one. The outside share of each cycle
+is given below, and the inside share is what remains after uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Mode
+     - Clock period
+     - Outside delay
+     - Left inside
+   * - ``pN_*``
+     - ``func``
+     - 7.1429 ns
+     - 2.9 ns
+     - 4.04 ns
+   * - ``pN_*``
+     - ``safe``
+     - 20 ns
+     - 2.9 ns
+     - 16.5 ns
+   * - ``phy_*``
+     - ``func``
+     - 10 ns
+     - 5.0 ns
+     - 4.7 ns
+   * - ``phy_*``
+     - ``safe``
+     - 20 ns
+     - 10 ns
+     - 9.4 ns
+   * - ``scan_*``, and every port in ``shift``
+     - every mode
+     - its clock
+     - 40% of the period
+     - 23.4 ns in ``shift``
+
+Inputs are assumed to be driven by ``sg13g2_buf_4``. Output loads are 20 fF on ``phy_*`` and
+10 fF elsewhere. The resets, selects and status outputs are asynchronous. They are constrained by
+a maximum delay with their hold checks cut.
+
+Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
+``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
+and PHY clocks against ours.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from the final routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of ``dmc`` with the SRAMs referenced from the PDK
+   * - LEF
+     - Outline, pins by side, obstructions, supply pins on TopMetal2
+   * - Liberty
+     - Timing abstract of the block at the slow and fast corners
+   * - Netlist
+     - Verilog of the final netlist, scan chains included
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - One set per mode: ``func``, ``safe`` and ``shift``
+   * - Clock reports
+     - Insertion and skew per domain and mode
+   * - Mode-switch simulation
+     - The mode-switch testbench and its result
