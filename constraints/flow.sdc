@@ -1,0 +1,32 @@
+# Flow constraints of dmc: full rate, with test_mode and scan_en left free
+# Placement and repair read this file instead of func.sdc. With the scan enable free, its net is
+# buffered and the shift paths are timed and repaired alongside the functional ones.
+set dmc_mode flow
+
+# Clocks
+create_clock -name clk_core_src -period 7.1429 [get_ports clk_core_src]
+create_clock -name clk_mem_src -period 10.0 [get_ports clk_mem_src]
+create_clock -name clk_safe -period 20.0 [get_ports clk_safe]
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core_src]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_mem_src]
+set_clock_uncertainty -setup 0.6 [get_clocks {clk_safe clk_scan}]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Root muxes
+# The gate latches are held as in func, and the clock network is cut to match.
+set_case_analysis 1 [get_pins {u_core_clock.fast_gate.enable_latch/Q}]
+set_case_analysis 0 [get_pins {u_core_clock.safe_gate.enable_latch/Q}]
+set_case_analysis 1 [get_pins {u_mem_clock.fast_gate.enable_latch/Q}]
+set_case_analysis 0 [get_pins {u_mem_clock.safe_gate.enable_latch/Q}]
+set_disable_timing -from A -to X [get_cells {u_core_clock.safe_gate.clock_and u_mem_clock.safe_gate.clock_and}]
+
+# clk_scan and the fast sources share the roots through the test muxes, never at once.
+set_clock_groups -physically_exclusive -group {clk_scan} -group {clk_core_src clk_mem_src}
+
+# Interfaces
+set core_clock clk_core_src
+set memory_clock clk_mem_src
+set request_delay 2.9
+set phy_delay 5.0
+source [file join [file dirname [info script]] common.sdc]

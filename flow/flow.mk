@@ -1,0 +1,90 @@
+# Implementation flow of dmc through placement, included by the top Makefile
+
+FLOW_OUT ?= build/flow
+QUEUE_DEPTH ?=
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+MODES := func safe shift
+
+DESIGN_FILES := $(shell $(PYTHON) flow/design_files.py)
+FLOW_ENV := FLOW_OUT=$(abspath $(FLOW_OUT))
+STAMP := $(PYTHON) flow/stamp.py
+
+# A stage runs when the content of its scripts, settings or starting database changes. Each key
+# is rewritten only then, and make compares the key's date with the stage's output.
+.PHONY: synth floorplan place ci-flow floorplan-check timing pin-access FORCE
+.PRECIOUS: $(FLOW_OUT)/%.key
+FORCE:
+
+$(FLOW_OUT):
+	mkdir -p $@
+
+# Synthesis
+$(FLOW_OUT)/synth.key: FORCE | $(FLOW_OUT)
+	@$(STAMP) $@ --value "$(QUEUE_DEPTH)" --value "$(DESIGN_FILES)" flow/synth.tcl $(DESIGN_FILES)
+
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.key
+	$(FLOW_ENV) QUEUE_DEPTH=$(QUEUE_DEPTH) DESIGN_FILES="$(DESIGN_FILES)" \
+	  $(YOSYS) -c flow/synth.tcl > $(FLOW_OUT)/synth.log 2>&1 || { tail -20 $(FLOW_OUT)/synth.log; exit 1; }
+	@grep -A3 "cells$$" $(FLOW_OUT)/synth.stat | head -2
+
+# OpenROAD stages, each from the database of the one before
+define openroad_stage
+$(FLOW_OUT)/$(1).key: $(FLOW_OUT)/$(2) FORCE
+	@$(STAMP) $$@ flow/setup.tcl flow/$(1).tcl $(FLOW_OUT)/$(2) $(3)
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).key
+	$(FLOW_ENV) $(OPENROAD) -no_init -exit flow/$(1).tcl > $(FLOW_OUT)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
+endef
+
+$(eval $(call openroad_stage,floorplan,synth.v))
+$(eval $(call openroad_stage,scan,floorplan.odb))
+$(eval $(call openroad_stage,pdn,scan.odb))
+$(eval $(call openroad_stage,place,pdn.odb))
+$(eval $(call openroad_stage,stitch,place.odb))
+$(eval $(call openroad_stage,detail,stitch.odb,$(wildcard constraints/*.sdc)))
+
+# Checks of the placed database, one mode at a time
+$(FLOW_OUT)/check_%.key: $(FLOW_OUT)/detail.odb FORCE
+	@$(STAMP) $@ --value $* flow/setup.tcl flow/check.tcl $(FLOW_OUT)/detail.odb $(wildcard constraints/*.sdc)
+
+$(FLOW_OUT)/check_%.log: $(FLOW_OUT)/check_%.key
+	$(FLOW_ENV) MODE=$* CHECK_STAGE=detail $(OPENROAD) -no_init -exit flow/check.tcl > $@.tmp 2>&1 \
+	  || { grep "^check:" $@.tmp | head -50; exit 1; }
+	mv $@.tmp $@
+
+# Placed timing and pin access
+$(FLOW_OUT)/timing_%.key: $(FLOW_OUT)/detail.odb FORCE
+	@$(STAMP) $@ --value $* flow/setup.tcl flow/timing.tcl flow/clock.tcl $(FLOW_OUT)/detail.odb $(wildcard constraints/*.sdc)
+
+$(FLOW_OUT)/timing_%.rpt: $(FLOW_OUT)/timing_%.key
+	$(FLOW_ENV) MODE=$* $(OPENROAD) -no_init -exit flow/timing.tcl > $(FLOW_OUT)/timing_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/timing_$*.log; exit 1; }
+	@cat $@
+
+$(FLOW_OUT)/pin_access.key: $(FLOW_OUT)/detail.odb FORCE
+	@$(STAMP) $@ flow/setup.tcl flow/pin_access.tcl $(FLOW_OUT)/detail.odb
+
+$(FLOW_OUT)/pin_access.rpt: $(FLOW_OUT)/pin_access.key
+	$(FLOW_ENV) $(OPENROAD) -no_init -exit flow/pin_access.tcl > $(FLOW_OUT)/pin_access.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/pin_access.log; exit 1; }
+	@cat $@
+
+# Targets
+synth: $(FLOW_OUT)/synth.v
+
+floorplan: $(FLOW_OUT)/floorplan.odb
+
+floorplan-check: $(FLOW_OUT)/detail.odb
+	$(OPENROAD) -python -exit tests/floorplan_check.py --odb $(FLOW_OUT)/detail.odb
+
+ci-flow: $(foreach mode,$(MODES),$(FLOW_OUT)/check_$(mode).log)
+	$(OPENROAD) -python -exit tests/floorplan_check.py --odb $(FLOW_OUT)/detail.odb
+
+timing: $(foreach mode,$(MODES),$(FLOW_OUT)/timing_$(mode).rpt)
+
+pin-access: $(FLOW_OUT)/pin_access.rpt
+
+place: ci-flow timing pin-access

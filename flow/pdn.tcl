@@ -1,0 +1,100 @@
+# Power grid of dmc
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+
+# TopMetal1 straps
+# The upright SRAMs decide where the vertical straps go. Each SRAM gets two VDD and two VSS straps,
+# one VDD over its VDD! pins next to the pin edge and one over its VDDARRAY! pins behind them.
+# Every row segment between SRAMs (edge margins, channels, the spine and the gaps between pairs)
+# gets a VDD and a VSS strap of its own, so that no segment of Metal1 rails floats.
+proc add_strap {net centre} {
+    global strap_width strap_pitch core_x0
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -nets $net -pitch $strap_pitch -number_of_straps 1 \
+        -offset [format %.3f [expr {$centre - $core_x0}]]
+}
+
+set strap_pair_spacing 16.0
+set edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    lappend edges [list $x0 $x1]
+
+    # Distances from the pin edge: VDD! spans 0 to 47 um, VDDARRAY! 53.4 to 137 um.
+    if {[$inst getOrient] eq "R90"} {
+        set pin_edge $x1
+        set inward -1
+    } else {
+        set pin_edge $x0
+        set inward 1
+    }
+    foreach net {VDD VSS VDD VSS} depth {20.0 50.0 85.0 115.0} {
+        add_strap $net [expr {$pin_edge + $inward * $depth}]
+    }
+}
+
+set free_from $core_x0
+foreach edge [lsort -real -index 0 $edges] {
+    lassign $edge x0 x1
+    set centre [expr {($free_from + $x0) / 2.0}]
+    add_strap VDD [expr {$centre - $strap_pair_spacing / 2.0}]
+    add_strap VSS [expr {$centre + $strap_pair_spacing / 2.0}]
+    set free_from $x1
+}
+set centre [expr {($free_from + $core_x1) / 2.0}]
+add_strap VDD [expr {$centre - $strap_pair_spacing / 2.0}]
+add_strap VSS [expr {$centre + $strap_pair_spacing / 2.0}]
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM supply pins
+# Turned upright, the SRAMs' Metal4 supply pins run east to west, parallel to Metal5, so they are
+# joined to the TopMetal1 straps above them by via stacks that land on Metal5.
+define_pdn_grid -macro -name sram -cells $sram_master -orient {R90 MXR90} -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+
+pdngen
+
+# Every supply pin on its net
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "pdn: $open_supplies supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn

@@ -1,0 +1,158 @@
+# Kit views and settings of the dmc block, read by every OpenROAD stage
+
+set flow_dir [file normalize [file dirname [info script]]]
+set project_dir [file dirname $flow_dir]
+set flow_out $::env(FLOW_OUT)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set_thread_count 8
+
+# Floorplan
+# While die_size is empty, the outline is sized from the netlist at the starting utilization.
+# Once the outline is fixed for good, die_size holds it as {width height} in um.
+set utilization 0.53
+set aspect_ratio 1.5
+set die_size {}
+set core_margin_x 10.08
+set core_margin_y 11.34
+set sram_order {rb0 rb1 wb0 wb1 wb2 wb3 rb2 rb3}
+set channel_width 100.0
+set spine_width 140.0
+set halo_back 20.0
+set halo_end 20.0
+set south_band_share [expr {180.0 / 530.0}]
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set request_ports {p0 p1 p2 p3}
+
+# Scan
+set scan_replaced_master sg13g2_dfrbp_1
+set scan_master sg13g2_sdfrbp_1
+set scan_chains_core 6
+set scan_chains_memory 2
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set supply_layers {Metal1 TopMetal1 TopMetal2}
+set supply_pin_layer TopMetal2
+
+# Placement
+set place_density 0.60
+
+# Routing
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+
+proc read_views {} {
+    global platform sram_kit sram_master
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $sram_kit/lef/$sram_master.lef
+}
+
+proc read_timing_views {} {
+    global platform sram_kit sram_master
+    define_corners slow fast
+    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner slow $sram_kit/lib/${sram_master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner fast $sram_kit/lib/${sram_master}_fast_1p32V_m55C.lib
+}
+
+# A stage starts from the database of the stage before it.
+proc load_stage {stage} {
+    global flow_out
+    read_timing_views
+    read_db $flow_out/$stage.odb
+}
+
+proc save_stage {stage} {
+    global flow_out
+    write_db $flow_out/$stage.odb
+}
+
+# Registers of the clock muxes' own enable chains and reset synchronizers run on a source pin
+# directly. They keep their plain master and stay off the scan chains.
+proc is_source_clocked {inst} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        return 0
+    }
+    set net [$clock_pin getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# Clock domains
+# A register's domain is the root mux that its clock pin traces back to, through clock gates and
+# buffers. The root mux whose gates see clk_core_src is the core domain, the one that sees
+# clk_mem_src the memory domain.
+proc trace_root {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            return NULL
+        }
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_mux2* $master]} {
+            return $inst
+        }
+        if {[string match sg13g2_slgcp* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return NULL
+        }
+    }
+}
+
+proc root_domain {root} {
+    set mixer [[[[$root findITerm A0] getNet] getFirstOutput] getInst]
+    foreach pin {A B} {
+        set gate [[[[$mixer findITerm $pin] getNet] getFirstOutput] getInst]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach bterm [[$iterm getNet] getBTerms] {
+                    switch [$bterm getName] {
+                        clk_core_src {return core}
+                        clk_mem_src {return memory}
+                    }
+                }
+            }
+        }
+    }
+    error "root mux [$root getName] has no fast source pin"
+}
+
+# Registers whose master matches the pattern, by domain, as a dict of domain and instance list.
+# Each clock net is traced once.
+proc register_domains {master_pattern} {
+    set block [ord::get_db_block]
+    set found {core {} memory {}}
+    set net_domains {}
+    foreach inst [$block getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {![dict exists $net_domains $net]} {
+            set root [trace_root $clock_pin]
+            dict set net_domains $net [expr {$root eq "NULL" ? "" : [root_domain $root]}]
+        }
+        set domain [dict get $net_domains $net]
+        if {$domain eq ""} {
+            continue
+        }
+        dict lappend found $domain $inst
+    }
+    return $found
+}
