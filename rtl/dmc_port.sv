@@ -10,7 +10,7 @@ module dmc_port
   import dmc_pkg::*;
 #(
   parameter int PORT        = 0,
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Scheduler and data buffering of the DRAM controller
 module dmc_top #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk_core_src,
   input  logic        clk_mem_src,

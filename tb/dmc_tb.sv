@@ -1,0 +1,1027 @@
+// Top-level testbench of dmc_top
+`timescale 1ns/1ps
+
+`define EACH_PORT(action) \
+  u_port0.action; \
+  u_port1.action; \
+  u_port2.action; \
+  u_port3.action;
+
+module dmc_tb;
+  import dmc_tb_pkg::*;
+
+  localparam longint unsigned RUN_LIMIT_NS = 3_000_000;
+  localparam real RESET_NS = 60.0;
+
+  // Clocks
+  real  core_period = 7.1429;
+  real  mem_period = 10.0;
+  real  safe_period = 20.0;
+  real  scan_period = 40.0;
+  logic clk_core_src = 1'b0;
+  logic clk_mem_src = 1'b0;
+  logic clk_safe = 1'b0;
+  logic clk_scan = 1'b0;
+  bit   core_running = 1'b1;
+  bit   mem_running = 1'b1;
+  bit   scan_running = 1'b0;
+
+  // Static and asynchronous controls
+  logic       rst_core_n = 1'b1;
+  logic       rst_mem_n = 1'b1;
+  logic       safe_sel_core = 1'b0;
+  logic       safe_sel_mem = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic       safe_active_core;
+  logic       safe_active_mem;
+  logic [7:0] scan_out;
+
+  // Chip-side roots of the interconnect and the PHY
+  logic clk_interconnect;
+  logic clk_phy;
+
+  // Request ports
+  logic        p0_req_valid, p1_req_valid, p2_req_valid, p3_req_valid;
+  logic        p0_req_ready, p1_req_ready, p2_req_ready, p3_req_ready;
+  logic [31:0] p0_req_addr, p1_req_addr, p2_req_addr, p3_req_addr;
+  logic        p0_req_write, p1_req_write, p2_req_write, p3_req_write;
+  logic [1:0]  p0_req_size, p1_req_size, p2_req_size, p3_req_size;
+  logic [63:0] p0_req_wdata, p1_req_wdata, p2_req_wdata, p3_req_wdata;
+  logic [7:0]  p0_req_wstrb, p1_req_wstrb, p2_req_wstrb, p3_req_wstrb;
+  logic        p0_req_last, p1_req_last, p2_req_last, p3_req_last;
+  logic        p0_rsp_valid, p1_rsp_valid, p2_rsp_valid, p3_rsp_valid;
+  logic        p0_rsp_ready, p1_rsp_ready, p2_rsp_ready, p3_rsp_ready;
+  logic [63:0] p0_rsp_rdata, p1_rsp_rdata, p2_rsp_rdata, p3_rsp_rdata;
+  logic        p0_rsp_last, p1_rsp_last, p2_rsp_last, p3_rsp_last;
+  logic        p0_rsp_write, p1_rsp_write, p2_rsp_write, p3_rsp_write;
+  logic        p0_rsp_err, p1_rsp_err, p2_rsp_err, p3_rsp_err;
+
+  // PHY
+  logic        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n;
+  logic [1:0]  phy_ba;
+  logic [12:0] phy_addr;
+  logic [31:0] phy_wdata;
+  logic [3:0]  phy_wmask;
+  logic        phy_wvalid;
+  logic [31:0] phy_rdata;
+  logic        phy_rvalid;
+
+  bit          powered_on = 1'b0;
+  realtime     core_reset_time = 0;
+  realtime     memory_reset_time = 0;
+  string       test = "workload";
+  int          seed = 1;
+  int unsigned random_state;
+
+  // Clock sources, each started at its own phase
+  initial begin
+    #0.71;
+    forever begin
+      #(core_period / 2.0);
+      clk_core_src = core_running ? !clk_core_src : 1'b0;
+    end
+  end
+
+  initial begin
+    #1.33;
+    forever begin
+      #(mem_period / 2.0);
+      clk_mem_src = mem_running ? !clk_mem_src : 1'b0;
+    end
+  end
+
+  initial begin
+    #2.97;
+    forever begin
+      #(safe_period / 2.0);
+      clk_safe = !clk_safe;
+    end
+  end
+
+  initial begin
+    #4.51;
+    forever begin
+      #(scan_period / 2.0);
+      clk_scan = scan_running ? !clk_scan : 1'b0;
+    end
+  end
+
+  chip_clock_mux u_interconnect_mux (
+    .fast        (clk_core_src),
+    .safe        (clk_safe),
+    .scan        (clk_scan),
+    .test_mode   (test_mode),
+    .select_safe (safe_active_core),
+    .clk         (clk_interconnect)
+  );
+
+  chip_clock_mux u_phy_mux (
+    .fast        (clk_mem_src),
+    .safe        (clk_safe),
+    .scan        (clk_scan),
+    .test_mode   (test_mode),
+    .select_safe (safe_active_mem),
+    .clk         (clk_phy)
+  );
+
+  dmc_top dut (
+    .clk_core_src     (clk_core_src),
+    .clk_mem_src      (clk_mem_src),
+    .clk_safe         (clk_safe),
+    .clk_scan         (clk_scan),
+    .rst_core_n       (rst_core_n),
+    .rst_mem_n        (rst_mem_n),
+    .safe_sel_core    (safe_sel_core),
+    .safe_sel_mem     (safe_sel_mem),
+    .safe_active_core (safe_active_core),
+    .safe_active_mem  (safe_active_mem),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .p0_req_valid     (p0_req_valid),
+    .p0_req_ready     (p0_req_ready),
+    .p0_req_addr      (p0_req_addr),
+    .p0_req_write     (p0_req_write),
+    .p0_req_size      (p0_req_size),
+    .p0_req_wdata     (p0_req_wdata),
+    .p0_req_wstrb     (p0_req_wstrb),
+    .p0_req_last      (p0_req_last),
+    .p0_rsp_valid     (p0_rsp_valid),
+    .p0_rsp_ready     (p0_rsp_ready),
+    .p0_rsp_rdata     (p0_rsp_rdata),
+    .p0_rsp_last      (p0_rsp_last),
+    .p0_rsp_write     (p0_rsp_write),
+    .p0_rsp_err       (p0_rsp_err),
+    .p1_req_valid     (p1_req_valid),
+    .p1_req_ready     (p1_req_ready),
+    .p1_req_addr      (p1_req_addr),
+    .p1_req_write     (p1_req_write),
+    .p1_req_size      (p1_req_size),
+    .p1_req_wdata     (p1_req_wdata),
+    .p1_req_wstrb     (p1_req_wstrb),
+    .p1_req_last      (p1_req_last),
+    .p1_rsp_valid     (p1_rsp_valid),
+    .p1_rsp_ready     (p1_rsp_ready),
+    .p1_rsp_rdata     (p1_rsp_rdata),
+    .p1_rsp_last      (p1_rsp_last),
+    .p1_rsp_write     (p1_rsp_write),
+    .p1_rsp_err       (p1_rsp_err),
+    .p2_req_valid     (p2_req_valid),
+    .p2_req_ready     (p2_req_ready),
+    .p2_req_addr      (p2_req_addr),
+    .p2_req_write     (p2_req_write),
+    .p2_req_size      (p2_req_size),
+    .p2_req_wdata     (p2_req_wdata),
+    .p2_req_wstrb     (p2_req_wstrb),
+    .p2_req_last      (p2_req_last),
+    .p2_rsp_valid     (p2_rsp_valid),
+    .p2_rsp_ready     (p2_rsp_ready),
+    .p2_rsp_rdata     (p2_rsp_rdata),
+    .p2_rsp_last      (p2_rsp_last),
+    .p2_rsp_write     (p2_rsp_write),
+    .p2_rsp_err       (p2_rsp_err),
+    .p3_req_valid     (p3_req_valid),
+    .p3_req_ready     (p3_req_ready),
+    .p3_req_addr      (p3_req_addr),
+    .p3_req_write     (p3_req_write),
+    .p3_req_size      (p3_req_size),
+    .p3_req_wdata     (p3_req_wdata),
+    .p3_req_wstrb     (p3_req_wstrb),
+    .p3_req_last      (p3_req_last),
+    .p3_rsp_valid     (p3_rsp_valid),
+    .p3_rsp_ready     (p3_rsp_ready),
+    .p3_rsp_rdata     (p3_rsp_rdata),
+    .p3_rsp_last      (p3_rsp_last),
+    .p3_rsp_write     (p3_rsp_write),
+    .p3_rsp_err       (p3_rsp_err),
+    .phy_cke          (phy_cke),
+    .phy_cs_n         (phy_cs_n),
+    .phy_ras_n        (phy_ras_n),
+    .phy_cas_n        (phy_cas_n),
+    .phy_we_n         (phy_we_n),
+    .phy_ba           (phy_ba),
+    .phy_addr         (phy_addr),
+    .phy_wdata        (phy_wdata),
+    .phy_wmask        (phy_wmask),
+    .phy_wvalid       (phy_wvalid),
+    .phy_rdata        (phy_rdata),
+    .phy_rvalid       (phy_rvalid)
+  );
+
+  port_agent #(.PORT(0)) u_port0 (
+    .clk (clk_interconnect), .rst_core_n (rst_core_n), .rst_mem_n (rst_mem_n), .safe_active (safe_active_core),
+    .req_valid (p0_req_valid), .req_ready (p0_req_ready), .req_addr (p0_req_addr), .req_write (p0_req_write),
+    .req_size (p0_req_size), .req_wdata (p0_req_wdata), .req_wstrb (p0_req_wstrb), .req_last (p0_req_last),
+    .rsp_valid (p0_rsp_valid), .rsp_ready (p0_rsp_ready), .rsp_rdata (p0_rsp_rdata), .rsp_last (p0_rsp_last),
+    .rsp_write (p0_rsp_write), .rsp_err (p0_rsp_err)
+  );
+
+  port_agent #(.PORT(1)) u_port1 (
+    .clk (clk_interconnect), .rst_core_n (rst_core_n), .rst_mem_n (rst_mem_n), .safe_active (safe_active_core),
+    .req_valid (p1_req_valid), .req_ready (p1_req_ready), .req_addr (p1_req_addr), .req_write (p1_req_write),
+    .req_size (p1_req_size), .req_wdata (p1_req_wdata), .req_wstrb (p1_req_wstrb), .req_last (p1_req_last),
+    .rsp_valid (p1_rsp_valid), .rsp_ready (p1_rsp_ready), .rsp_rdata (p1_rsp_rdata), .rsp_last (p1_rsp_last),
+    .rsp_write (p1_rsp_write), .rsp_err (p1_rsp_err)
+  );
+
+  port_agent #(.PORT(2)) u_port2 (
+    .clk (clk_interconnect), .rst_core_n (rst_core_n), .rst_mem_n (rst_mem_n), .safe_active (safe_active_core),
+    .req_valid (p2_req_valid), .req_ready (p2_req_ready), .req_addr (p2_req_addr), .req_write (p2_req_write),
+    .req_size (p2_req_size), .req_wdata (p2_req_wdata), .req_wstrb (p2_req_wstrb), .req_last (p2_req_last),
+    .rsp_valid (p2_rsp_valid), .rsp_ready (p2_rsp_ready), .rsp_rdata (p2_rsp_rdata), .rsp_last (p2_rsp_last),
+    .rsp_write (p2_rsp_write), .rsp_err (p2_rsp_err)
+  );
+
+  port_agent #(.PORT(3)) u_port3 (
+    .clk (clk_interconnect), .rst_core_n (rst_core_n), .rst_mem_n (rst_mem_n), .safe_active (safe_active_core),
+    .req_valid (p3_req_valid), .req_ready (p3_req_ready), .req_addr (p3_req_addr), .req_write (p3_req_write),
+    .req_size (p3_req_size), .req_wdata (p3_req_wdata), .req_wstrb (p3_req_wstrb), .req_last (p3_req_last),
+    .rsp_valid (p3_rsp_valid), .rsp_ready (p3_rsp_ready), .rsp_rdata (p3_rsp_rdata), .rsp_last (p3_rsp_last),
+    .rsp_write (p3_rsp_write), .rsp_err (p3_rsp_err)
+  );
+
+  phy_model u_phy (
+    .clk             (clk_phy),
+    .rst_mem_n       (rst_mem_n),
+    .safe_active_mem (safe_active_mem),
+    .phy_cke         (phy_cke),
+    .phy_cs_n        (phy_cs_n),
+    .phy_ras_n       (phy_ras_n),
+    .phy_cas_n       (phy_cas_n),
+    .phy_we_n        (phy_we_n),
+    .phy_ba          (phy_ba),
+    .phy_addr        (phy_addr),
+    .phy_wdata       (phy_wdata),
+    .phy_wmask       (phy_wmask),
+    .phy_wvalid      (phy_wvalid),
+    .phy_rdata       (phy_rdata),
+    .phy_rvalid      (phy_rvalid)
+  );
+
+  // Edges of the chip-side clocks. Procedures wait on these counters rather than on the derived
+  // clocks themselves, because Verilator can miss an event control on a gated clock in a task.
+  longint  phy_rises = 0;
+  longint  phy_falls = 0;
+  realtime phy_rise_time = 0;
+  realtime phy_period_seen = 0;
+  longint  interconnect_rises = 0;
+  realtime interconnect_rise_time = 0;
+  realtime interconnect_period_seen = 0;
+  logic [3:0] phy_watch = 4'b0111;
+  longint  phy_watch_hits = 0;
+  longint  phy_watch_fall = 0;
+
+  always @(posedge clk_phy) begin
+    phy_period_seen = $realtime - phy_rise_time;
+    phy_rise_time = $realtime;
+    phy_rises++;
+  end
+
+  always @(negedge clk_phy) begin
+    phy_falls++;
+    if (rst_mem_n && {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} == phy_watch) begin
+      phy_watch_hits++;
+      phy_watch_fall = phy_falls;
+    end
+  end
+
+  always @(posedge clk_interconnect) begin
+    interconnect_period_seen = $realtime - interconnect_rise_time;
+    interconnect_rise_time = $realtime;
+    interconnect_rises++;
+  end
+
+  // Watchdog
+  function automatic string state_summary();
+    string dram = "not initialized";
+    if (u_phy.u_sdram.initialized())
+      dram = "initialized";
+    return $sformatf("safe_active_core %b, safe_active_mem %b, DRAM %s, outstanding %0d %0d %0d %0d, ready %b%b%b%b",
+                     safe_active_core, safe_active_mem, dram,
+                     u_port0.outstanding.size(), u_port1.outstanding.size(), u_port2.outstanding.size(),
+                     u_port3.outstanding.size(), p0_req_ready, p1_req_ready, p2_req_ready, p3_req_ready);
+  endfunction
+
+  initial begin
+    forever begin
+      #1000;
+      if (longint'($time) > deadline_ns)
+        fail({"timeout waiting for ", waiting_for, " (", state_summary(), ")"});
+      if (longint'($time) > RUN_LIMIT_NS)
+        fail({"run limit reached while waiting for ", waiting_for, " (", state_summary(), ")"});
+    end
+  end
+
+  // Common steps
+  function automatic int unsigned random_below(int unsigned limit);
+    return next_random(random_state) % limit;
+  endfunction
+
+  function automatic bit all_drained();
+    return u_port0.drained() && u_port1.drained() && u_port2.drained() && u_port3.drained();
+  endfunction
+
+  task automatic power_on();
+    #1;
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    #200.37;
+    rst_mem_n = 1'b1;
+    #3.1;
+    rst_core_n = 1'b1;
+    powered_on = 1'b1;
+  endtask
+
+  // Resets seen from outside
+  always @(negedge rst_core_n)
+    core_reset_time = $realtime;
+
+  always @(negedge rst_mem_n) begin
+    memory_reset_time = $realtime;
+    if (powered_on)
+      forget_dram();
+  end
+
+  always @(negedge clk_safe) begin
+    if (powered_on && !rst_core_n && $realtime - core_reset_time > 1.0 && safe_active_core)
+      fail("safe_active_core high during the core reset");
+    if (powered_on && !rst_mem_n && $realtime - memory_reset_time > 1.0 && safe_active_mem)
+      fail("safe_active_mem high during the memory reset");
+  end
+
+  task automatic wait_initialized(string what, longint unsigned limit_ns);
+    expect_within(what, limit_ns);
+    while (!u_phy.u_sdram.initialized())
+      #100;
+    done_waiting();
+  endtask
+
+  task automatic run_traffic(real ns);
+    `EACH_PORT(auto_traffic = 1'b1)
+    #(ns);
+  endtask
+
+  task automatic drain(string what, longint unsigned limit_ns);
+    `EACH_PORT(auto_traffic = 1'b0)
+    expect_within({"every outstanding response, ", what}, limit_ns);
+    while (!all_drained())
+      #100;
+    done_waiting();
+  endtask
+
+  task automatic pulse_memory_reset();
+    rst_mem_n = 1'b0;
+    #(RESET_NS);
+    rst_mem_n = 1'b1;
+  endtask
+
+  // Returns within half a nanosecond after the falling PHY edge that sampled the command
+  task automatic wait_phy_command(logic [3:0] code, string what, longint unsigned limit_ns);
+    longint hits;
+    phy_watch = code;
+    hits = phy_watch_hits;
+    expect_within(what, limit_ns);
+    while (phy_watch_hits == hits)
+      #0.5;
+    done_waiting();
+  endtask
+
+  task automatic wait_phy_falls(longint count);
+    longint target = phy_falls + count;
+    expect_within("falling edges of the PHY clock", 10_000);
+    while (phy_falls < target)
+      #0.5;
+    done_waiting();
+  endtask
+
+  task automatic measure_period(bit phy_side, real expected);
+    longint target = (phy_side ? phy_rises : interconnect_rises) + 5;
+    real    period;
+    string  name = "the interconnect clock";
+    if (phy_side)
+      name = "the PHY clock";
+    expect_within({"edges of ", name}, 10_000);
+    while ((phy_side ? phy_rises : interconnect_rises) < target)
+      #1;
+    done_waiting();
+    period = phy_side ? phy_period_seen : interconnect_period_seen;
+    if (period < expected - 0.1 || period > expected + 0.1)
+      fail($sformatf("%s runs at %.3f ns, expected %.3f ns", name, period, expected));
+  endtask
+
+  function automatic int accepted_on(int port);
+    case (port)
+      0: return u_port0.accepted_requests;
+      1: return u_port1.accepted_requests;
+      2: return u_port2.accepted_requests;
+      default: return u_port3.accepted_requests;
+    endcase
+  endfunction
+
+  // Every byte the responses defined is in the DRAM, and nothing else was written
+  function automatic void check_dram_image();
+    int unsigned key;
+    int          compared = 0;
+    if (shadow.first(key))
+      do begin
+        logic [8:0] entry = shadow[key];
+        if (!entry[8]) begin
+          if (dram_read_byte(key) != entry[7:0])
+            fail($sformatf("DRAM byte 0x%h holds 0x%h, the responses imply 0x%h", key, dram_read_byte(key), entry[7:0]));
+          compared++;
+        end
+      end while (shadow.next(key));
+    if (dram_words.first(key))
+      do begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int unsigned address = {key[23:0], 2'(lane)};
+          if (!shadow.exists(address) && !dram_contents_lost && dram_read_byte(address) != initial_byte(address))
+            fail($sformatf("DRAM byte 0x%h was written with 0x%h but no accepted write covers it", address,
+                           dram_read_byte(address)));
+        end
+      end while (dram_words.next(key));
+    $display("DRAM image: %0d bytes compared, %0d words written", compared, dram_words.size());
+  endfunction
+
+  function automatic void report_ports();
+    $display("port 0: %0d requests, %0d error beats", u_port0.completed_requests, u_port0.error_responses);
+    $display("port 1: %0d requests, %0d error beats", u_port1.completed_requests, u_port1.error_responses);
+    $display("port 2: %0d requests, %0d error beats", u_port2.completed_requests, u_port2.error_responses);
+    $display("port 3: %0d requests, %0d error beats", u_port3.completed_requests, u_port3.error_responses);
+    $display("sdram: %0d ACT, %0d RD, %0d WR, %0d REF, %0d MRS, refresh debt peak %0d",
+             u_phy.u_sdram.activate_count, u_phy.u_sdram.read_count, u_phy.u_sdram.write_count,
+             u_phy.u_sdram.refresh_count, u_phy.u_sdram.mode_set_count, u_phy.u_sdram.refresh_debt_peak);
+  endfunction
+
+  task automatic finish_run(longint unsigned drain_ns = 300_000);
+    drain("the end of the run", drain_ns);
+    check_dram_image();
+    report_ports();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Configuration packets on port 0
+  function automatic logic [63:0] timing_word(timing_t timing);
+    return {30'b0, 2'(timing.cl), 4'(timing.mrd), 4'(timing.rfc), 4'(timing.wr), 4'(timing.rrd), 4'(timing.rc),
+            4'(timing.ras), 4'(timing.rp), 4'(timing.rcd)};
+  endfunction
+
+  function automatic timing_t slower_of(timing_t one, timing_t other);
+    timing_t result;
+    result.rcd = one.rcd < other.rcd ? one.rcd : other.rcd;
+    result.rp = one.rp < other.rp ? one.rp : other.rp;
+    result.ras = one.ras < other.ras ? one.ras : other.ras;
+    result.rc = one.rc < other.rc ? one.rc : other.rc;
+    result.rrd = one.rrd < other.rrd ? one.rrd : other.rrd;
+    result.wr = one.wr < other.wr ? one.wr : other.wr;
+    result.rfc = one.rfc < other.rfc ? one.rfc : other.rfc;
+    result.mrd = one.mrd < other.mrd ? one.mrd : other.mrd;
+    result.cl = other.cl;
+    return result;
+  endfunction
+
+  function automatic void push_config(logic [31:0] addr, logic [1:0] size, logic [63:0] words [4], logic [7:0] strobes [4]);
+    int beats = request_bytes(size) / 8;
+    for (int number = 0; number < beats; number++) begin
+      beat_t beat = '0;
+      beat.write = 1'b1;
+      beat.last = number == beats - 1;
+      beat.size = size;
+      beat.addr = addr;
+      beat.wdata = words[number];
+      beat.wstrb = strobes[number];
+      u_port0.push_beat(beat);
+    end
+  endfunction
+
+  // The contract tightens only once the response shows the barrier has passed
+  task automatic configure_timing(timing_t timing, logic [63:0] refresh_word, bit write_refresh, string what);
+    logic [63:0] words [4];
+    logic [7:0]  strobes [4];
+    int          responses = u_port0.config_responses;
+    words = '{timing_word(timing), refresh_word, 64'h0, 64'h0};
+    strobes = '{8'hFF, write_refresh ? 8'hFF : 8'h00, 8'h00, 8'h00};
+    u_phy.u_sdram.contract = slower_of(u_phy.u_sdram.contract, timing);
+    u_phy.u_sdram.contract_exact = 1'b0;
+    push_config(32'h8000_0000, 2'd0, words, strobes);
+    expect_within({"the response to ", what}, 100_000);
+    while (u_port0.config_responses == responses)
+      #100;
+    done_waiting();
+    u_phy.u_sdram.contract = timing;
+    u_phy.u_sdram.contract_exact = 1'b1;
+    if (u_phy.u_sdram.cas_latency != timing.cl)
+      fail($sformatf("%s answered while the SDRAM mode register holds CL %0d", what, u_phy.u_sdram.cas_latency));
+    $display("[%0t] %s in effect", $time, what);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    longint start_cycle, start_reads, cycles, reads;
+    longint unsigned start_ns;
+    real    interval;
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    u_port0.stream_reads = 1'b1;
+    u_port0.auto_traffic = 1'b1;
+    expect_within("the first read of the stream", 20_000);
+    while (u_phy.u_sdram.read_count == 0)
+      #100;
+    done_waiting();
+
+    // two forced refresh windows at the default configuration fit in the window
+    expect_within("the end of the measurement window", 200_000);
+    #20_000;
+    start_cycle = u_phy.u_sdram.cycle;
+    start_reads = u_phy.u_sdram.read_count;
+    start_ns = longint'($time);
+    u_phy.u_sdram.longest_refresh_run = 0;
+    #(12_000 * mem_period);
+    cycles = u_phy.u_sdram.cycle - start_cycle;
+    reads = u_phy.u_sdram.read_count - start_reads;
+    if (u_phy.u_sdram.longest_refresh_run < 2)
+      fail("the measurement window holds no forced refresh window");
+    interval = 2.0 * real'(cycles) / real'(reads);
+    $display("stream: %0d memory clocks, %0d reads, longest refresh run %0d", cycles, reads,
+             u_phy.u_sdram.longest_refresh_run);
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    $display("FIGURE workload_end_ns %0d", longint'($time));
+    $display("FIGURE read64_interval_clocks %.2f", interval);
+    u_port0.auto_traffic = 1'b0;
+    u_port0.stream_reads = 1'b0;
+    finish_run();
+  endtask
+
+  task automatic run_vectors(string run, int ready_percent);
+    int beats = 0;
+    power_on();
+    beats += u_port0.load_vectors(run);
+    beats += u_port1.load_vectors(run);
+    beats += u_port2.load_vectors(run);
+    beats += u_port3.load_vectors(run);
+    $display("%s: %0d request beats from the reference model", run, beats);
+    `EACH_PORT(ready_percent = ready_percent)
+    wait_initialized("DRAM initialization", 150_000);
+    drain({run, " traffic"}, 600_000);
+    if (u_port0.expected.size() + u_port1.expected.size() + u_port2.expected.size() + u_port3.expected.size() != 0)
+      fail("fewer response beats than the reference model expects");
+    finish_run();
+  endtask
+
+  task automatic run_config();
+    timing_t cl2 = TIMING_DEFAULT;
+    timing_t slow;
+    logic [63:0] refresh_default = {48'b0, 4'd8, 12'd750};
+    logic [63:0] refresh_short = {48'b0, 4'd4, 12'd400};
+    logic [63:0] words [4];
+    logic [7:0]  strobes [4];
+    int          responses;
+    longint      mode_sets;
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    mode_sets = u_phy.u_sdram.mode_set_count;
+    `EACH_PORT(ready_percent = 85)
+    u_port1.auto_traffic = 1'b1;
+    u_port2.auto_traffic = 1'b1;
+    u_port3.auto_traffic = 1'b1;
+    repeat (40)
+      u_port0.push_random_request();
+    #10_000;
+
+    cl2.cl = 2;
+    configure_timing(cl2, refresh_default, 1'b0, "CAS latency 2");
+    repeat (40)
+      u_port0.push_random_request();
+    #10_000;
+
+    slow = '{rcd: 3, rp: 3, ras: 6, rc: 9, rrd: 3, wr: 3, rfc: 8, mrd: 3, cl: 2};
+    configure_timing(slow, refresh_default, 1'b0, "slower timing");
+    repeat (40)
+      u_port0.push_random_request();
+    #10_000;
+
+    // refresh window and credits in one packet of all four registers, CFG0 left alone
+    responses = u_port0.config_responses;
+    words = '{64'h0, refresh_short, 64'd256, 64'h0408_1020};
+    strobes = '{8'h00, 8'hFF, 8'h03, 8'h0F};
+    push_config(32'h8000_0000, 2'd1, words, strobes);
+    expect_within("the response to the refresh and credit packet", 100_000);
+    while (u_port0.config_responses == responses)
+      #100;
+    done_waiting();
+    u_phy.u_sdram.restart_contract_refresh(4000.0, 4);
+    repeat (40)
+      u_port0.push_random_request();
+    #15_000;
+
+    configure_timing(TIMING_DEFAULT, refresh_default, 1'b1, "default timing and CAS latency 3");
+    u_phy.u_sdram.restart_contract_refresh(7500.0, 8);
+    repeat (40)
+      u_port0.push_random_request();
+    #10_000;
+    if (u_phy.u_sdram.mode_set_count != mode_sets + 2)
+      fail($sformatf("%0d mode register sets after initialization, the two CAS latency changes need one each",
+                     u_phy.u_sdram.mode_set_count - mode_sets));
+    finish_run();
+  endtask
+
+  // Known data in each port's own area, away from the random traffic
+  task automatic write_reference_data();
+    for (int number = 0; number < 4; number++) begin
+      u_port0.push_write(32'h0002_0000 + 128 * number, 2'd3);
+      u_port1.push_write(32'h0102_0000 + 128 * number, 2'd3);
+      u_port2.push_write(32'h0202_0000 + 128 * number, 2'd3);
+      u_port3.push_write(32'h0302_0000 + 128 * number, 2'd3);
+    end
+    drain("the reference data", 200_000);
+  endtask
+
+  task automatic read_reference_data();
+    for (int number = 0; number < 4; number++) begin
+      u_port0.push_read(32'h0002_0000 + 128 * number, 2'd3);
+      u_port1.push_read(32'h0102_0000 + 128 * number, 2'd3);
+      u_port2.push_read(32'h0202_0000 + 128 * number, 2'd3);
+      u_port3.push_read(32'h0302_0000 + 128 * number, 2'd3);
+    end
+    drain("the reference data read back", 300_000);
+  endtask
+
+  // Each burst of a write that a core reset dropped is in the DRAM completely or not at all, and a
+  // write dropped before its last beat is not there at all. Bytes that two dropped writes share are
+  // not judged. Afterwards the expected image takes what the DRAM holds.
+  function automatic void check_dropped_bursts();
+    int coverage [int unsigned];
+    foreach (dropped_bursts[index])
+      for (int offset = 0; offset < 32; offset++)
+        if (dropped_bursts[index].strobes[offset]) begin
+          int unsigned address = dropped_bursts[index].block + offset;
+          coverage[address] = coverage.exists(address) ? coverage[address] + 1 : 1;
+        end
+
+    foreach (dropped_bursts[index]) begin
+      dropped_burst_t burst = dropped_bursts[index];
+      int written = 0;
+      int kept = 0;
+      for (int offset = 0; offset < 32; offset++) begin
+        int unsigned address = burst.block + offset;
+        logic [7:0] value = dram_read_byte(address);
+        if (!burst.strobes[offset])
+          continue;
+        if (coverage[address] == 1 && !burst.previous[offset][8] && burst.previous[offset][7:0] != burst.written[offset]) begin
+          if (value == burst.written[offset])
+            written++;
+          else if (value == burst.previous[offset][7:0])
+            kept++;
+          else
+            fail($sformatf("byte 0x%h of a write dropped by the core reset holds 0x%h, neither the old 0x%h nor the new 0x%h",
+                           address, value, burst.previous[offset][7:0], burst.written[offset]));
+        end
+        shadow_write(address, value);
+      end
+      if (written > 0 && kept > 0)
+        fail($sformatf("the burst at 0x%h of a write dropped by the core reset was written in part, %0d bytes new and %0d old",
+                       burst.block, written, kept));
+      if (written > 0 && !burst.may_be_written)
+        fail($sformatf("a write dropped by the core reset before its last beat reached the DRAM at 0x%h", burst.block));
+    end
+    $display("[%0t] %0d bursts of dropped writes checked", $time, dropped_bursts.size());
+    dropped_bursts.delete();
+  endfunction
+
+  function automatic int completed_total();
+    return u_port0.completed_requests + u_port1.completed_requests + u_port2.completed_requests + u_port3.completed_requests;
+  endfunction
+
+  task automatic wait_acceptance(int port);
+    int accepted = accepted_on(port);
+    expect_within($sformatf("a request on port %0d to time a reset from", port), 50_000);
+    while (accepted_on(port) == accepted)
+      #0.5;
+    done_waiting();
+  endtask
+
+  // A core reset at the minimum length with accesses offered in the first clock after it
+  task automatic core_reset_with_first_access();
+    int done [4];
+    done = '{u_port0.completed_requests, u_port1.completed_requests, u_port2.completed_requests, u_port3.completed_requests};
+    `EACH_PORT(auto_traffic = 1'b0)
+    rst_core_n = 1'b0;
+    #1;
+    u_port0.push_read(32'h0002_0000, 2'd3);
+    u_port1.push_write(32'h0102_0000, 2'd2);
+    u_port2.push_read(32'h0202_0040, 2'd1);
+    u_port3.push_write(32'h0302_0010, 2'd0, 0, 1'b1);
+    #(RESET_NS - 1.0);
+    rst_core_n = 1'b1;
+    expect_within("the first accesses after the core reset", 100_000);
+    while (u_port0.completed_requests == done[0] || u_port1.completed_requests == done[1] ||
+           u_port2.completed_requests == done[2] || u_port3.completed_requests == done[3])
+      #100;
+    done_waiting();
+    check_dropped_bursts();
+  endtask
+
+  // Resets are stepped through each clock of a pointer transfer, from the acceptance of a request
+  // through the FIFO push and the pointer's synchronizer, at a new phase of both clocks each time
+  function automatic real step_offset(int step);
+    return step * (core_period * 1.13 + 0.71) + 0.37;
+  endfunction
+
+  task automatic run_core_reset();
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 80)
+    write_reference_data();
+    for (int step = 0; step < 8; step++) begin
+      run_traffic(4_000 + random_below(4_000));
+      wait_acceptance(step % 4);
+      #(step_offset(step));
+      $display("[%0t] core reset, %.2f ns after an acceptance on port %0d", $time, step_offset(step), step % 4);
+      core_reset_with_first_access();
+    end
+    run_traffic(10_000);
+    drain("traffic after the core resets", 100_000);
+    read_reference_data();
+    finish_run();
+  endtask
+
+  task automatic run_memory_reset();
+    int read_errors;
+    int write_errors;
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 80)
+
+    // one reset in each beat of a write burst, the WR clock counted as beat 0
+    for (int beat = 0; beat < 8; beat++) begin
+      run_traffic(3_000 + random_below(3_000));
+      wait_phy_command(4'b0100, "a WR to land a memory reset in", 50_000);
+      wait_phy_falls(beat);
+      #1.13;
+      $display("[%0t] memory reset in beat %0d of a write burst", $time, beat);
+      pulse_memory_reset();
+      wait_initialized("DRAM initialization after a memory reset", 150_000);
+    end
+
+    // one at the largest refresh debt, just after the first REF of a forced window. Reads streamed
+    // on every port keep the command FIFO busy, so the controller postpones every refresh it can.
+    `EACH_PORT(auto_traffic = 1'b0)
+    `EACH_PORT(ready_percent = 100)
+    u_port0.stream_address = 32'h0004_0000;
+    u_port1.stream_address = 32'h0104_0000;
+    u_port2.stream_address = 32'h0204_0000;
+    u_port3.stream_address = 32'h0304_0000;
+    `EACH_PORT(stream_reads = 1'b1)
+    `EACH_PORT(auto_traffic = 1'b1)
+    expect_within("a refresh debt of seven", 120_000);
+    while (u_phy.u_sdram.refresh_debt < 7)
+      #100;
+    done_waiting();
+    wait_phy_command(4'b0001, "a forced refresh", 20_000);
+    wait_phy_falls(1);
+    #1.13;
+    $display("[%0t] memory reset after the first REF of a forced window", $time);
+    pulse_memory_reset();
+    `EACH_PORT(stream_reads = 1'b0)
+    `EACH_PORT(ready_percent = 80)
+    wait_initialized("DRAM initialization after a memory reset", 150_000);
+
+    // a write cut between its beats and a read cut while its response is held
+    run_traffic(3_000);
+    u_port1.auto_traffic = 1'b0;
+    u_port2.auto_traffic = 1'b0;
+    expect_within("ports 1 and 2 to empty", 100_000);
+    while (!u_port1.drained() || !u_port2.drained())
+      #100;
+    done_waiting();
+    read_errors = u_port1.reset_error_beats;
+    write_errors = u_port2.reset_error_beats;
+    u_port1.push_read(32'h0102_0000, 2'd3);
+    u_port1.hold_next_offer = 1'b1;
+    expect_within("the read response to hold", 50_000);
+    while (!u_port1.offer_held)
+      #10;
+    done_waiting();
+    u_port2.push_write(32'h0202_0080, 2'd3, 0, 1'b0, 6, 255);
+    expect_within("the write to stall between its beats", 50_000);
+    while (u_port2.frame_state != u_port2.WRITE_DATA || u_port2.gap_left < 100)
+      #10;
+    done_waiting();
+    $display("[%0t] memory reset with a read response held and a write between beats", $time);
+    pulse_memory_reset();
+    #2_000;
+    u_port1.hold_response = 1'b0;
+    u_port1.offer_held = 1'b0;
+    wait_initialized("DRAM initialization after a memory reset", 150_000);
+    drain("the cut requests", 100_000);
+    if (u_port1.reset_error_beats == read_errors)
+      fail("the read held across the memory reset got no error beats");
+    if (u_port2.reset_error_beats == write_errors)
+      fail("the write cut by the memory reset was not answered with an error");
+
+    run_traffic(5_000);
+    drain("traffic after the memory resets", 100_000);
+    write_reference_data();
+    read_reference_data();
+    finish_run();
+  endtask
+
+  // Both resets together, and overlapping with either one first
+  task automatic run_both_resets();
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 75)
+    for (int step = 0; step < 6; step++) begin
+      real stagger = 13.37 + 4.1 * step;
+      run_traffic(3_000 + random_below(5_000));
+      wait_acceptance(step % 4);
+      #(step_offset(step));
+      `EACH_PORT(auto_traffic = 1'b0)
+      case (step % 3)
+        0: begin
+          $display("[%0t] both resets together", $time);
+          rst_core_n = 1'b0;
+          rst_mem_n = 1'b0;
+          #(RESET_NS);
+          rst_core_n = 1'b1;
+          rst_mem_n = 1'b1;
+        end
+        1: begin
+          $display("[%0t] core reset, memory reset %.2f ns later", $time, stagger);
+          rst_core_n = 1'b0;
+          #(stagger);
+          rst_mem_n = 1'b0;
+          #(RESET_NS - stagger);
+          rst_core_n = 1'b1;
+          #(stagger);
+          rst_mem_n = 1'b1;
+        end
+        default: begin
+          $display("[%0t] memory reset, core reset %.2f ns later", $time, stagger);
+          rst_mem_n = 1'b0;
+          #(stagger);
+          rst_core_n = 1'b0;
+          #(RESET_NS - stagger);
+          rst_mem_n = 1'b1;
+          #(stagger);
+          rst_core_n = 1'b1;
+        end
+      endcase
+      dropped_bursts.delete();
+      wait_initialized("DRAM initialization after both resets", 150_000);
+    end
+    run_traffic(10_000);
+    drain("traffic after the resets", 100_000);
+    write_reference_data();
+    read_reference_data();
+    finish_run();
+  endtask
+
+  task automatic run_safe();
+    safe_sel_core = 1'b1;
+    safe_sel_mem = 1'b1;
+    power_on();
+    expect_within("safe_active_core and safe_active_mem after the power-on reset", 10_000);
+    while (!safe_active_core || !safe_active_mem)
+      #10;
+    done_waiting();
+    measure_period(1'b0, safe_period);
+    measure_period(1'b1, safe_period);
+    wait_initialized("DRAM initialization in safe mode", 300_000);
+    `EACH_PORT(ready_percent = 80)
+    write_reference_data();
+    run_traffic(20_000);
+    $display("[%0t] core reset in safe mode", $time);
+    core_reset_with_first_access();
+    run_traffic(20_000);
+    drain("traffic after the core reset", 100_000);
+    read_reference_data();
+    finish_run();
+  endtask
+
+  // Switches under traffic. Going to clk_safe, one port holds an offered response beat with
+  // rsp_ready low for 60 core clocks after the select rises, so the core must wait for it.
+  task automatic switch_roots(bit core, bit memory, bit safe, int hold_port);
+    real   started;
+    string roots = "memory root";
+    string source = "the fast source";
+    if (safe)
+      source = "clk_safe";
+    if (core && memory)
+      roots = "core and memory roots";
+    else if (core)
+      roots = "core root";
+    if (safe && core) begin
+      case (hold_port)
+        0: u_port0.hold_next_offer = 1'b1;
+        1: u_port1.hold_next_offer = 1'b1;
+        2: u_port2.hold_next_offer = 1'b1;
+        default: u_port3.hold_next_offer = 1'b1;
+      endcase
+      expect_within("a response beat to hold across the switch", 20_000);
+      while (!(u_port0.offer_held || u_port1.offer_held || u_port2.offer_held || u_port3.offer_held))
+        #10;
+      done_waiting();
+    end
+    started = $realtime;
+    if (core)
+      safe_sel_core = safe;
+    #3.3;
+    if (memory)
+      safe_sel_mem = safe;
+    if (safe && core) begin
+      #(60 * core_period);
+      `EACH_PORT(hold_response = 1'b0)
+      `EACH_PORT(offer_held = 1'b0)
+    end
+    expect_within($sformatf("the switch of the %s to %s", roots, source), 20_000);
+    while (core && safe_active_core != safe || memory && safe_active_mem != safe)
+      #10;
+    done_waiting();
+    $display("[%0t] %s on %s after %.1f ns", $time, roots, source, $realtime - started);
+    if (core)
+      measure_period(1'b0, safe ? safe_period : core_period);
+    if (memory)
+      measure_period(1'b1, safe ? safe_period : mem_period);
+  endtask
+
+  task automatic run_switch();
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 85)
+    write_reference_data();
+    for (int round = 0; round < 2; round++) begin
+      run_traffic(10_000);
+      switch_roots(1'b1, 1'b1, 1'b1, round + 1);
+      run_traffic(10_000);
+      switch_roots(1'b1, 1'b1, 1'b0, 0);
+    end
+    run_traffic(5_000);
+    switch_roots(1'b1, 1'b0, 1'b1, 3);
+    run_traffic(5_000);
+    switch_roots(1'b1, 1'b0, 1'b0, 0);
+    run_traffic(5_000);
+    switch_roots(1'b0, 1'b1, 1'b1, 0);
+    run_traffic(5_000);
+    switch_roots(1'b0, 1'b1, 1'b0, 0);
+    run_traffic(5_000);
+    drain("traffic after the switches", 100_000);
+    read_reference_data();
+    finish_run();
+  endtask
+
+  task automatic run_capture();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_running = 1'b1;
+    u_phy.u_sdram.refresh_check = 1'b0;
+    `EACH_PORT(response_timeout_ns = 800_000)
+    power_on();
+    measure_period(1'b1, scan_period);
+    wait_initialized("DRAM initialization on clk_scan", 600_000);
+    for (int number = 0; number < 2; number++) begin
+      u_port0.push_write(32'h0000_0100 + 64 * number, 2'd2);
+      u_port1.push_write(32'h0100_0100 + 64 * number, 2'd2, 0, 1'b1);
+      u_port2.push_write(32'h0200_0100 + 32 * number, 2'd1);
+      u_port3.push_write(32'h0300_0100 + 16 * number, 2'd0, 0, 1'b1);
+    end
+    for (int number = 0; number < 2; number++) begin
+      u_port0.push_read(32'h0000_0100 + 64 * number, 2'd2);
+      u_port1.push_read(32'h0100_0100 + 64 * number, 2'd2);
+      u_port2.push_read(32'h0200_0100 + 32 * number, 2'd1);
+      u_port3.push_read(32'h0300_0100 + 16 * number, 2'd0);
+    end
+    finish_run(200_000);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    u_port0.random_state = 32'h1000_0001 ^ seed * 32'h0001_0003;
+    u_port1.random_state = 32'h2000_0002 ^ seed * 32'h0001_0005;
+    u_port2.random_state = 32'h3000_0003 ^ seed * 32'h0001_0007;
+    u_port3.random_state = 32'h4000_0004 ^ seed * 32'h0001_0009;
+    $display("run %s, seed %0d, clk_core_src period %.4f ns", test, seed, core_period);
+
+    case (test)
+      "workload":    run_workload();
+      "mixed":       run_vectors($sformatf("mixed_s%0d", seed), 70);
+      "errors":      run_vectors("errors", 80);
+      "config":      run_config();
+      "core_reset":  run_core_reset();
+      "mem_reset":   run_memory_reset();
+      "both_resets": run_both_resets();
+      "safe":        run_safe();
+      "switch":      run_switch();
+      "capture":     run_capture();
+      default:       fail({"unknown run ", test});
+    endcase
+  end
+
+endmodule
