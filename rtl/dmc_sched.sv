@@ -77,12 +77,12 @@ module dmc_sched
   endfunction
 
   // One-hot of the oldest requester. older[i][j] is set when bank i's burst entered before bank j's.
-  function automatic logic [3:0] oldest(input logic [3:0] request, input logic [3:0][3:0] older);
+  function automatic logic [3:0] oldest(input logic [3:0] request, input logic [15:0] older);
     logic [3:0] pick;
     for (int i = 0; i < 4; i++) begin
       pick[i] = request[i];
       for (int j = 0; j < 4; j++) begin
-        if (j != i && request[j] && older[j][i]) begin
+        if (j != i && request[j] && older[4*j+i]) begin
           pick[i] = 1'b0;
         end
       end
@@ -103,7 +103,7 @@ module dmc_sched
   logic [3:0][4:0]   slot_of;
   logic [3:0][12:0]  row_of;
   logic [3:0][5:0]   column_of;
-  logic [3:0][3:0]   older;
+  logic [15:0]       older;
 
   // A counter holds the clocks still to wait, so zero means legal. A command loads it with its
   // limit minus one.
@@ -291,8 +291,8 @@ module dmc_sched
         column_of[b] <= cf_head.payload.burst.column;
         for (int j = 0; j < 4; j++) begin
           if (j != b) begin
-            older[b][j] <= 1'b0;
-            older[j][b] <= 1'b1;
+            older[4*b+j] <= 1'b0;
+            older[4*j+b] <= 1'b1;
           end
         end
       end
@@ -392,7 +392,7 @@ module dmc_sched
           if (seq_pall) begin
             cmd_wait   <= minus_one(timing.t_rp);
             init_count <= INIT_REFRESHES;
-            seq        <= init_busy ? SEQ_REF : SEQ_MRS;
+            seq        <= seq_t'(init_busy ? SEQ_REF : SEQ_MRS);
           end
         end
 

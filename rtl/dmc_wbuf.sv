@@ -64,18 +64,27 @@ module dmc_wbuf (
   logic [1:0] pick_odd;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      pick_odd[k] = wb_wr_valid[2 * k + 1] && (!wb_wr_valid[2 * k] || !odd_last[k]);
-      wb_wr_ready[2 * k]     = wb_wr_valid[2 * k] && !pick_odd[k];
-      wb_wr_ready[2 * k + 1] = pick_odd[k];
+    pick_odd[0] = wb_wr_valid[1] && (!wb_wr_valid[0] || !odd_last[0]);
+    wb_wr_ready[0] = wb_wr_valid[0] && !pick_odd[0];
+    wb_wr_ready[1] = pick_odd[0];
 
-      wb_a_en[2 * k]     = wb_wr_valid[2 * k] || wb_wr_valid[2 * k + 1];
-      wb_a_en[2 * k + 1] = wb_a_en[2 * k];
-      wb_a_addr[2 * k]     = pick_odd[k] ? {1'b1, wb_wr_row[2 * k + 1]} : {1'b0, wb_wr_row[2 * k]};
-      wb_a_addr[2 * k + 1] = wb_a_addr[2 * k];
-      wb_a_wdata[2 * k]     = pick_odd[k] ? wb_wr_data[2 * k + 1][31:0] : wb_wr_data[2 * k][31:0];
-      wb_a_wdata[2 * k + 1] = pick_odd[k] ? wb_wr_data[2 * k + 1][63:32] : wb_wr_data[2 * k][63:32];
-    end
+    wb_a_en[0] = wb_wr_valid[0] || wb_wr_valid[1];
+    wb_a_en[1] = wb_a_en[0];
+    wb_a_addr[0] = pick_odd[0] ? {1'b1, wb_wr_row[1]} : {1'b0, wb_wr_row[0]};
+    wb_a_addr[1] = wb_a_addr[0];
+    wb_a_wdata[0] = pick_odd[0] ? wb_wr_data[1][31:0] : wb_wr_data[0][31:0];
+    wb_a_wdata[1] = pick_odd[0] ? wb_wr_data[1][63:32] : wb_wr_data[0][63:32];
+
+    pick_odd[1] = wb_wr_valid[3] && (!wb_wr_valid[2] || !odd_last[1]);
+    wb_wr_ready[2] = wb_wr_valid[2] && !pick_odd[1];
+    wb_wr_ready[3] = pick_odd[1];
+
+    wb_a_en[2] = wb_wr_valid[2] || wb_wr_valid[3];
+    wb_a_en[3] = wb_a_en[2];
+    wb_a_addr[2] = pick_odd[1] ? {1'b1, wb_wr_row[3]} : {1'b0, wb_wr_row[2]};
+    wb_a_addr[3] = wb_a_addr[2];
+    wb_a_wdata[2] = pick_odd[1] ? wb_wr_data[3][31:0] : wb_wr_data[2][31:0];
+    wb_a_wdata[3] = pick_odd[1] ? wb_wr_data[3][63:32] : wb_wr_data[2][63:32];
   end
 
   assign wb_a_we = 4'hF;

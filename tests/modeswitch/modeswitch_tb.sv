@@ -1,0 +1,558 @@
+// Full-rate to safe and back, twice on each domain, under traffic on all four ports
+`timescale 1ns/1ps
+
+`ifndef CORE_ROOT
+`define CORE_ROOT dut.clk_core
+`endif
+`ifndef MEM_ROOT
+`define MEM_ROOT dut.clk_mem
+`endif
+
+module modeswitch_tb;
+
+  import modeswitch_pkg::*;
+
+  localparam realtime CORE_HALF = 3.571;
+  localparam realtime MEM_HALF = 5.0;
+  localparam realtime SAFE_HALF = 10.0;
+  localparam realtime SCAN_HALF = 20.0;
+  localparam realtime SWITCH_TIMEOUT = 20000.0;
+  localparam realtime DRAIN_TIMEOUT = 100000.0;
+
+  integer seed;
+  integer first_seed;
+  integer switches;
+  string  fault;
+  logic   fault_early_interconnect;
+  logic   fault_early_phy;
+  logic   fault_lost_response;
+  logic   fault_root_glitch;
+
+  // Faults for the self-test of the checks: the chip muxes follow the select instead of our
+  // status, a response beat is hidden from its master, or a runt pulse is forced onto a root.
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("switches=%d", switches)) switches = 4;
+    if (!$value$plusargs("fault=%s", fault)) fault = "none";
+    first_seed = seed;
+    fault_early_interconnect = fault == "early_interconnect";
+    fault_early_phy = fault == "early_phy";
+    fault_lost_response = fault == "lost_response";
+    fault_root_glitch = fault == "root_glitch";
+  end
+
+  function automatic integer random_range(input integer low, input integer high);
+    integer value;
+    value = $random(seed);
+    if (value < 0) value = -value;
+    return low + value % (high - low + 1);
+  endfunction
+
+  // Sources at random phases
+  logic clk_core_src = 1'b0;
+  logic clk_mem_src = 1'b0;
+  logic clk_safe = 1'b0;
+  logic clk_scan = 1'b0;
+
+  initial begin
+    #(1.0 + random_range(0, 7142) / 1000.0);
+    forever #(CORE_HALF) clk_core_src = !clk_core_src;
+  end
+
+  initial begin
+    #(1.0 + random_range(0, 10000) / 1000.0);
+    forever #(MEM_HALF) clk_mem_src = !clk_mem_src;
+  end
+
+  initial begin
+    #(1.0 + random_range(0, 20000) / 1000.0);
+    forever #(SAFE_HALF) clk_safe = !clk_safe;
+  end
+
+  always #(SCAN_HALF) clk_scan = !clk_scan;
+
+  // Resets and selects
+  logic rst_core_n = 1'b1;
+  logic rst_mem_n = 1'b1;
+  logic chip_rst_n = 1'b1;
+  logic safe_sel_core = 1'b0;
+  logic safe_sel_mem = 1'b0;
+  logic safe_active_core;
+  logic safe_active_mem;
+  logic [7:0] scan_out;
+
+  // Chip clock muxes, each following our status output
+  logic clk_interconnect;
+  logic clk_phy;
+
+  chip_clock_mux interconnect_mux (
+    .clk_fast (clk_core_src),
+    .clk_safe (clk_safe),
+    .rst_n    (chip_rst_n),
+    .select   (fault_early_interconnect ? safe_sel_core : safe_active_core),
+    .clk_out  (clk_interconnect)
+  );
+
+  chip_clock_mux phy_mux (
+    .clk_fast (clk_mem_src),
+    .clk_safe (clk_safe),
+    .rst_n    (chip_rst_n),
+    .select   (fault_early_phy ? safe_sel_mem : safe_active_mem),
+    .clk_out  (clk_phy)
+  );
+
+  // Port masters on the interconnect clock
+  logic        traffic = 1'b0;
+  logic        sweep = 1'b0;
+  logic        stall_response [0:3];
+  logic        req_valid [0:3];
+  logic        req_ready [0:3];
+  logic [31:0] req_addr [0:3];
+  logic        req_write [0:3];
+  logic [1:0]  req_size [0:3];
+  logic [63:0] req_wdata [0:3];
+  logic [7:0]  req_wstrb [0:3];
+  logic        req_last [0:3];
+  logic        rsp_valid [0:3];
+  logic        rsp_valid_seen [0:3];
+  logic        hide_response = 1'b0;
+  logic        rsp_ready [0:3];
+  logic [63:0] rsp_rdata [0:3];
+  logic        rsp_last [0:3];
+  logic        rsp_write [0:3];
+  logic        rsp_err [0:3];
+  integer      accepted [0:3];
+  integer      completed [0:3];
+  logic        sweep_done [0:3];
+
+  initial begin
+    for (int port = 0; port < 4; port++) stall_response[port] = 1'b0;
+  end
+
+  always @* begin
+    for (int port = 0; port < 4; port++) rsp_valid_seen[port] = rsp_valid[port] && !(hide_response && port == 2);
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : ports
+    port_master #(
+      .PORT (port)
+    ) master (
+      .clk            (clk_interconnect),
+      .rst_n          (rst_core_n),
+      .enable         (traffic),
+      .sweep          (sweep),
+      .stall_response (stall_response[port]),
+      .req_valid      (req_valid[port]),
+      .req_ready      (req_ready[port]),
+      .req_addr       (req_addr[port]),
+      .req_write      (req_write[port]),
+      .req_size       (req_size[port]),
+      .req_wdata      (req_wdata[port]),
+      .req_wstrb      (req_wstrb[port]),
+      .req_last       (req_last[port]),
+      .rsp_valid      (rsp_valid_seen[port]),
+      .rsp_ready      (rsp_ready[port]),
+      .rsp_rdata      (rsp_rdata[port]),
+      .rsp_last       (rsp_last[port]),
+      .rsp_write      (rsp_write[port]),
+      .rsp_err        (rsp_err[port]),
+      .accepted       (accepted[port]),
+      .completed      (completed[port]),
+      .sweep_done     (sweep_done[port])
+    );
+  end
+
+  // PHY and DRAM on the PHY clock
+  logic        phy_cke;
+  logic        phy_cs_n;
+  logic        phy_ras_n;
+  logic        phy_cas_n;
+  logic        phy_we_n;
+  logic [1:0]  phy_ba;
+  logic [12:0] phy_addr;
+  logic [31:0] phy_wdata;
+  logic [3:0]  phy_wmask;
+  logic        phy_wvalid;
+  logic [31:0] phy_rdata;
+  logic        phy_rvalid;
+  logic        checking = 1'b0;
+
+  sdram_model dram (
+    .clk        (clk_phy),
+    .rst_mem_n  (rst_mem_n),
+    .enable     (checking),
+    .phy_cke    (phy_cke),
+    .phy_cs_n   (phy_cs_n),
+    .phy_ras_n  (phy_ras_n),
+    .phy_cas_n  (phy_cas_n),
+    .phy_we_n   (phy_we_n),
+    .phy_ba     (phy_ba),
+    .phy_addr   (phy_addr),
+    .phy_wdata  (phy_wdata),
+    .phy_wmask  (phy_wmask),
+    .phy_wvalid (phy_wvalid),
+    .phy_rdata  (phy_rdata),
+    .phy_rvalid (phy_rvalid)
+  );
+
+  // Design under test
+  dmc_top dut (
+    .clk_core_src     (clk_core_src),
+    .clk_mem_src      (clk_mem_src),
+    .clk_safe         (clk_safe),
+    .clk_scan         (clk_scan),
+    .rst_core_n       (rst_core_n),
+    .rst_mem_n        (rst_mem_n),
+    .safe_sel_core    (safe_sel_core),
+    .safe_sel_mem     (safe_sel_mem),
+    .safe_active_core (safe_active_core),
+    .safe_active_mem  (safe_active_mem),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out),
+    .p0_req_valid     (req_valid[0]),
+    .p0_req_ready     (req_ready[0]),
+    .p0_req_addr      (req_addr[0]),
+    .p0_req_write     (req_write[0]),
+    .p0_req_size      (req_size[0]),
+    .p0_req_wdata     (req_wdata[0]),
+    .p0_req_wstrb     (req_wstrb[0]),
+    .p0_req_last      (req_last[0]),
+    .p0_rsp_valid     (rsp_valid[0]),
+    .p0_rsp_ready     (rsp_ready[0]),
+    .p0_rsp_rdata     (rsp_rdata[0]),
+    .p0_rsp_last      (rsp_last[0]),
+    .p0_rsp_write     (rsp_write[0]),
+    .p0_rsp_err       (rsp_err[0]),
+    .p1_req_valid     (req_valid[1]),
+    .p1_req_ready     (req_ready[1]),
+    .p1_req_addr      (req_addr[1]),
+    .p1_req_write     (req_write[1]),
+    .p1_req_size      (req_size[1]),
+    .p1_req_wdata     (req_wdata[1]),
+    .p1_req_wstrb     (req_wstrb[1]),
+    .p1_req_last      (req_last[1]),
+    .p1_rsp_valid     (rsp_valid[1]),
+    .p1_rsp_ready     (rsp_ready[1]),
+    .p1_rsp_rdata     (rsp_rdata[1]),
+    .p1_rsp_last      (rsp_last[1]),
+    .p1_rsp_write     (rsp_write[1]),
+    .p1_rsp_err       (rsp_err[1]),
+    .p2_req_valid     (req_valid[2]),
+    .p2_req_ready     (req_ready[2]),
+    .p2_req_addr      (req_addr[2]),
+    .p2_req_write     (req_write[2]),
+    .p2_req_size      (req_size[2]),
+    .p2_req_wdata     (req_wdata[2]),
+    .p2_req_wstrb     (req_wstrb[2]),
+    .p2_req_last      (req_last[2]),
+    .p2_rsp_valid     (rsp_valid[2]),
+    .p2_rsp_ready     (rsp_ready[2]),
+    .p2_rsp_rdata     (rsp_rdata[2]),
+    .p2_rsp_last      (rsp_last[2]),
+    .p2_rsp_write     (rsp_write[2]),
+    .p2_rsp_err       (rsp_err[2]),
+    .p3_req_valid     (req_valid[3]),
+    .p3_req_ready     (req_ready[3]),
+    .p3_req_addr      (req_addr[3]),
+    .p3_req_write     (req_write[3]),
+    .p3_req_size      (req_size[3]),
+    .p3_req_wdata     (req_wdata[3]),
+    .p3_req_wstrb     (req_wstrb[3]),
+    .p3_req_last      (req_last[3]),
+    .p3_rsp_valid     (rsp_valid[3]),
+    .p3_rsp_ready     (rsp_ready[3]),
+    .p3_rsp_rdata     (rsp_rdata[3]),
+    .p3_rsp_last      (rsp_last[3]),
+    .p3_rsp_write     (rsp_write[3]),
+    .p3_rsp_err       (rsp_err[3]),
+    .phy_cke          (phy_cke),
+    .phy_cs_n         (phy_cs_n),
+    .phy_ras_n        (phy_ras_n),
+    .phy_cas_n        (phy_cas_n),
+    .phy_we_n         (phy_we_n),
+    .phy_ba           (phy_ba),
+    .phy_addr         (phy_addr),
+    .phy_wdata        (phy_wdata),
+    .phy_wmask        (phy_wmask),
+    .phy_wvalid       (phy_wvalid),
+    .phy_rdata        (phy_rdata),
+    .phy_rvalid       (phy_rvalid)
+  );
+
+  // Pulses at both of our roots
+  root_monitor #(
+    .NAME  ("core"),
+    .LIMIT (CORE_HALF - 0.001)
+  ) core_monitor (
+    .root   (`CORE_ROOT),
+    .fast   (clk_core_src),
+    .safe   (clk_safe),
+    .enable (checking)
+  );
+
+  root_monitor #(
+    .NAME  ("memory"),
+    .LIMIT (MEM_HALF - 0.001)
+  ) mem_monitor (
+    .root   (`MEM_ROOT),
+    .fast   (clk_mem_src),
+    .safe   (clk_safe),
+    .enable (checking)
+  );
+
+  // Boundary lockstep. A root edge that the chip's clock does not share must find the boundary
+  // quiet, and so must a chip edge that our root does not share. Each edge is judged 1 ps after
+  // the following falling edge, when both clocks' latest rising edges are known.
+  realtime interconnect_rise = -1.0;
+  realtime phy_rise = -1.0;
+  logic    interconnect_saw [0:3];
+  logic    mem_saw_rvalid = 1'b0;
+  integer  core_unlocked_edges = 0;
+  integer  mem_unlocked_edges = 0;
+
+  always @(posedge clk_interconnect) begin
+    interconnect_rise = $realtime;
+    for (int port = 0; port < 4; port++) interconnect_saw[port] = req_ready[port] || rsp_valid[port];
+  end
+
+  always @(posedge clk_phy) phy_rise = $realtime;
+
+  always @(posedge `MEM_ROOT) mem_saw_rvalid = phy_rvalid;
+
+  always @(negedge `CORE_ROOT) begin
+    #0.001;
+    if (checking && core_monitor.rise_time != interconnect_rise) begin
+      core_unlocked_edges = core_unlocked_edges + 1;
+      for (int port = 0; port < 4; port++) begin
+        if (req_ready[port] !== 1'b0 || rsp_valid[port] !== 1'b0) begin
+          fail("LOCK", $sformatf("port %0d open on a core root edge the interconnect clock did not share",
+                                 port));
+        end
+      end
+    end
+  end
+
+  always @(negedge clk_interconnect) begin
+    #0.001;
+    if (checking && interconnect_rise != core_monitor.rise_time) begin
+      for (int port = 0; port < 4; port++) begin
+        if (interconnect_saw[port] !== 1'b0) begin
+          fail("LOCK", $sformatf("port %0d open on an interconnect edge the core root did not share",
+                                 port));
+        end
+      end
+    end
+  end
+
+  always @(negedge `MEM_ROOT) begin
+    #0.001;
+    if (checking && mem_monitor.rise_time != phy_rise) begin
+      mem_unlocked_edges = mem_unlocked_edges + 1;
+      if ({phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} !== 4'b0111 || phy_wvalid !== 1'b0) begin
+        fail("LOCK", "PHY command or write word on a memory root edge the PHY clock did not share");
+      end
+      if (mem_saw_rvalid !== 1'b0) begin
+        fail("LOCK", "read word taken on a memory root edge the PHY clock did not share");
+      end
+    end
+  end
+
+  always @(negedge clk_phy) begin
+    #0.001;
+    if (checking && phy_rise != mem_monitor.rise_time) begin
+      if (dram.sampled_command !== 4'b0111 || dram.sampled_wvalid !== 1'b0) begin
+        fail("LOCK", "PHY took a command or write word on an edge the memory root did not share");
+      end
+      if (phy_rvalid !== 1'b0) begin
+        fail("LOCK", "PHY returned a read word on an edge the memory root did not share");
+      end
+    end
+  end
+
+  // Switch of the core, with a response beat offered and held at the moment the select changes
+  integer  core_switch_count = 0;
+  integer  mem_switch_count = 0;
+  integer  held_beats = 0;
+  integer  switch_start [0:3];
+
+  function automatic string domain_name(input logic core);
+    if (core) return "core";
+    return "memory";
+  endfunction
+
+  // Every port must have requests outstanding when a select changes
+  task automatic check_traffic(input logic core);
+    for (int port = 0; port < 4; port++) begin
+      if (accepted[port] == completed[port]) begin
+        fail("TRAFFIC", $sformatf("port %0d idle at a %0s select change", port, domain_name(core)));
+      end
+    end
+  endtask
+
+  task automatic wait_status(input logic core, input logic value);
+    realtime start;
+    logic    status;
+    start = $realtime;
+    status = core ? safe_active_core : safe_active_mem;
+    while (status !== value && $realtime - start < SWITCH_TIMEOUT) begin
+      #10;
+      status = core ? safe_active_core : safe_active_mem;
+    end
+    if (status !== value) begin
+      fail("SWITCH", $sformatf("%0s status did not follow the select within %0.0f ns",
+                               domain_name(core), SWITCH_TIMEOUT));
+    end else begin
+      $display("INFO %0.3f ns: %0s status %0d after %0.0f ns", $realtime, domain_name(core), value,
+               $realtime - start);
+    end
+  endtask
+
+  task automatic switch_core(input logic value);
+    integer  port;
+    realtime start;
+    integer  source;
+
+    check_traffic(1'b1);
+    port = random_range(0, 3);
+    stall_response[port] = 1'b1;
+    start = $realtime;
+    @(posedge clk_interconnect);
+    while (!(rsp_valid[port] === 1'b1 && rsp_ready[port] === 1'b0) && $realtime - start < SWITCH_TIMEOUT) begin
+      @(posedge clk_interconnect);
+    end
+    if (!(rsp_valid[port] === 1'b1 && rsp_ready[port] === 1'b0)) begin
+      fail("TRAFFIC", $sformatf("port %0d offered no response beat to hold", port));
+    end else begin
+      held_beats = held_beats + 1;
+    end
+
+    @(negedge clk_interconnect);
+    source = core_monitor.source;
+    safe_sel_core = value;
+    $display("INFO %0.3f ns: core select %0d with a beat held on port %0d", $realtime, value, port);
+    #(random_range(200, 800));
+    if (core_monitor.source != source || safe_active_core === value) begin
+      fail("HELD", "core switched while a response beat was still offered");
+    end
+    stall_response[port] = 1'b0;
+    wait_status(1'b1, value);
+    core_switch_count = core_switch_count + 1;
+  endtask
+
+  task automatic switch_mem(input logic value);
+    check_traffic(1'b0);
+    #(random_range(0, 20000) / 1000.0);
+    safe_sel_mem = value;
+    $display("INFO %0.3f ns: memory select %0d", $realtime, value);
+    wait_status(1'b0, value);
+    mem_switch_count = mem_switch_count + 1;
+  endtask
+
+  // Test sequence
+  // Both resets are asserted at power-up, with an edge so that every flop sees it. The checks start
+  // once the reset has cleared the gate latches, which takes two clk_safe edges.
+  initial begin
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    chip_rst_n = 1'b0;
+    #60;
+    checking = 1'b1;
+    #(40 + random_range(0, 200));
+    chip_rst_n = 1'b1;
+    rst_core_n = 1'b1;
+    #(random_range(0, 200));
+    rst_mem_n = 1'b1;
+    traffic = 1'b1;
+
+    wait (dram.initialized);
+    #(random_range(3000, 6000));
+    if (fault_lost_response) begin
+      @(negedge clk_interconnect);
+      while (!(rsp_valid[2] && rsp_ready[2])) @(negedge clk_interconnect);
+      hide_response = 1'b1;
+      @(posedge clk_interconnect);
+      #0.001;
+      hide_response = 1'b0;
+    end
+    if (fault_root_glitch) begin
+      @(negedge `MEM_ROOT);
+      #1;
+      force `MEM_ROOT = 1'b1;
+      #1;
+      release `MEM_ROOT;
+    end
+    for (int port = 0; port < 4; port++) switch_start[port] = completed[port];
+
+    fork
+      begin
+        for (int step = 0; step < switches; step++) begin
+          #(random_range(6000, 16000));
+          switch_core(!safe_sel_core);
+        end
+      end
+      begin
+        for (int step = 0; step < switches; step++) begin
+          #(random_range(8000, 18000));
+          switch_mem(!safe_sel_mem);
+        end
+      end
+    join
+    for (int port = 0; port < 4; port++) begin
+      $display("INFO port %0d: %0d requests answered while the switches ran", port,
+               completed[port] - switch_start[port]);
+      if (completed[port] == switch_start[port]) begin
+        fail("TRAFFIC", $sformatf("port %0d answered nothing while the switches ran", port));
+      end
+    end
+    #(random_range(3000, 6000));
+
+    // Stop traffic and read every port's region back
+    traffic = 1'b0;
+    sweep = 1'b1;
+    begin : drain
+      realtime start;
+      start = $realtime;
+      while (!(sweep_done[0] && sweep_done[1] && sweep_done[2] && sweep_done[3])
+             && $realtime - start < DRAIN_TIMEOUT) begin
+        #100;
+      end
+    end
+    #2000;
+    finish();
+  end
+
+  initial begin
+    #1ms;
+    fail("WATCHDOG", "test did not finish");
+    finish();
+  end
+
+  task automatic finish();
+    for (int port = 0; port < 4; port++) begin
+      $display("INFO port %0d: %0d requests accepted, %0d answered", port, accepted[port], completed[port]);
+      if (accepted[port] != completed[port] || !sweep_done[port]) begin
+        fail("LOST", $sformatf("port %0d has %0d requests unanswered", port, accepted[port] - completed[port]));
+      end
+    end
+    $display("INFO DRAM: %0d reads, %0d writes, %0d refreshes", dram.reads, dram.writes, dram.total_refreshes);
+    $display("INFO core root: %0d switches, shortest high %0.3f ns, shortest low %0.3f ns",
+             core_monitor.switches, core_monitor.shortest_high, core_monitor.shortest_low);
+    $display("INFO memory root: %0d switches, shortest high %0.3f ns, shortest low %0.3f ns",
+             mem_monitor.switches, mem_monitor.shortest_high, mem_monitor.shortest_low);
+    $display("INFO unlocked root edges: %0d core, %0d memory; response beats held at a select: %0d",
+             core_unlocked_edges, mem_unlocked_edges, held_beats);
+    if (core_switch_count != switches || mem_switch_count != switches || held_beats != switches) begin
+      fail("COVERAGE", "not every switch ran as planned");
+    end
+    if (errors == 0) begin
+      $display("PASS modeswitch seed=%0d at %0.1f us", first_seed, $realtime / 1000.0);
+      $finish;
+    end
+    $display("FAIL modeswitch seed=%0d: %0d errors", first_seed, errors);
+    $fatal(1);
+  endtask
+
+endmodule
