@@ -88,3 +88,12 @@ timing: $(foreach mode,$(MODES),$(FLOW_OUT)/timing_$(mode).rpt)
 pin-access: $(FLOW_OUT)/pin_access.rpt
 
 place: ci-flow timing pin-access
+
+# Layout picture of a saved stage (default the placed database), for runs/ and the README
+PICTURE_STAGE ?= detail
+PICTURE ?= $(FLOW_OUT)/$(PICTURE_STAGE).png
+.PHONY: picture
+picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
+	$(FLOW_ENV) PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} flow/picture.py $(FLOW_OUT)/$(PICTURE_STAGE).boxes $(PICTURE)
+	@echo "picture: $(PICTURE)"

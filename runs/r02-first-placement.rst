@@ -61,3 +61,12 @@ mux to the registers at the slow corner: core 2.57 to 3.06 ns and memory 2.23 to
 core 2.84 to 3.32 ns and memory 3.01 to 3.36 ns in safe. The pin to mux part alone was 1.1 to
 1.9 ns against the 0.5 ns of the budget, so the muxes and the ``clk_safe`` trunk are not yet where
 the plan puts them. These figures are estimates; the clock stage will measure them.
+
+.. figure:: r02-placement.png
+
+   Placed cells by unit (ports 0 to 3 red, orange, green, purple; other core logic blue; buffer
+   control cyan; memory side brown; clock muxes pink) around the eight SRAMs (grey).
+
+The picture shows the ports' logic spreading below the SRAM columns into the south band, far from
+the request pins on the north edge, because each port's read and write rows reach the pin edges
+of its pairs along their whole height.
