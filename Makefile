@@ -37,7 +37,7 @@ bench-models:
 
 -include flow/flow.mk
 -include tests/tests.mk
--include model/model.mk
+include model/model.mk
 
 clean:
 	rm -rf build/*

@@ -167,8 +167,9 @@ asynchronous reset group that R6 had introduced, and its row says what it change
      - Serious
      - The crossing handshake. Domain resets no longer touch the crossing state. Each side runs a
        four-state link (RST, CLR, RUN, DRN) shown to the other through synchronizers, the running
-       side drains before either side clears, and every clear is synchronous. A side in RST waits
-       for its peer's answer and leaves CLR only when its pointer copies read zero. Ports open
+       side drains before either side clears, and every clear is synchronous. Each side reads the
+       peer's synchronized reset pin as RST, the memory side leaves CLR only when its copy of the
+       FIFO write pointer reads zero, and the core starts after it. Ports open
        only while the link runs. The handshake moved from the reset's minimum length into the
        reopening time. It adds the unit ``dmc_link``.
      - Protocol model (both links, a reset at any step), ``core_reset``, ``mem_reset`` and

@@ -8,3 +8,4 @@ Scheduler and data buffering of a predictable SDR DRAM controller in IHP SG13G2.
 * `Interface <interface.rst>`_, what is seen at every port and register
 * `Integration notes <integration.rst>`_, the chip's side of clocks, resets, test and hand-off
 * `Design review <design_review.rst>`_, the review findings and what covers them
+* `Protocol models <models.rst>`_, the Murphi models of the messages and the issue loop

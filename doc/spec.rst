@@ -8,7 +8,9 @@ bursts and drives a 32-bit SDR SDRAM (four banks, 13-bit rows, 512 columns, 64 M
 outside the block at 100 MHz. Write data waits in a write buffer until its burst is issued, and
 read data waits in a read buffer until its port takes it. Both buffers are built from eight IHP
 two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). The block is one flat level named ``dmc``
-with the top module ``dmc_top``, planned at about 30,000 instances in IHP SG13G2.
+with the top module ``dmc_top``, in IHP SG13G2. The plan's estimate of about 30,000 instances was
+low: at ``QUEUE_DEPTH`` 8, the smallest allowed depth and the one we use, the first synthesis gave
+42,410 cells (run r01), so the planned size is now about 42,000 cells.
 
 The controller is predictable because every port's service is bounded by a credit budget and the
 memory side works closed page, strictly in the order in which requests were granted. What a master
@@ -20,7 +22,7 @@ Data flow
 =========
 
 A request enters its port through a two-entry skid buffer and waits in the port's request queue,
-which holds ``QUEUE_DEPTH`` requests in flops (16 by default, 8 to 24 allowed). A read is a single
+which holds ``QUEUE_DEPTH`` requests in flops (8 by default, 8 to 24 allowed). A read is a single
 beat. A write brings its data beats with it, and they are written into the port's region of the
 write buffer as they arrive. The write is offered to the arbiter only once its last beat is in the
 SRAM, so no burst can reach the DRAM ahead of its data, and a slow master stalls only its own port.
@@ -645,8 +647,9 @@ pointers and every synchronizer of them) is never reset by a domain reset. Clear
 asynchronously while the other domain reads it could hand the reader a mixture of two entries, or
 show a pointer that jumps past slots that were never written. Each side instead runs a link state
 machine (``dmc_link``) in its own domain and shows its state to the other side through a two-flop
-synchronizer per bit. Each side's copy of the peer's state resets to RUN. A side clears its own
-crossing state synchronously, and only on the edge that enters CLR.
+synchronizer per bit. Each side's copy of the peer's state resets to DRN. Each side also takes the
+peer's reset pin through a reset synchronizer of its own and reads the peer as RST while that pin is
+asserted. A side clears its own crossing state synchronously, and only on the edge that enters CLR.
 
 .. list-table::
    :header-rows: 1
@@ -659,12 +662,12 @@ crossing state synchronously, and only on the edge that enters CLR.
    * - RST
      - 00
      - Own domain in reset, or released and waiting for the peer
-     - CLR when the peer shows RST or DRN, clearing own crossing state
+     - CLR when the peer shows RST or CLR, clearing own crossing state
    * - CLR
      - 01
      - Crossing state cleared, not in use
-     - RUN when the peer shows CLR or RUN and the copies of the peer's pointers read zero. DRN
-       when the peer shows RST.
+     - RUN. The memory side goes when the peer shows CLR or RUN and its copy of the FIFO write
+       pointer reads zero. The core side goes only when the memory side shows RUN.
    * - RUN
      - 11
      - Using the crossing
@@ -672,26 +675,28 @@ crossing state synchronously, and only on the edge that enters CLR.
    * - DRN
      - 10
      - Stopping
-     - CLR once this side has stopped using the crossing, clearing own crossing state
+     - RST once this side has stopped using the crossing
 
 Any state goes to RST asynchronously when the side's own reset is asserted. Only RUN uses the
 crossing. The core side stops at once. The memory side stops when the burst on the bus has finished,
 and it drops the rest of the FIFO and its pointer updates.
 
-A few properties make this safe, and the protocol model checks them.
+A few properties make this safe, and the protocol model checks them (see the protocol models page).
 
-* A side in RST waits for the peer to answer with RST or DRN, and a side in CLR answers a peer in
-  RST by passing through DRN. So a short reset of one side is always seen by the other, even when
-  the other sits in CLR, and the copy that resets to RUN cannot let a side leave RST before the
-  peer has seen its reset.
+* Every transition but a reset flips one code bit, so a copy never shows a state that the peer did
+  not have. The copy resets to DRN, so a side cannot leave RST before it has seen its peer at all.
 * A side clears only while the peer is not in RUN, and both sides have cleared before either
   enters RUN.
-* A side leaves CLR only once its copies of the peer's pointers read zero. A pointer that was
-  cleared from a nonzero value can show intermediate values through its synchronizer, and since
-  its bits only fall, reading zero means the clear has arrived.
-* The two transitions that change both code bits (DRN to CLR and any state to RST) can show the
-  peer an intermediate code for one clock. Each intermediate code leads the peer to the same action
-  or to none.
+* The memory side leaves CLR only once its copy of the FIFO write pointer reads zero. The copy of
+  the pointer and the copy of the link state can be a clock apart, and a pointer cleared from a
+  nonzero value only has falling bits, so reading zero means the clear has arrived. The core starts
+  after the memory side, so nothing is pushed before that.
+* A short reset of one side can come and go while the other side's root is stopped for a switch.
+  The synchronized reset pin makes sure the other side still sees it.
+
+The core side does not yet wait for its own copies of the memory side's pointers to read zero. The
+memory side clears them at least one memory clock before it shows RUN, and the core waits for that
+RUN through a synchronizer of the same depth, but no model or test checks this margin.
 
 Core reset alone
 ----------------

@@ -22,6 +22,7 @@ module dmc_cmd_fifo
   input  logic       link_run_mem,
   input  logic       link_clear_mem,
   output logic       cf_valid,
+  output logic       wr_copy_zero_mem,
   output cmd_entry_t cf_head,
   input  logic       cf_pop
 );
@@ -88,6 +89,9 @@ module dmc_cmd_fifo
   );
 
   assign cf_valid = link_run_mem && rd_gray != wr_gray_mem;
+
+  // The memory link starts only once its copy of the write pointer shows the core's clear.
+  assign wr_copy_zero_mem = wr_gray_mem == 4'd0;
   assign cf_head  = storage[rd_bin[2:0]];
 
   always_ff @(posedge clk_mem) begin

@@ -1,12 +1,17 @@
 // Each side runs this state machine and shows its state to the other through a two-flop
 // synchronizer. A side clears its own crossing state on the edge that enters CLR, and only RUN may
 // use the crossing, so a running peer never sees a pointer jump. The codes are RST 00, CLR 01,
-// RUN 11 and DRN 10, and every transition below tests one bit of the peer's state.
-module dmc_link (
+// RUN 11 and DRN 10, and every transition flips one bit, so a copy never shows a state that the
+// peer did not have.
+module dmc_link #(
+  parameter bit START_ON_PEER_RUN = 1'b0
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [1:0] peer_state,
+  input  logic       peer_reset_n,
   input  logic       stopped,
+  input  logic       start_ok,
   output logic [1:0] link_state,
   output logic       link_run,
   output logic       link_clear
@@ -17,21 +22,28 @@ module dmc_link (
   localparam logic [1:0] LINK_RUN = 2'b11;
   localparam logic [1:0] LINK_DRN = 2'b10;
 
-  // The synchronized copy resets to RUN, which RST ignores, so a stale value right after our own
-  // reset can never let us clear while the peer still runs.
+  // The copy resets to DRN, so a side never leaves reset before it has seen its peer at all.
+  logic [1:0] peer_copy;
   logic [1:0] peer;
 
   dmc_sync #(
     .WIDTH       (2),
-    .RESET_VALUE (LINK_RUN)
+    .RESET_VALUE (LINK_DRN)
   ) peer_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (peer_state),
-    .q     (peer)
+    .q     (peer_copy)
   );
 
+  // A short reset of the peer can come and go while our root is stopped for a switch, so its
+  // synchronized reset pin counts as RST too.
+  assign peer = peer_reset_n ? peer_copy : LINK_RST;
+
+  logic       peer_ready;
   logic [1:0] state_next;
+
+  assign peer_ready = START_ON_PEER_RUN ? peer == LINK_RUN : peer[0];
 
   always_comb begin
     state_next = link_state;
@@ -42,7 +54,7 @@ module dmc_link (
         end
       end
       LINK_CLR: begin
-        if (peer[0]) begin
+        if (peer_ready && start_ok) begin
           state_next = LINK_RUN;
         end
       end
@@ -53,7 +65,7 @@ module dmc_link (
       end
       default: begin
         if (stopped) begin
-          state_next = LINK_CLR;
+          state_next = LINK_RST;
         end
       end
     endcase

@@ -167,24 +167,44 @@ module dmc_top #(
   logic       link_clear_mem;
   logic       bus_idle;
 
-  dmc_link u_core_link (
-    .clk        (clk_core),
-    .rst_n      (rst_core_sync_n),
-    .peer_state (mem_link_state),
-    .stopped    (1'b1),
-    .link_state (core_link_state),
-    .link_run   (link_run_core),
-    .link_clear (link_clear_core)
+  // The core starts after the memory side, which waits for its copy of the FIFO write pointer
+  // to read zero, so nothing is pushed before the memory side has seen the core's clear.
+  logic core_reset_mem_n;
+  logic wr_copy_zero_mem;
+
+  dmc_reset_sync u_core_reset_mem (
+    .clk        (clk_mem),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_reset_mem_n)
   );
 
-  dmc_link u_mem_link (
-    .clk        (clk_mem),
-    .rst_n      (rst_mem_sync_n),
-    .peer_state (core_link_state),
-    .stopped    (bus_idle),
-    .link_state (mem_link_state),
-    .link_run   (link_run_mem),
-    .link_clear (link_clear_mem)
+  dmc_link #(
+    .START_ON_PEER_RUN (1'b1)
+  ) u_core_link (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .peer_state   (mem_link_state),
+    .peer_reset_n (mem_reset_core_n),
+    .stopped      (1'b1),
+    .start_ok     (1'b1),
+    .link_state   (core_link_state),
+    .link_run     (link_run_core),
+    .link_clear   (link_clear_core)
+  );
+
+  dmc_link #(
+    .START_ON_PEER_RUN (1'b0)
+  ) u_mem_link (
+    .clk          (clk_mem),
+    .rst_n        (rst_mem_sync_n),
+    .peer_state   (core_link_state),
+    .peer_reset_n (core_reset_mem_n),
+    .stopped      (bus_idle),
+    .start_ok     (wr_copy_zero_mem),
+    .link_state   (mem_link_state),
+    .link_run     (link_run_mem),
+    .link_clear   (link_clear_mem)
   );
 
   // request ports
@@ -618,6 +638,7 @@ module dmc_top #(
     .link_run_mem    (link_run_mem),
     .link_clear_mem  (link_clear_mem),
     .cf_valid        (cf_valid),
+    .wr_copy_zero_mem (wr_copy_zero_mem),
     .cf_head         (cf_head),
     .cf_pop          (cf_pop)
   );
