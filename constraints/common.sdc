@@ -57,6 +57,13 @@ set_false_path -hold -to [get_ports {safe_active_core safe_active_mem}]
 # The synchronizer bounds are 5 ns, under the shortest source period of 7.14 ns, so the bits of a
 # Gray pointer or of the link state can never arrive more than one step apart. Hold is cut
 # because the first stage of a synchronizer may go metastable anyway.
+# In safe and shift modes both ends of most of these paths run from one source, so the cuts below
+# also remove hold checks inside one clock. They stay in those modes on purpose. A hold miss at a
+# first stage only lets it take the new value one edge early, which is one of the outcomes of a
+# metastable first stage, and every reader of these bits allows for it. A Gray pointer, a link
+# state or a mux enable changes one bit a step, and the data that a pointer step covers was
+# written on the edge that moved the pointer, so it is still at least one clock old when the
+# second stage passes the step on.
 
 # Gray pointers of the command FIFO and of the buffer slots
 set gray_pointers [get_pins {u_cmd_fifo.*_sync.first_stage*/D u_wbuf.*.done_sync.first_stage*/D u_rbuf.*.fill_sync.first_stage*/D}]

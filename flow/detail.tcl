@@ -1,15 +1,7 @@
-# Electrical repair and detailed placement of dmc
+# Detailed placement of dmc
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage stitch
-source $platform/setRC.tcl
-read_sdc $project_dir/constraints/flow.sdc
-
-# Repair
-# Buffers the high-fanout nets (resets, scan enable, the scan chains' long hops) and fixes slew and
-# capacitance to the kit's limits. Clock nets are left to the tree.
-estimate_parasitics -placement
-repair_design
+load_stage repair
 
 # Legalization
 set_placement_padding -global -left 1 -right 1

@@ -5,6 +5,7 @@ QUEUE_DEPTH ?=
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+SIGNOFF ?= signoff
 MODES := func safe shift
 
 DESIGN_FILES := $(shell $(PYTHON) flow/design_files.py)
@@ -13,7 +14,7 @@ STAMP := $(PYTHON) flow/stamp.py
 
 # A stage runs when the content of its scripts, settings or starting database changes. Each key
 # is rewritten only then, and make compares the key's date with the stage's output.
-.PHONY: synth floorplan place ci-flow floorplan-check timing pin-access FORCE
+.PHONY: synth floorplan place ci-flow floorplan-check timing pin-access early FORCE
 .PRECIOUS: $(FLOW_OUT)/%.key
 FORCE:
 
@@ -44,7 +45,8 @@ $(eval $(call openroad_stage,scan,floorplan.odb))
 $(eval $(call openroad_stage,pdn,scan.odb))
 $(eval $(call openroad_stage,place,pdn.odb))
 $(eval $(call openroad_stage,stitch,place.odb))
-$(eval $(call openroad_stage,detail,stitch.odb,$(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,repair,stitch.odb,$(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,detail,repair.odb))
 
 # Checks of the placed database, one mode at a time
 $(FLOW_OUT)/check_%.key: $(FLOW_OUT)/detail.odb FORCE
@@ -88,6 +90,10 @@ timing: $(foreach mode,$(MODES),$(FLOW_OUT)/timing_$(mode).rpt)
 pin-access: $(FLOW_OUT)/pin_access.rpt
 
 place: ci-flow timing pin-access
+
+# Constraints and taps of the placed database in every mode and corner
+early: $(FLOW_OUT)/detail.odb
+	$(SIGNOFF) run signoff/dmc.toml --early $(FLOW_OUT)/detail.odb
 
 # Layout picture of a saved stage (default the placed database), for runs/ and the README
 PICTURE_STAGE ?= detail

@@ -12,9 +12,13 @@ set_thread_count 8
 # Floorplan
 # While die_size is empty, the outline is sized from the netlist at the starting utilization.
 # Once the outline is fixed for good, die_size holds it as {width height} in um.
+# At QUEUE_DEPTH 8 the scan-replaced netlist holds 998,700 um2 of cells and the SRAMs 770,100 um2,
+# so 53% needs a core of 3,337,400 um2. At 1.5:1 with the margins of 10.08 and 11.34 um, and
+# snapped to rows of 3.78 um and sites of 0.48 um, that is a core of 2242.08 x 1485.54 um
+# (3,330,700 um2, 53.1%) in a die of 2262.24 x 1508.22 um.
 set utilization 0.53
 set aspect_ratio 1.5
-set die_size {}
+set die_size {2262.24 1508.22}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set sram_order {rb0 rb1 wb0 wb1 wb2 wb3 rb2 rb3}
@@ -45,6 +49,20 @@ set supply_pin_layer TopMetal2
 
 # Placement
 set place_density 0.60
+
+# Repair
+# The kit's Liberty allows 2.5 ns of slew and 0.3 pF on every output, so its fanout limit of eight
+# is what binds, and repair_design splits such nets with its smallest buffer. Chains of buf_1
+# cost up to 0.5 ns a level at the slow corner, so buf_1 is left out of repair and buf_2 is the
+# smallest. A gate of drive 1 can also drive over 1 mm of wire within those limits, which costs
+# up to 2 ns on nets across the die, so wires longer than 400 um get repeaters, about twice the
+# spacing at which a repeater pays off on Metal2 to Metal5.
+set repair_dont_use {sg13g2_buf_1}
+set max_wire_length 400
+
+# Setup is repaired to 0.2 ns beyond the constraints, for the legalization that follows and for
+# the step from placement estimates to routed parasitics. The clock uncertainty covers the skew.
+set setup_margin 0.2
 
 # Routing
 set signal_layers {Metal2 Metal5}

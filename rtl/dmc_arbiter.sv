@@ -37,8 +37,10 @@ module dmc_arbiter (
 
   assign grant_take = (grant_valid && grant_ready) ? 4'b0001 << grant_port : 4'b0000;
 
-  // A port whose offer is taken at this edge still shows it for one clock, so it is left out.
-  assign candidate = offer_valid & ~grant_take;
+  // A port whose offer is taken at this edge still shows it for one clock, so it is left out. The
+  // port in the grant register is left out whether or not it is taken now, since the pick is only
+  // loaded when it is, and grant_ready settles late in the clock.
+  assign candidate = offer_valid & ~(grant_valid ? 4'b0001 << grant_port : 4'b0000);
   assign credited = candidate & has_credit;
   assign pool = (credited != 4'b0000) ? credited : candidate;
 

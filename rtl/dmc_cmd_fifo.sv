@@ -55,10 +55,24 @@ module dmc_cmd_fifo
     .q     (rd_gray_core)
   );
 
-  assign cf_full     = !link_run_core || wr_gray == {~rd_gray_core[3:2], rd_gray_core[1:0]};
-  assign cf_rd_count = link_run_core ? from_gray(rd_gray_core) : 4'd0;
-  assign cf_wr_count = wr_bin;
-  assign push        = cf_push && !cf_full;
+  logic       full_flag;
+  logic [3:0] wr_gray_next;
+
+  assign cf_full      = !link_run_core || full_flag;
+  assign cf_rd_count  = link_run_core ? from_gray(rd_gray_core) : 4'd0;
+  assign cf_wr_count  = wr_bin;
+  assign push         = cf_push && !cf_full;
+  assign wr_gray_next = push ? to_gray(wr_bin + 4'd1) : wr_gray;
+
+  // The full flag is registered against the read pointer as it stands, which only moves on, so
+  // the flag may stay set one clock longer than needed but never clears early.
+  always_ff @(posedge clk_core) begin
+    if (link_clear_core) begin
+      full_flag <= 1'b0;
+    end else begin
+      full_flag <= wr_gray_next == {~rd_gray_core[3:2], rd_gray_core[1:0]};
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (link_clear_core) begin

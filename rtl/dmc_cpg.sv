@@ -93,6 +93,21 @@ module dmc_cpg
   assign source_slot = busy ? current_slot : grant_slot;
   assign source_second = busy && current_second;
 
+  // Write mask of the source burst. The port that owns it is picked by a one-hot select formed
+  // from flops only, because the four masks come from ports spread along the whole north edge.
+  logic [3:0]  follow_write;
+  logic [3:0]  mask_source;
+  logic [31:0] source_mask;
+
+  assign mask_source = busy ? follow_write : (grant_kind == KIND_WRITE) ? 4'b0001 << grant_port : 4'b0000;
+
+  always_comb begin
+    source_mask = (mask_source == 4'b0000) ? '1 : '0;
+    for (int p = 0; p < 4; p++) begin
+      source_mask = source_mask | (mask_data[p] & {32{mask_source[p]}});
+    end
+  end
+
   // entry of the source burst
   cmd_entry_t next_entry;
 
@@ -107,7 +122,7 @@ module dmc_cpg
       next_entry.payload.burst.bank = source_bank;
       next_entry.payload.burst.row = source_row;
       next_entry.payload.burst.column = source_column;
-      next_entry.payload.burst.mask = (source_kind == KIND_WRITE) ? mask_data[source_port] : '1;
+      next_entry.payload.burst.mask = source_mask;
     end
   end
 
@@ -211,5 +226,13 @@ module dmc_cpg
   end
 
   assign mask_slot = slot_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_write <= 4'b0000;
+    end else begin
+      follow_write <= mask_follow;
+    end
+  end
 
 endmodule

@@ -4,7 +4,8 @@
 // RUN 11 and DRN 10, and every transition flips one bit, so a copy never shows a state that the
 // peer did not have.
 module dmc_link #(
-  parameter bit START_ON_PEER_RUN = 1'b0
+  parameter bit START_ON_PEER_RUN = 1'b0,
+  parameter int RUN_COPIES        = 1
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -14,7 +15,8 @@ module dmc_link #(
   input  logic       start_ok,
   output logic [1:0] link_state,
   output logic       link_run,
-  output logic       link_clear
+  output logic       link_clear,
+  output logic [RUN_COPIES-1:0] link_run_copy
 );
 
   localparam logic [1:0] LINK_RST = 2'b00;
@@ -81,5 +83,18 @@ module dmc_link #(
 
   assign link_run   = link_state == LINK_RUN;
   assign link_clear = state_next == LINK_CLR && link_state != LINK_CLR;
+
+  // Registered copies of link_run, one for each group of its many loads, so that each can be placed
+  // near its group. They are kept apart in synthesis, which would otherwise merge them.
+  for (genvar copy = 0; copy < RUN_COPIES; copy++) begin : g_run_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        link_run_copy[copy] <= 1'b0;
+      end else begin
+        link_run_copy[copy] <= state_next == LINK_RUN;
+      end
+    end
+  end
 
 endmodule

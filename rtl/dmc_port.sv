@@ -91,6 +91,7 @@ module dmc_port
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(QUEUE_DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(QUEUE_DEPTH);
 
+  // The address checks of a first beat are made as it enters the skid buffer and travel with it.
   typedef struct packed {
     logic [31:0] addr;
     logic        write;
@@ -98,6 +99,9 @@ module dmc_port
     logic [63:0] wdata;
     logic [7:0]  wstrb;
     logic        last;
+    logic        aligned;
+    logic        dram_hit;
+    logic        setting_hit;
   } beat_t;
 
   // address holds addr[25:4]
@@ -135,6 +139,7 @@ module dmc_port
   // Input skid buffer
 
   beat_t      incoming;
+  logic       incoming_aligned;
   beat_t      head;
   beat_t      skid [2];
   logic [1:0] skid_stale;
@@ -154,6 +159,18 @@ module dmc_port
   assign incoming.wdata = req_wdata;
   assign incoming.wstrb = req_wstrb;
   assign incoming.last = req_last;
+  assign incoming.aligned = incoming_aligned;
+  assign incoming.dram_hit = !req_addr[31] && req_addr[30:26] == 5'd0;
+  assign incoming.setting_hit = PORT == 0 && req_addr[31] && req_addr[30:5] == 26'd0 && req_write && !req_size[1];
+
+  always_comb begin
+    case (req_size)
+      2'd0: incoming_aligned = req_addr[3:0] == 4'd0;
+      2'd1: incoming_aligned = req_addr[4:0] == 5'd0;
+      2'd2: incoming_aligned = req_addr[5:0] == 6'd0;
+      default: incoming_aligned = req_addr[6:0] == 7'd0;
+    endcase
+  end
 
   assign accept = req_valid && req_ready;
   assign port_open = !hold_core && link_run_core && replay_done;
@@ -248,18 +265,10 @@ module dmc_port
 
   assign head_bursts = bursts_of(head.size);
 
-  always_comb begin
-    case (head.size)
-      2'd0: aligned = head.addr[3:0] == 4'd0;
-      2'd1: aligned = head.addr[4:0] == 5'd0;
-      2'd2: aligned = head.addr[5:0] == 6'd0;
-      default: aligned = head.addr[6:0] == 7'd0;
-    endcase
-  end
-
   assign link_ok = !head_stale && link_run_core;
-  assign dram_hit = !head.addr[31] && head.addr[30:26] == 5'd0;
-  assign setting_hit = PORT == 0 && head.addr[31] && head.addr[30:5] == 26'd0 && head.write && !head.size[1];
+  assign aligned = head.aligned;
+  assign dram_hit = head.dram_hit;
+  assign setting_hit = head.setting_hit;
   assign well_formed = link_ok && aligned && (dram_hit || setting_hit);
   assign open_read = well_formed && !head.write && head.last;
   assign open_write = well_formed && dram_hit && head.write && !head.last;
@@ -357,13 +366,27 @@ module dmc_port
   end
 
   // configuration beats
-  assign cfg_beat_valid = alloc_setting || store_setting;
-  assign cfg_beat_first = alloc_setting;
-  assign cfg_beat_index = alloc_setting ? head.addr[4:3] : receive_index;
-  assign cfg_beat_data = head.wdata;
-  assign cfg_beat_strb = head.wstrb;
-  assign cfg_commit = store_setting && head.last;
-  assign cfg_abort = frame_error && receive_mode == MODE_SETTING;
+  // The beats reach the configuration unit one clock late, through a register, so that its byte
+  // merge does not follow the framing decode in the same clock. A packet has at least two beats,
+  // so the unit has left IDLE before the next packet's first beat is looked at.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_beat_valid <= 1'b0;
+      cfg_commit <= 1'b0;
+      cfg_abort <= 1'b0;
+    end else begin
+      cfg_beat_valid <= alloc_setting || store_setting;
+      cfg_commit <= store_setting && head.last;
+      cfg_abort <= frame_error && receive_mode == MODE_SETTING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_beat_first <= alloc_setting;
+    cfg_beat_index <= alloc_setting ? head.addr[4:3] : receive_index;
+    cfg_beat_data <= head.wdata;
+    cfg_beat_strb <= head.wstrb;
+  end
 
   // ---------------------------------------------------------------------------------------------
   // Write stage and masks

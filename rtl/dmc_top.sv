@@ -161,7 +161,7 @@ module dmc_top #(
   // crossing handshake
   logic [1:0] core_link_state;
   logic [1:0] mem_link_state;
-  logic       link_run_core;
+  logic [5:0] core_run_copy;
   logic       link_clear_core;
   logic       link_run_mem;
   logic       link_clear_mem;
@@ -179,32 +179,37 @@ module dmc_top #(
     .rst_sync_n (core_reset_mem_n)
   );
 
+  // The core's run flag comes in six registered copies: one for each port, one for the arbiter,
+  // generator and configuration, and one for the crossing.
   dmc_link #(
-    .START_ON_PEER_RUN (1'b1)
+    .START_ON_PEER_RUN (1'b1),
+    .RUN_COPIES        (6)
   ) u_core_link (
-    .clk          (clk_core),
-    .rst_n        (rst_core_sync_n),
-    .peer_state   (mem_link_state),
-    .peer_reset_n (mem_reset_core_n),
-    .stopped      (1'b1),
-    .start_ok     (1'b1),
-    .link_state   (core_link_state),
-    .link_run     (link_run_core),
-    .link_clear   (link_clear_core)
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .peer_state    (mem_link_state),
+    .peer_reset_n  (mem_reset_core_n),
+    .stopped       (1'b1),
+    .start_ok      (1'b1),
+    .link_state    (core_link_state),
+    .link_run      (),
+    .link_clear    (link_clear_core),
+    .link_run_copy (core_run_copy)
   );
 
   dmc_link #(
     .START_ON_PEER_RUN (1'b0)
   ) u_mem_link (
-    .clk          (clk_mem),
-    .rst_n        (rst_mem_sync_n),
-    .peer_state   (core_link_state),
-    .peer_reset_n (core_reset_mem_n),
-    .stopped      (bus_idle),
-    .start_ok     (wr_copy_zero_mem),
-    .link_state   (mem_link_state),
-    .link_run     (link_run_mem),
-    .link_clear   (link_clear_mem)
+    .clk           (clk_mem),
+    .rst_n         (rst_mem_sync_n),
+    .peer_state    (core_link_state),
+    .peer_reset_n  (core_reset_mem_n),
+    .stopped       (bus_idle),
+    .start_ok      (wr_copy_zero_mem),
+    .link_state    (mem_link_state),
+    .link_run      (link_run_mem),
+    .link_clear    (link_clear_mem),
+    .link_run_copy ()
   );
 
   // request ports
@@ -276,7 +281,7 @@ module dmc_top #(
     .rsp_err         (p0_rsp_err),
     .hold_core       (hold_core),
     .quiet_done      (port_quiet_done[0]),
-    .link_run_core   (link_run_core),
+    .link_run_core   (core_run_copy[0]),
     .link_clear_core (link_clear_core),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[0]),
@@ -338,7 +343,7 @@ module dmc_top #(
     .rsp_err         (p1_rsp_err),
     .hold_core       (hold_core),
     .quiet_done      (port_quiet_done[1]),
-    .link_run_core   (link_run_core),
+    .link_run_core   (core_run_copy[1]),
     .link_clear_core (link_clear_core),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[1]),
@@ -400,7 +405,7 @@ module dmc_top #(
     .rsp_err         (p2_rsp_err),
     .hold_core       (hold_core),
     .quiet_done      (port_quiet_done[2]),
-    .link_run_core   (link_run_core),
+    .link_run_core   (core_run_copy[2]),
     .link_clear_core (link_clear_core),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[2]),
@@ -462,7 +467,7 @@ module dmc_top #(
     .rsp_err         (p3_rsp_err),
     .hold_core       (hold_core),
     .quiet_done      (port_quiet_done[3]),
-    .link_run_core   (link_run_core),
+    .link_run_core   (core_run_copy[3]),
     .link_clear_core (link_clear_core),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[3]),
@@ -529,7 +534,7 @@ module dmc_top #(
   dmc_arbiter u_arbiter (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
-    .link_run_core (link_run_core),
+    .link_run_core (core_run_copy[4]),
     .offer_valid   (offer_valid),
     .offer_kind    (offer_kind),
     .offer_bursts  (offer_bursts),
@@ -564,7 +569,7 @@ module dmc_top #(
   dmc_cpg u_cpg (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .link_run_core   (link_run_core),
+    .link_run_core   (core_run_copy[4]),
     .link_clear_core (link_clear_core),
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
@@ -591,7 +596,7 @@ module dmc_top #(
   dmc_config u_config (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .link_run_core   (link_run_core),
+    .link_run_core   (core_run_copy[4]),
     .link_clear_core (link_clear_core),
     .cfg_beat_valid  (cfg_beat_valid),
     .cfg_beat_first  (cfg_beat_first),
@@ -626,7 +631,7 @@ module dmc_top #(
   dmc_cmd_fifo u_cmd_fifo (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_sync_n),
-    .link_run_core   (link_run_core),
+    .link_run_core   (core_run_copy[5]),
     .link_clear_core (link_clear_core),
     .cf_push         (cf_push),
     .cf_entry        (cf_entry),
@@ -766,7 +771,7 @@ module dmc_top #(
   dmc_wbuf u_wbuf (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_sync_n),
-    .link_run_core  (link_run_core),
+    .link_run_core  (core_run_copy[5]),
     .wb_wr_valid    (wb_wr_valid),
     .wb_wr_row      (wb_wr_row),
     .wb_wr_data     (wb_wr_data),
@@ -801,7 +806,7 @@ module dmc_top #(
   dmc_rbuf u_rbuf (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_sync_n),
-    .link_run_core  (link_run_core),
+    .link_run_core  (core_run_copy[5]),
     .rb_rd_valid    (rb_rd_valid),
     .rb_rd_row      (rb_rd_row),
     .rb_rd_ready    (rb_rd_ready),

@@ -75,6 +75,10 @@ def check_outline(block, settings, um):
     target = float(settings["aspect_ratio"])
     if abs(aspect - target) > ASPECT_TOLERANCE:
         fail(f"outline: die aspect {aspect:.3f}, target {target}")
+    if settings.get("die_size"):
+        width, height = (round(float(value) * um) for value in settings["die_size"].split())
+        if (die.dx(), die.dy()) != (width, height):
+            fail(f"outline: die {die.dx() / um:.2f} x {die.dy() / um:.2f} um, fixed at {settings['die_size']}")
     core = block.getCoreArea()
     width = core.dx() / um
     height = core.dy() / um

@@ -1,0 +1,24 @@
+# Electrical and setup repair of dmc on placement parasitics
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage stitch
+source $platform/setRC.tcl
+read_sdc $project_dir/constraints/flow.sdc
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# Electrical repair
+# Buffers the high-fanout nets (resets, scan enable, the scan chains' long hops) and the long wires,
+# and fixes slew and capacitance to the kit's limits. Clock nets are left to the tree.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+
+# Setup repair
+# The repair works on legal positions, so that the detailed placement after it moves only the cells
+# that it resized or added. Hold waits for the clock tree.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -verbose
+report_design_area
+
+save_stage repair
