@@ -288,6 +288,18 @@ module dmc_tb;
     end
   end
 
+  // ACTs in the order the arbiter granted their bursts. Traffic of port N stays in its own 16 MB,
+  // so row bits [12:11] name the port.
+  bit      act_logging = 1'b0;
+  int      act_ports [$];
+  realtime act_times [$];
+
+  always @(negedge clk_phy)
+    if (act_logging && rst_mem_n && {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} == 4'b0011) begin
+      act_ports.push_back(int'(phy_addr[12:11]));
+      act_times.push_back($realtime);
+    end
+
   always @(posedge clk_interconnect) begin
     interconnect_period_seen = $realtime - interconnect_rise_time;
     interconnect_rise_time = $realtime;
@@ -460,7 +472,8 @@ module dmc_tb;
     drain("the end of the run", drain_ns);
     check_dram_image();
     report_ports();
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   endtask
 
@@ -556,6 +569,67 @@ module dmc_tb;
     finish_run();
   endtask
 
+  function automatic int beats_sent(int port);
+    case (port)
+      0: return u_port0.response_beats;
+      1: return u_port1.response_beats;
+      2: return u_port2.response_beats;
+      default: return u_port3.response_beats;
+    endcase
+  endfunction
+
+  // Ports 0 and 1 share the core's read port of one read buffer pair, and ports 2 and 3 that of the
+  // other, one row a core clock. With every read ring full and every master taking responses, the
+  // two ports of a pair take turns, so each returns about one beat every second clock.
+  task automatic check_shared_read_buffers();
+    longint reads;
+    int     start [4];
+    int     sent [4];
+    int     clocks = 0;
+    bit     finished [2] = '{1'b0, 1'b0};
+    real    rate [2];
+
+    `EACH_PORT(ready_percent = 100)
+    `EACH_PORT(hold_response = 1'b1)
+    reads = u_phy.u_sdram.read_count;
+    for (int number = 0; number < 8; number++) begin
+      u_port0.push_read(32'h0005_0000 + 128 * number, 2'd3);
+      u_port1.push_read(32'h0105_0000 + 128 * number, 2'd3);
+      u_port2.push_read(32'h0205_0000 + 128 * number, 2'd3);
+      u_port3.push_read(32'h0305_0000 + 128 * number, 2'd3);
+    end
+    expect_within("every read ring to fill", 50_000);
+    while (u_phy.u_sdram.read_count < reads + 128)
+      #100;
+    #2_000;
+    done_waiting();
+
+    for (int port = 0; port < 4; port++)
+      start[port] = beats_sent(port);
+    @(posedge clk_interconnect);
+    `EACH_PORT(hold_response = 1'b0)
+    expect_within("the full read rings to empty", 20_000);
+    while (!finished[0] || !finished[1]) begin
+      @(posedge clk_interconnect);
+      clocks++;
+      for (int port = 0; port < 4; port++)
+        sent[port] = beats_sent(port) - start[port];
+      for (int pair = 0; pair < 2; pair++)
+        if (!finished[pair] && (sent[2 * pair] == 128 || sent[2 * pair + 1] == 128)) begin
+          finished[pair] = 1'b1;
+          rate[0] = real'(sent[2 * pair]) / real'(clocks);
+          rate[1] = real'(sent[2 * pair + 1]) / real'(clocks);
+          $display("[%0t] ports %0d and %0d: %0d and %0d beats in %0d clocks", $time, 2 * pair, 2 * pair + 1,
+                   sent[2 * pair], sent[2 * pair + 1], clocks);
+          if (rate[0] < 0.4 || rate[0] > 0.6 || rate[1] < 0.4 || rate[1] > 0.6)
+            fail($sformatf("ports %0d and %0d returned %.2f and %.2f beats a clock from one read buffer pair, expected about 0.5 each",
+                           2 * pair, 2 * pair + 1, rate[0], rate[1]));
+        end
+    end
+    done_waiting();
+    drain("the full read rings", 50_000);
+  endtask
+
   task automatic run_vectors(string run, int ready_percent);
     int beats = 0;
     power_on();
@@ -569,22 +643,208 @@ module dmc_tb;
     drain({run, " traffic"}, 600_000);
     if (u_port0.expected.size() + u_port1.expected.size() + u_port2.expected.size() + u_port3.expected.size() != 0)
       fail("fewer response beats than the reference model expects");
+    `EACH_PORT(use_vectors = 1'b0)
+    if (run.substr(0, 4) == "mixed")
+      check_shared_read_buffers();
     finish_run();
+  endtask
+
+  task automatic write_config(logic [31:0] addr, logic [1:0] size, logic [63:0] words [4], logic [7:0] strobes [4],
+                              string what);
+    int responses = u_port0.config_responses;
+    push_config(addr, size, words, strobes);
+    expect_within({"the response to ", what}, 100_000);
+    while (u_port0.config_responses == responses)
+      #100;
+    done_waiting();
+  endtask
+
+  // Bursts queued for one bank, so that each waits in the scheduler for its ACT. Other traffic
+  // stops first, so nothing but the queue competes for the command bus.
+  task automatic queue_on_one_bank(logic [1:0] bank, logic [12:0] first_row, string what);
+    drain({"traffic before the queue for one bank, ", what}, 100_000);
+    u_phy.u_sdram.follow_queue(1'b1);
+    for (int number = 0; number < 12; number++) begin
+      logic [31:0] address = 32'h0100_0000 | 32'(first_row + 13'(number)) << 13 | 32'(bank) << 5;
+      if (number < 4 || number >= 8 && number % 2 == 0)
+        u_port1.push_read(address, 2'd1);
+      else
+        u_port1.push_write(address, 2'd1);
+    end
+    drain({"the queue for one bank, ", what}, 50_000);
+    u_phy.u_sdram.follow_queue(1'b0);
+    $display("[%0t] queue for bank %0d at the earliest clocks, %s", $time, bank, what);
+  endtask
+
+  function automatic void start_streams();
+    u_port1.stream_address = 32'h0104_0000;
+    u_port2.stream_address = 32'h0204_0000;
+    u_port3.stream_address = 32'h0304_0000;
+    u_port1.stream_size = 2'd1;
+    u_port2.stream_size = 2'd1;
+    u_port3.stream_size = 2'd1;
+    u_port1.ready_percent = 100;
+    u_port2.ready_percent = 100;
+    u_port3.ready_percent = 100;
+    u_port1.stream_reads = 1'b1;
+    u_port2.stream_reads = 1'b1;
+    u_port3.stream_reads = 1'b1;
+    u_port1.auto_traffic = 1'b1;
+    u_port2.auto_traffic = 1'b1;
+    u_port3.auto_traffic = 1'b1;
+  endfunction
+
+  function automatic void stop_streams();
+    u_port1.auto_traffic = 1'b0;
+    u_port2.auto_traffic = 1'b0;
+    u_port3.auto_traffic = 1'b0;
+    u_port1.stream_reads = 1'b0;
+    u_port2.stream_reads = 1'b0;
+    u_port3.stream_reads = 1'b0;
+  endfunction
+
+  // Credits. Ports 1 to 3 stream 32-byte reads, one burst a grant, and the bus takes a burst every
+  // 8 memory clocks (11.2 core clocks). Without credit the three ports take turns, so every grant
+  // goes to a port other than the two before it. Only port 1 gets a budget, and a grant that
+  // breaks the turns shows it served ahead of the others.
+  function automatic bit out_of_turn(int index);
+    return act_ports[index] == act_ports[index - 1] || act_ports[index] == act_ports[index - 2];
+  endfunction
+
+  // Grants out of turn from index first on, in stretches no more than 30 grants apart
+  function automatic void find_stretches(int first, ref int firsts [$], ref int lasts [$]);
+    int previous = -100;
+    firsts.delete();
+    lasts.delete();
+    for (int index = first; index < act_ports.size(); index++)
+      if (out_of_turn(index)) begin
+        if (index - previous > 30) begin
+          firsts.push_back(index);
+          lasts.push_back(index);
+        end
+        lasts[lasts.size() - 1] = index;
+        previous = index;
+      end
+  endfunction
+
+  // Port 1 grants in a stretch, counted from the turn before it
+  function automatic int served_in(int first, int last);
+    int served = 0;
+    for (int index = first - 2; index <= last; index++)
+      served += act_ports[index] == 1;
+    return served;
+  endfunction
+
+  task automatic check_credits();
+    logic [63:0] words [4];
+    logic [7:0]  strobes [4];
+    realtime     written;
+    realtime     boundary;
+    realtime     period_ns;
+    int          after_write;
+    int          firsts [$];
+    int          lasts [$];
+    int          served;
+    int          others [2];
+    realtime     starts [2];
+
+    // CFG2 is 0x0100 and CFG3 0x04081020 so far. Two packets write the period byte by byte, which
+    // gives 0x0010 only if every byte without strobe is kept, and clear the budgets of ports 1 to 3.
+    drain("traffic before the credit checks", 100_000);
+    words = '{64'hFFFF_FFFF_FFFF_A510, 64'hA5A5_A5A5_0000_00A5, 64'h0, 64'h0};
+    strobes = '{8'h01, 8'h0E, 8'h00, 8'h00};
+    write_config(32'h8000_0010, 2'd0, words, strobes, "the low byte of the credit period");
+    words = '{64'hFFFF_FFFF_FFFF_00FF, 64'hFFFF_FFFF_FFFF_FFFF, 64'h0, 64'h0};
+    strobes = '{8'h02, 8'h00, 8'h00, 8'h00};
+    write_config(32'h8000_0010, 2'd0, words, strobes, "the high byte of the credit period");
+    #(600 * core_period);
+
+    act_ports.delete();
+    act_times.delete();
+    act_logging = 1'b1;
+    start_streams();
+    #4_000;
+    for (int index = 8; index < act_ports.size(); index++)
+      if (out_of_turn(index))
+        fail($sformatf("grants to ports %0d, %0d and %0d in a row at %.0f ns, none of them holds credit",
+                       act_ports[index - 2], act_ports[index - 1], act_ports[index], act_times[index]));
+
+    // CFG2 becomes 0x2110, a period of 8464 core clocks, and port 1 gets a budget of 40 bursts.
+    // Only byte 1 of each register is strobed. The new values load at the next boundary, at most 16
+    // core clocks after the packet is granted, and again one period later.
+    after_write = act_ports.size();
+    words = '{64'hFFFF_FFFF_FFFF_21FF, 64'hFFFF_FFFF_FFFF_28FF, 64'h0, 64'h0};
+    strobes = '{8'h02, 8'h02, 8'h00, 8'h00};
+    write_config(32'h8000_0010, 2'd0, words, strobes, "a credit period of 8464 core clocks");
+    written = $realtime;
+    period_ns = 8464 * core_period;
+    #(period_ns + 12_000);
+    find_stretches(after_write, firsts, lasts);
+    if (firsts.size() != 2)
+      fail($sformatf("port 1 was served ahead of its turn in %0d stretches in %.1f us, a credit period of %.1f us gives 2",
+                     firsts.size(), ($realtime - written) / 1000.0, period_ns / 1000.0));
+    if (act_times[firsts[0]] < written - 1_000 || act_times[firsts[0]] > written + 2_000)
+      fail($sformatf("port 1 was first served on its new budget at %.0f ns, the packet was answered at %.0f ns",
+                     act_times[firsts[0]], written));
+    if (act_times[firsts[1]] - act_times[firsts[0]] < period_ns - 500 || act_times[firsts[1]] - act_times[firsts[0]] > period_ns + 500)
+      fail($sformatf("credit boundaries %.0f ns apart, expected %.0f ns", act_times[firsts[1]] - act_times[firsts[0]], period_ns));
+    foreach (firsts[stretch]) begin
+      served = served_in(firsts[stretch], lasts[stretch]);
+      others[stretch] = lasts[stretch] - firsts[stretch] + 3 - served;
+      starts[stretch] = act_times[firsts[stretch]];
+      $display("[%0t] credit period 8464: from %.0f ns, %0d grants to port 1 and %0d to the others before the turns resumed",
+               $time, act_times[firsts[stretch]], served, others[stretch]);
+      if (served < 37 || served > 43)
+        fail($sformatf("port 1 was served %0d times ahead of the others on a budget of 40 bursts", served));
+    end
+
+    // CFG2 0 stands for 65536 core clocks, so a budget of 8 written now loads at the next boundary
+    // and then lasts far beyond the end of the run
+    boundary = act_times[firsts[1]] + period_ns;
+    after_write = act_ports.size();
+    words = '{64'h0, 64'h0000_0800, 64'h0, 64'h0};
+    strobes = '{8'h03, 8'h02, 8'h00, 8'h00};
+    write_config(32'h8000_0010, 2'd0, words, strobes, "a credit period of 65536 core clocks");
+    written = $realtime;
+    #(boundary + 12_000 - $realtime);
+    act_logging = 1'b0;
+    stop_streams();
+    find_stretches(after_write, firsts, lasts);
+    if (firsts.size() != 1)
+      fail($sformatf("port 1 was served ahead of its turn in %0d stretches after CFG2 was set to 0, one boundary gives 1",
+                     firsts.size()));
+    served = served_in(firsts[0], lasts[0]);
+    $display("[%0t] credit period 65536: from %.0f ns, %0d grants to port 1", $time, act_times[firsts[0]], served);
+    if (served < 4 || served > 12)
+      fail($sformatf("port 1 was served %0d times ahead of the others on a budget of 8 bursts", served));
+    drain("the credit checks", 100_000);
+
+    // New budgets wait for the boundary
+    if (act_times[firsts[0]] < boundary - 500 || act_times[firsts[0]] > boundary + 500)
+      fail($sformatf("a budget written at %.0f ns was first used at %.0f ns, the next boundary was due at %.0f ns",
+                     written, act_times[firsts[0]], boundary));
+
+    // Ports that hold credit are served first, so no other port is granted while port 1 holds credit
+    foreach (others[stretch])
+      if (others[stretch] > 2)
+        fail($sformatf("port 1 held a budget of 40 bursts from %.0f ns, but %0d grants went to ports without credit before it was used",
+                       starts[stretch], others[stretch]));
   endtask
 
   task automatic run_config();
     timing_t cl2 = TIMING_DEFAULT;
     timing_t slow;
+    timing_t long_cycle;
     logic [63:0] refresh_default = {48'b0, 4'd8, 12'd750};
     logic [63:0] refresh_short = {48'b0, 4'd4, 12'd400};
     logic [63:0] words [4];
     logic [7:0]  strobes [4];
-    int          responses;
     longint      mode_sets;
     power_on();
     wait_initialized("DRAM initialization", 150_000);
     mode_sets = u_phy.u_sdram.mode_set_count;
     `EACH_PORT(ready_percent = 85)
+    queue_on_one_bank(2'd0, 13'h40, "default timing");
     u_port1.auto_traffic = 1'b1;
     u_port2.auto_traffic = 1'b1;
     u_port3.auto_traffic = 1'b1;
@@ -598,21 +858,29 @@ module dmc_tb;
       u_port0.push_random_request();
     #10_000;
 
-    slow = '{rcd: 3, rp: 3, ras: 6, rc: 9, rrd: 3, wr: 3, rfc: 8, mrd: 3, cl: 2};
+    // tRC above tRAS + tRP and above the read's RD + 8 + tRP, so ACT waits for tRC
+    slow = '{rcd: 3, rp: 3, ras: 6, rc: 15, rrd: 3, wr: 3, rfc: 8, mrd: 3, cl: 2};
     configure_timing(slow, refresh_default, 1'b0, "slower timing");
+    queue_on_one_bank(2'd1, 13'h50, "tRC 15");
+    u_port1.auto_traffic = 1'b1;
+    u_port2.auto_traffic = 1'b1;
+    u_port3.auto_traffic = 1'b1;
+    #5_000;
+
+    long_cycle = '{rcd: 2, rp: 2, ras: 5, rc: 14, rrd: 2, wr: 2, rfc: 7, mrd: 2, cl: 2};
+    configure_timing(long_cycle, refresh_default, 1'b0, "tRC 14");
+    queue_on_one_bank(2'd2, 13'h60, "tRC 14");
+    u_port1.auto_traffic = 1'b1;
+    u_port2.auto_traffic = 1'b1;
+    u_port3.auto_traffic = 1'b1;
     repeat (40)
       u_port0.push_random_request();
     #10_000;
 
     // refresh window and credits in one packet of all four registers, CFG0 left alone
-    responses = u_port0.config_responses;
     words = '{64'h0, refresh_short, 64'd256, 64'h0408_1020};
     strobes = '{8'h00, 8'hFF, 8'h03, 8'h0F};
-    push_config(32'h8000_0000, 2'd1, words, strobes);
-    expect_within("the response to the refresh and credit packet", 100_000);
-    while (u_port0.config_responses == responses)
-      #100;
-    done_waiting();
+    write_config(32'h8000_0000, 2'd1, words, strobes, "the refresh and credit packet");
     u_phy.u_sdram.restart_contract_refresh(4000.0, 4);
     repeat (40)
       u_port0.push_random_request();
@@ -626,6 +894,7 @@ module dmc_tb;
     if (u_phy.u_sdram.mode_set_count != mode_sets + 2)
       fail($sformatf("%0d mode register sets after initialization, the two CAS latency changes need one each",
                      u_phy.u_sdram.mode_set_count - mode_sets));
+    check_credits();
     finish_run();
   endtask
 
@@ -743,15 +1012,53 @@ module dmc_tb;
       $display("[%0t] core reset, %.2f ns after an acceptance on port %0d", $time, step_offset(step), step % 4);
       core_reset_with_first_access();
     end
+
+    // Core resets at each step of the link handshake and of the reopening after the one before.
+    // A dropped write is judged once the burst on the bus has finished and before the ports reopen.
+    `EACH_PORT(ready_percent = 90)
+    for (int step = 0; step < 16; step++) begin
+      real pause = 17.3 + 97.1 * step;
+      `EACH_PORT(auto_traffic = 1'b1)
+      $display("[%0t] core reset %.1f ns after the last one ended", $time, pause);
+      rst_core_n = 1'b0;
+      #(RESET_NS);
+      rst_core_n = 1'b1;
+      if (pause > 300.0) begin
+        #300;
+        check_dropped_bursts();
+        #(pause - 300.0);
+      end else begin
+        #(pause);
+      end
+    end
+    expect_within("the ports to reopen after the core resets", 20_000);
+    while (!p0_req_ready)
+      #100;
+    done_waiting();
+    #300;
+    check_dropped_bursts();
+
     run_traffic(10_000);
     drain("traffic after the core resets", 100_000);
     read_reference_data();
     finish_run();
   endtask
 
+  function automatic int reset_errors_on(int port);
+    case (port)
+      0: return u_port0.reset_error_beats;
+      1: return u_port1.reset_error_beats;
+      2: return u_port2.reset_error_beats;
+      default: return u_port3.reset_error_beats;
+    endcase
+  endfunction
+
+  function automatic bit stalled_in_write(bit in_write, int gap_left);
+    return in_write && gap_left >= 100;
+  endfunction
+
   task automatic run_memory_reset();
-    int read_errors;
-    int write_errors;
+    int error_beats [4];
     power_on();
     wait_initialized("DRAM initialization", 150_000);
     `EACH_PORT(ready_percent = 80)
@@ -790,38 +1097,76 @@ module dmc_tb;
     `EACH_PORT(ready_percent = 80)
     wait_initialized("DRAM initialization after a memory reset", 150_000);
 
-    // a write cut between its beats and a read cut while its response is held
+    // a read cut while its response is held on port 0, and a write cut between its beats on each
+    // of the other ports. A write's error response must wait for its remaining beats.
     run_traffic(3_000);
-    u_port1.auto_traffic = 1'b0;
-    u_port2.auto_traffic = 1'b0;
-    expect_within("ports 1 and 2 to empty", 100_000);
-    while (!u_port1.drained() || !u_port2.drained())
+    `EACH_PORT(auto_traffic = 1'b0)
+    expect_within("every port to empty", 100_000);
+    while (!all_drained())
       #100;
     done_waiting();
-    read_errors = u_port1.reset_error_beats;
-    write_errors = u_port2.reset_error_beats;
-    u_port1.push_read(32'h0102_0000, 2'd3);
-    u_port1.hold_next_offer = 1'b1;
+    for (int port = 0; port < 4; port++)
+      error_beats[port] = reset_errors_on(port);
+    u_port0.push_read(32'h0002_0000, 2'd3);
+    u_port0.hold_next_offer = 1'b1;
     expect_within("the read response to hold", 50_000);
-    while (!u_port1.offer_held)
+    while (!u_port0.offer_held)
       #10;
     done_waiting();
+    u_port1.push_write(32'h0102_0080, 2'd2, 0, 1'b0, 3, 255);
     u_port2.push_write(32'h0202_0080, 2'd3, 0, 1'b0, 6, 255);
-    expect_within("the write to stall between its beats", 50_000);
-    while (u_port2.frame_state != u_port2.WRITE_DATA || u_port2.gap_left < 100)
+    u_port3.push_write(32'h0302_0080, 2'd1, 0, 1'b1, 2, 255);
+    expect_within("the writes to stall between their beats", 50_000);
+    while (!stalled_in_write(u_port1.frame_state == u_port1.WRITE_DATA, u_port1.gap_left) ||
+           !stalled_in_write(u_port2.frame_state == u_port2.WRITE_DATA, u_port2.gap_left) ||
+           !stalled_in_write(u_port3.frame_state == u_port3.WRITE_DATA, u_port3.gap_left))
       #10;
     done_waiting();
-    $display("[%0t] memory reset with a read response held and a write between beats", $time);
+    $display("[%0t] memory reset with a read response held and writes between beats", $time);
     pulse_memory_reset();
     #2_000;
-    u_port1.hold_response = 1'b0;
-    u_port1.offer_held = 1'b0;
+    u_port0.hold_response = 1'b0;
+    u_port0.offer_held = 1'b0;
     wait_initialized("DRAM initialization after a memory reset", 150_000);
     drain("the cut requests", 100_000);
-    if (u_port1.reset_error_beats == read_errors)
-      fail("the read held across the memory reset got no error beats");
-    if (u_port2.reset_error_beats == write_errors)
-      fail("the write cut by the memory reset was not answered with an error");
+    for (int port = 0; port < 4; port++)
+      if (reset_errors_on(port) == error_beats[port])
+        fail($sformatf("the request of port %0d cut by the memory reset got no error beat", port));
+
+    // Writes complete in the DRAM but not yet answered, queued behind a held read response on every
+    // port. They must be answered without error after the memory reset.
+    `EACH_PORT(ready_percent = 100)
+    `EACH_PORT(hold_next_offer = 1'b1)
+    u_port0.push_read(32'h0002_0000, 2'd1);
+    u_port1.push_read(32'h0102_0000, 2'd1);
+    u_port2.push_read(32'h0202_0000, 2'd1);
+    u_port3.push_read(32'h0302_0000, 2'd1);
+    expect_within("a read response to hold on every port", 50_000);
+    while (!u_port0.offer_held || !u_port1.offer_held || !u_port2.offer_held || !u_port3.offer_held)
+      #10;
+    done_waiting();
+    for (int number = 0; number < 2; number++) begin
+      u_port0.push_write(32'h0002_0400 + 64 * number, 2'd2);
+      u_port1.push_write(32'h0102_0400 + 64 * number, 2'd2);
+      u_port2.push_write(32'h0202_0400 + 64 * number, 2'd2);
+      u_port3.push_write(32'h0302_0400 + 64 * number, 2'd2);
+    end
+    #3_000;
+    $display("[%0t] memory reset with complete writes behind held read responses", $time);
+    pulse_memory_reset();
+    #2_000;
+    `EACH_PORT(hold_response = 1'b0)
+    `EACH_PORT(offer_held = 1'b0)
+
+    // Memory resets at each step of the link handshake, from the release of the one before until
+    // after the ports have reopened and taken new requests
+    `EACH_PORT(ready_percent = 90)
+    for (int step = 0; step < 24; step++) begin
+      run_traffic(13.7 + 23.3 * step);
+      $display("[%0t] memory reset %.1f ns after the last one ended", $time, 13.7 + 23.3 * step);
+      pulse_memory_reset();
+    end
+    wait_initialized("DRAM initialization after the memory resets in the handshake", 150_000);
 
     run_traffic(5_000);
     drain("traffic after the memory resets", 100_000);
@@ -995,6 +1340,19 @@ module dmc_tb;
       u_port2.push_read(32'h0200_0100 + 32 * number, 2'd1);
       u_port3.push_read(32'h0300_0100 + 16 * number, 2'd0);
     end
+
+    // The reset pins act directly here, so each step of the link handshake is one clk_scan clock.
+    // Memory resets land in mid-traffic and then one clock further into the handshake each time.
+    drain("the first accesses on clk_scan", 200_000);
+    `EACH_PORT(ready_percent = 90)
+    run_traffic(3_000);
+    for (int step = 0; step < 8; step++) begin
+      $display("[%0t] memory reset on clk_scan", $time);
+      pulse_memory_reset();
+      run_traffic(17.3 + scan_period * step);
+    end
+    wait_initialized("DRAM initialization on clk_scan after the memory resets", 600_000);
+    run_traffic(4_000);
     finish_run(200_000);
   endtask
 

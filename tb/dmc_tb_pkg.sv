@@ -38,6 +38,7 @@ package dmc_tb_pkg;
     logic [4:0]      beats_out;
     logic            may_fail;
     logic            must_fail;
+    logic            complete_at_reset;
     logic            err_seen;
     longint unsigned accepted_ns;
     logic [15:0][63:0] wdata;
@@ -84,8 +85,12 @@ package dmc_tb_pkg;
   string       last_rule = "";
   int          rule_counts [string];
 
+  // $finish ends the run only at the end of the time step, so the verdict line checks this flag
+  bit          failed = 1'b0;
+
   function automatic void fail(string message);
     $display("[%0t] BENCH FAIL: %s", $time, message);
+    failed = 1'b1;
     $finish;
   endfunction
 
@@ -131,12 +136,16 @@ package dmc_tb_pkg;
     return initial_word(word_index);
   endfunction
 
+  // Time of the last write word that reached the DRAM
+  realtime dram_write_ns = 0;
+
   function automatic void dram_write_word(int unsigned word_index, logic [31:0] data, logic [3:0] mask);
     logic [31:0] word = dram_read_word(word_index);
     for (int lane = 0; lane < 4; lane++)
       if (!mask[lane])
         word[8*lane +: 8] = data[8*lane +: 8];
     dram_words[word_index] = word;
+    dram_write_ns = $realtime;
   endfunction
 
   function automatic logic [7:0] dram_read_byte(int unsigned address);

@@ -48,6 +48,7 @@ module port_agent #(
   longint unsigned response_timeout_ns = 250_000;
   int unsigned     random_state = 32'h1234_5678 + PORT;
   logic [31:0]     stream_address = '0;
+  logic [1:0]      stream_size = 2'd2;
 
   // Driver
   beat_t           send_queue [$];
@@ -336,6 +337,8 @@ module port_agent #(
       fail($sformatf("%s: answered OK although a memory reset cut its beats", describe(request)));
     if (request.kind != REQUEST_ERROR && !request.may_fail && beat.err)
       fail($sformatf("%s: unexpected error response", describe(request)));
+    if (request.complete_at_reset && beat.err)
+      fail($sformatf("%s: answered with an error although complete in the DRAM before the memory reset", describe(request)));
     if (compare_reference && beat != reference)
       fail($sformatf("%s: response {err %b} differs from the reference model's {err %b}", describe(request), beat.err, reference.err));
 
@@ -408,9 +411,22 @@ module port_agent #(
   always @(posedge rst_core_n)
     clocks_since_core_release = 0;
 
+  // A write whose data has been in the DRAM for 300 ns at a memory reset was complete, since its
+  // tWR and the completion's crossing to the core take far less
+  function automatic bit in_dram(request_t request);
+    if (!request.write || !request.framed || request.kind != REQUEST_DRAM || $realtime - dram_write_ns < 300.0)
+      return 1'b0;
+    for (int number = 0; number < request.beats_in && number < 16; number++)
+      for (int lane = 0; lane < 8; lane++)
+        if (request.wstrb[number][lane] && dram_read_byte(request.addr + 8 * number + lane) != request.wdata[number][8*lane +: 8])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
   always @(negedge rst_mem_n) begin
     foreach (outstanding[index]) begin
       outstanding[index].may_fail = 1'b1;
+      outstanding[index].complete_at_reset = in_dram(outstanding[index]);
       if (outstanding[index].write && !outstanding[index].framed)
         outstanding[index].must_fail = 1'b1;
     end
@@ -487,8 +503,8 @@ module port_agent #(
       // traffic of its own
       if (auto_traffic && send_queue.size() < 4) begin
         if (stream_reads) begin
-          push_read(stream_address, 2'd2);
-          stream_address += 64;
+          push_read(stream_address, stream_size);
+          stream_address += request_bytes(stream_size);
         end else begin
           push_random_request();
         end

@@ -55,6 +55,12 @@ module sdram_model #(
   int      contract_postpone = 8;
   bit      contract_exact = 1'b1;
 
+  // Set while the testbench queues bursts for one bank, so every burst after the first waits in
+  // the controller for its ACT
+  bit      queue_exact = 1'b0;
+  longint  queue_start = 0;
+  bit      queued [4];
+
   // Device state
   init_state_t init_state = POWERUP;
   real     powerup_start_ns = 1.0e18;
@@ -255,7 +261,8 @@ module sdram_model #(
       return;
     too_soon("tRAS", $sformatf("PRE of bank %0d, ACT", bank), now - act_ns[bank], T_RAS);
     too_few("configured tRAS", $sformatf("PRE of bank %0d, ACT", bank), now_cycle - act_cycle[bank], contract.ras);
-    if (now - act_ns[bank] > T_RAS_MAX)
+    // A row left open by a controller reset is closed by the PRECHARGE ALL of the initialization
+    if (now - act_ns[bank] > T_RAS_MAX && init_state == READY)
       report_error("tRAS max", $sformatf("bank %0d open for %.1f us", bank, (now - act_ns[bank]) / 1000.0));
     if (read_cycle[bank] > act_cycle[bank])
       too_few("read burst", $sformatf("PRE of bank %0d cuts the read burst, RD", bank), now_cycle - read_cycle[bank], BURST);
@@ -291,6 +298,45 @@ module sdram_model #(
       end
   endfunction
 
+  function automatic void follow_queue(bit on);
+    queue_exact = on;
+    queue_start = cycle + 1;
+    for (int bank = 0; bank < 4; bank++)
+      queued[bank] = 1'b0;
+  endfunction
+
+  function automatic longint later(longint one, longint other);
+    return one > other ? one : other;
+  endfunction
+
+  // A queued burst is activated at the first clock that tRC, tRP, tRRD, tRFC and tMRD allow, unless
+  // each clock from then on went to RD, WR or PRE, which rank above ACT
+  function automatic void check_activate_time(int bank, longint now_cycle);
+    longint earliest = act_cycle[bank] + contract.rc;
+    earliest = later(earliest, pre_cycle[bank] + contract.rp);
+    earliest = later(earliest, last_act_cycle + contract.rrd);
+    earliest = later(earliest, last_ref_cycle + contract.rfc);
+    earliest = later(earliest, mrs_cycle + contract.mrd);
+    for (longint clock = earliest; clock < now_cycle; clock++)
+      if (now_cycle - clock > 63 || !(history[clock % 64] inside {CMD_RD, CMD_WR, CMD_PRE})) begin
+        report_error("late activate", $sformatf("ACT of queued bank %0d %0d clocks after the first legal clock, which went unused",
+                                                bank, now_cycle - earliest));
+        break;
+      end
+  endfunction
+
+  // Its RD or WR comes at the first clock that tRCD and the data bus allow, since nothing ranks above them
+  function automatic void check_access_time(bit is_read, int bank, longint now_cycle);
+    longint earliest = later(act_cycle[bank] + contract.rcd, bus_cycle + BURST);
+    if (!is_read && bus_read)
+      earliest = later(earliest, bus_cycle + bus_cas_latency + BURST + 1);
+    earliest = later(earliest, last_ref_cycle + contract.rfc);
+    earliest = later(earliest, mrs_cycle + contract.mrd);
+    if (now_cycle > earliest)
+      report_error("late access", $sformatf("%s of queued bank %0d %0d clocks after the first legal clock",
+                                            is_read ? "RD" : "WR", bank, now_cycle - earliest));
+  endfunction
+
   function automatic void all_banks_idle(string name, real now, longint now_cycle);
     for (int bank = 0; bank < 4; bank++) begin
       if (bank_open[bank])
@@ -303,6 +349,9 @@ module sdram_model #(
   function automatic void activate(int bank, logic [12:0] row, real now, longint now_cycle);
     if (bank_open[bank])
       report_error("bank open", $sformatf("ACT to bank %0d with row %0d open", bank, bank_row[bank]));
+    queued[bank] = queue_exact && act_cycle[bank] >= queue_start;
+    if (queued[bank] && contract_exact)
+      check_activate_time(bank, now_cycle);
     too_soon("tRP", $sformatf("ACT to bank %0d, PRE", bank), now - pre_ns[bank], T_RP);
     too_soon("tRC", $sformatf("ACT to bank %0d, ACT", bank), now - act_ns[bank], T_RC);
     too_soon("tRRD", $sformatf("ACT to bank %0d, previous ACT", bank), now - last_act_ns, T_RRD);
@@ -338,6 +387,8 @@ module sdram_model #(
       report_error("closed page", $sformatf("second %s to row %0d of bank %0d in one activation", name, bank_row[bank], bank));
     too_soon("tRCD", $sformatf("%s to bank %0d, ACT", name, bank), now - act_ns[bank], T_RCD);
     too_few("configured tRCD", $sformatf("%s to bank %0d, ACT", name, bank), now_cycle - act_cycle[bank], contract.rcd);
+    if (queued[bank] && queue_exact && contract_exact)
+      check_access_time(is_read, bank, now_cycle);
     too_few("burst", {name, " interrupts the previous burst, its RD or WR"}, now_cycle - bus_cycle, BURST);
     if (!is_read && bus_read)
       too_few("bus turnaround", "WR after the read data of RD, RD", now_cycle - bus_cycle, bus_cas_latency + BURST + 1);
