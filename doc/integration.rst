@@ -190,7 +190,8 @@ and PHY clocks against ours.
 Hand-off views
 ==============
 
-The Makefile builds every view from the final routed database.
+These views are built by the Makefile from the final routed database. The flow reaches detailed
+placement so far, so none of them is built yet.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run that decided something, newest first. Timing is at the slow corner (hold at the fast
+corner) with 5% OCV and the specification's uncertainties, in ns; placed runs use estimated
+parasitics and ideal clocks. Overflow and DRC are blank until a run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (core / memory)
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, utilization
+   * - `r03 <r03-placed-timing.rst>`_
+     - 87d664e
+     - detailed placement with timing repair
+     - +0.142 / +0.295
+     - 0
+     - -0.163
+     -
+     -
+     - 53,862, 56.9%
+   * - `r02 <r02-first-placement.rst>`_
+     - 74b1759 (depth 16)
+     - detailed placement, no timing repair
+     - -7.78 / -4.76
+     - -3226 / -1113
+     - -0.057
+     -
+     -
+     - 47,525 synthesized, 55%
+   * - `r01 <r01-trial-synthesis.rst>`_
+     - 74b1759
+     - synthesis at depths 8, 16, 24
+     -
+     -
+     -
+     -
+     -
+     - 42,410 / 47,525 / 51,574
