@@ -18,8 +18,9 @@ module dmc_credit
   logic [15:0] period_count;
   logic        reload;
 
-  // A new setting restarts the period so that period and budgets change together.
-  assign reload = period_count == 16'd0 || cfg_apply;
+  // A new setting waits in the configuration registers and is only read here at the boundary, so
+  // the running period ends at its old length and the new budgets start with the next one.
+  assign reload = period_count == 16'd0;
 
   // period counter, a period of 0 counts 65536 clocks
   always_ff @(posedge clk or negedge rst_n) begin

@@ -715,11 +715,32 @@ module dmc_port
   end
 
   // Completed write slots are released one clock after the response loads, before the next load.
-  // Failed writes left over from an earlier clear cannot be told apart from the new ones, so a second
-  // clear fails them all.
+  // A second clear keeps the completed slots of the writes still failing from the first. The slots
+  // completed since are added only when every one of those writes was complete, because a count
+  // behind an incomplete write would be given to the wrong writes.
   logic [5:0] released;
+  logic [5:0] fail_remaining;
+  logic [5:0] fail_carried;
+  logic       fail_whole;
 
   assign released = release_write ? {3'd0, release_bursts} : 6'd0;
+
+  always_comb begin
+    fail_remaining = fail_completed;
+    if (fail_release) begin
+      fail_remaining = fail_keep ? fail_completed - {3'd0, release_bursts} : 6'd0;
+    end
+  end
+
+  always_comb begin
+    if (fail_left == '0) begin
+      fail_carried = write_completed - released;
+    end else if (fail_whole) begin
+      fail_carried = fail_remaining + write_completed - released;
+    end else begin
+      fail_carried = fail_remaining;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -729,23 +750,23 @@ module dmc_port
       fail_completed <= 6'd0;
       fail_release <= 1'b0;
       fail_keep <= 1'b0;
+      fail_whole <= 1'b0;
       fail_setting_done <= 1'b0;
     end else begin
       release_bursts <= response_bursts;
       if (link_clear_core) begin
         write_completed <= 6'd0;
         release_write <= 1'b0;
-        fail_completed <= (fail_left != '0) ? 6'd0 : write_completed - released;
+        fail_completed <= fail_carried;
         fail_release <= 1'b0;
+        fail_whole <= (fail_left == '0 || fail_whole) && write_used == 6'd0;
         fail_setting_done <= cfg_done;
       end else begin
         write_completed <= write_completed + done_step - released;
         release_write <= write_response;
         fail_release <= failed_write_response;
         fail_keep <= failed_write_ok;
-        if (fail_release) begin
-          fail_completed <= fail_keep ? fail_completed - {3'd0, release_bursts} : 6'd0;
-        end
+        fail_completed <= fail_remaining;
       end
     end
   end

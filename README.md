@@ -19,13 +19,15 @@ trees, routing, GDS and the full sign-off run come next.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits given in runs/runs.rst. Placed timing uses
+Figures come from the runs named, on the commits given in runs/runs.rst; bench figures are from
+this commit. The last RTL change (credit reload and memory-reset failure marking) came after r03,
+so its placed timing is not yet remeasured. Placed timing uses
 estimated parasitics and ideal clocks, and insertion delays come from a trial clock tree, so both
 are estimates until the routed runs.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload`, commit 87d664e |
+| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload` |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
 | Setup slack at the slow corner, func and safe | core +0.142 ns, memory +0.295 ns, safe +2.62 ns (placed) | r03, 87d664e |
 | Hold slack at the fast corner | -0.163 ns (placed, before hold repair) | r03 |
@@ -49,10 +51,13 @@ Closed in this state:
   early sign-off and the floorplan check pass.
 
 Open, each listed in signoff/pending or below:
-- The bench finds three design faults: a port holding credit is not served first, new budgets
-  take effect at once instead of at the next period boundary, and a write that completed before a
-  memory reset is answered with an error. The `config` and `mem_reset` runs fail on them, and the
-  mutant check cannot be scored until they pass.
+- The bench found three design faults. Two are fixed: new budgets now wait for the next period
+  boundary, and a write that completed before a memory reset keeps its OK response. One remains:
+  a port holding credit is not served ahead of ports without credit, because the arbiter leaves
+  the last granted port out of the next pick. The `config` run fails on it, and the mutant check
+  cannot be scored until it passes (both in signoff/pending).
+- After two memory resets close together, a complete write still gets an error if an earlier write
+  failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
 - Survivor mutants of the read-pair arbiter priority and of an idle SRAM read enable remain; the
   second can change no output.
 - The clock insertion and the memory skew estimates miss their targets, and hold is not repaired.
