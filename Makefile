@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/dmc.toml
 
-.PHONY: all test bench bench-models mutants early signoff clean help
+.PHONY: all test bench bench-models mutants early signoff views clean help
 
 all: place
 
@@ -18,7 +18,8 @@ help:
 	@echo "make early       early sign-off on the placed database"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make modeswitch  mode-switch testbench"
-	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff     from a clean checkout: the flow to GDS, the hand-off views, the project's own checks and the whole sign-off"
+	@echo "make views       hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode"
 
 test:
 	bash tests/ci_steps.sh
@@ -27,13 +28,23 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the bench's own SDRAM and PHY models against bad inputs, and the vectors against the reference model
 bench-models:
 	sh tb/run_model_test.sh
 	python3 model/dmc_model.py check-vectors
 	python3 model/dmc_model.py interval
+
+# Whole sign-off. The project's own checks run first and a failure of one does not stop the rest,
+# so that every miss of the run is known. The target fails if any of them failed.
+signoff: views
+	status=0; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-shift NETLIST=$(FLOW_OUT)/final/dmc_top.v || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_OUT) --record || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include tests/tests.mk

@@ -235,6 +235,13 @@ in round-robin order. Only if there is none are the other ports with an eligible
 again in round-robin order, so the arbiter never idles while work waits. One round-robin pointer is
 shared by both classes, and the search starts at the port after the last one granted.
 
+A port's next request reaches the arbiter two core clocks after its grant is taken. When the
+grant of a credited port is taken and that port holds another request not yet granted, the
+arbiter picks only credited ports for those two clocks, so that a port alone in holding credit is
+served back to back. A port whose every queued request is already granted has no eligible request,
+and then the other ports are served. With QUEUE_DEPTH 8 and one-burst requests this is the normal
+case, since more than eight bursts can wait between the arbiter and the DRAM.
+
 Each port has an 8-bit credit counter, counted in bursts. At every period boundary (every
 ``PERIOD`` core clocks) each counter is loaded with its port's budget. A grant of *n* bursts
 subtracts *n* and saturates at zero. A configuration packet is charged one burst per command FIFO
@@ -795,11 +802,31 @@ read64_interval_clocks N``.
 Floorplan
 =========
 
-The outline is a rectangle 1.5 times as wide as it is tall. It is sized at RTL freeze for 53%
-starting utilization, counted as the standard-cell area of the scan-replaced netlist plus the SRAM
-area, over the core area at the floorplan. The final figures are set then from the measured
-netlist. The planned figures below come from about 0.63 mm² of cells and 0.77 mm² of SRAM
-(eight macros of 702.83 by 136.97 um), which gives a core of about 2.64 mm², or 1990 by 1327 um.
+The outline is a rectangle 1.5 times as wide as it is tall, sized for 53% starting utilization,
+counted as the standard-cell area of the scan-replaced netlist plus the SRAM area, over the core
+area at the floorplan. It was fixed at RTL freeze from the measured netlist at QUEUE_DEPTH 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Scan-replaced standard cells
+     - 998,700 um²
+   * - Eight SRAMs of 702.83 by 136.97 um
+     - 770,100 um²
+   * - Core area needed at 53%
+     - 3,337,400 um²
+   * - Core, snapped to rows of 3.78 um and sites of 0.48 um
+     - 2242.08 by 1485.54 um (3,330,700 um², 53.1%)
+   * - Die, with margins of 10.08 um at the sides and 11.34 um at the top and bottom
+     - 2262.24 by 1508.22 um (3,411,956 um²)
+
+The die area is a goal of the sign-off configuration (``die_area_um2``). The planned figures
+of the first floorplan came from about 0.63 mm² of cells, which gave a core of about 1990 by
+1327 um. The channel and band widths below are the planned ones, and the floorplan scripts keep
+them on the larger core.
 
 The eight SRAMs stand upright (turned by 90 degrees, 137 um wide and 703 um tall) in the middle as
 four pairs, west to east ``rb0 rb1 | wb0 wb1 | wb2 wb3 | rb2 rb3``. The SRAMs block Metal1 to

@@ -12,6 +12,7 @@ module dmc_arbiter (
   input  logic [3:0][12:0] offer_row,
   input  logic [3:0][5:0]  offer_column,
   input  logic [3:0][4:0]  offer_slot,
+  input  logic [3:0]       offer_more,
   input  logic [3:0]       has_credit,
 
   // grant register, holding the granted request
@@ -34,6 +35,9 @@ module dmc_arbiter (
   logic       found;
   logic [1:0] pick;
   logic       load;
+  logic       hold_class;
+  logic       holding;
+  logic       reserve;
 
   assign grant_take = (grant_valid && grant_ready) ? 4'b0001 << grant_port : 4'b0000;
 
@@ -42,7 +46,14 @@ module dmc_arbiter (
   // loaded when it is, and grant_ready settles late in the clock.
   assign candidate = offer_valid & ~(grant_valid ? 4'b0001 << grant_port : 4'b0000);
   assign credited = candidate & has_credit;
-  assign pool = (credited != 4'b0000) ? credited : candidate;
+
+  // A credited port's next request is offered two clocks after its grant is taken. If it has one,
+  // only other credited ports may be picked until then, or a lone credited port would lose every
+  // second pick to ports without credit. Whether the granted port holds credit and more requests
+  // is registered a clock early to keep it off the pick path. It is renewed every clock that the
+  // grant waits, so it lags the port by one clock at most.
+  assign hold_class = reserve || grant_valid && holding;
+  assign pool = (credited != 4'b0000) ? credited : hold_class ? 4'b0000 : candidate;
 
   // first port in pool from search_start
   always_comb begin
@@ -64,14 +75,22 @@ module dmc_arbiter (
       grant_valid <= 1'b0;
       grant_port <= 2'd0;
       search_start <= 2'd0;
+      holding <= 1'b0;
+      reserve <= 1'b0;
     end else if (!link_run_core) begin
       grant_valid <= 1'b0;
+      holding <= 1'b0;
+      reserve <= 1'b0;
     end else if (load) begin
       grant_valid <= found;
+      holding <= found && has_credit[pick] && offer_more[pick];
+      reserve <= grant_valid && holding;
       if (found) begin
         grant_port <= pick;
         search_start <= pick + 2'd1;
       end
+    end else begin
+      holding <= has_credit[grant_port] && offer_more[grant_port];
     end
   end
 

@@ -64,6 +64,7 @@ module dmc_port
   output logic [12:0] offer_row,
   output logic [5:0]  offer_column,
   output logic [4:0]  offer_slot,
+  output logic        offer_more,
   input  logic        grant_take,
 
   // write masks, addressed one clock ahead
@@ -518,6 +519,7 @@ module dmc_port
   assign offer_load = !offer_valid && ungranted != '0 && !grant_error && eligible;
   assign skip = !offer_valid && ungranted != '0 && grant_error;
   assign take = offer_valid && grant_take;
+  assign offer_more = ungranted > COUNT_WIDTH'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -230,6 +230,7 @@ module dmc_top #(
   logic [3:0][5:0]   rb_fill_ptr;
 
   logic [3:0]        offer_valid;
+  logic [3:0]        offer_more;
   logic [3:0][1:0]   offer_kind;
   logic [3:0][2:0]   offer_bursts;
   logic [3:0][1:0]   offer_bank;
@@ -302,6 +303,7 @@ module dmc_top #(
     .offer_row       (offer_row[0]),
     .offer_column    (offer_column[0]),
     .offer_slot      (offer_slot[0]),
+    .offer_more      (offer_more[0]),
     .grant_take      (grant_take[0]),
     .mask_follow     (mask_follow[0]),
     .mask_slot       (mask_slot),
@@ -364,6 +366,7 @@ module dmc_top #(
     .offer_row       (offer_row[1]),
     .offer_column    (offer_column[1]),
     .offer_slot      (offer_slot[1]),
+    .offer_more      (offer_more[1]),
     .grant_take      (grant_take[1]),
     .mask_follow     (mask_follow[1]),
     .mask_slot       (mask_slot),
@@ -426,6 +429,7 @@ module dmc_top #(
     .offer_row       (offer_row[2]),
     .offer_column    (offer_column[2]),
     .offer_slot      (offer_slot[2]),
+    .offer_more      (offer_more[2]),
     .grant_take      (grant_take[2]),
     .mask_follow     (mask_follow[2]),
     .mask_slot       (mask_slot),
@@ -488,6 +492,7 @@ module dmc_top #(
     .offer_row       (offer_row[3]),
     .offer_column    (offer_column[3]),
     .offer_slot      (offer_slot[3]),
+    .offer_more      (offer_more[3]),
     .grant_take      (grant_take[3]),
     .mask_follow     (mask_follow[3]),
     .mask_slot       (mask_slot),
@@ -542,6 +547,7 @@ module dmc_top #(
     .offer_row     (offer_row),
     .offer_column  (offer_column),
     .offer_slot    (offer_slot),
+    .offer_more    (offer_more),
     .has_credit    (has_credit),
     .grant_valid   (grant_valid),
     .grant_port    (grant_port),

@@ -288,17 +288,39 @@ module dmc_tb;
     end
   end
 
-  // ACTs in the order the arbiter granted their bursts. Traffic of port N stays in its own 16 MB,
-  // so row bits [12:11] name the port.
-  bit      act_logging = 1'b0;
-  int      act_ports [$];
-  realtime act_times [$];
+  // Bursts in the order the arbiter granted them, taken from RD and WR, which leave strictly in
+  // FIFO order. Traffic of port N stays in its own 16 MB, so row bits [12:11] of the bank's last
+  // ACT name the port.
+  bit          burst_logging = 1'b0;
+  logic [12:0] open_rows [4];
+  int          burst_ports [$];
+  realtime     burst_times [$];
 
   always @(negedge clk_phy)
-    if (act_logging && rst_mem_n && {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} == 4'b0011) begin
-      act_ports.push_back(int'(phy_addr[12:11]));
-      act_times.push_back($realtime);
+    if (rst_mem_n) begin
+      if ({phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} == 4'b0011)
+        open_rows[phy_ba] = phy_addr;
+      if (burst_logging && {phy_cs_n, phy_ras_n, phy_cas_n} == 3'b010) begin
+        burst_ports.push_back(int'(open_rows[phy_ba][12:11]));
+        burst_times.push_back($realtime);
+      end
     end
+
+  // PRECHARGE ALL, MRS, REF and ACT with their memory clock, for the barrier checks
+  bit      command_logging = 1'b0;
+  string   command_names [$];
+  longint  command_falls [$];
+  realtime command_times [$];
+
+  always @(negedge clk_phy)
+    if (command_logging && rst_mem_n && !phy_cs_n)
+      case ({phy_ras_n, phy_cas_n, phy_we_n})
+        3'b010: if (phy_addr[10]) begin command_names.push_back("PREA"); command_falls.push_back(phy_falls); command_times.push_back($realtime); end
+        3'b000: begin command_names.push_back("MRS"); command_falls.push_back(phy_falls); command_times.push_back($realtime); end
+        3'b001: begin command_names.push_back("REF"); command_falls.push_back(phy_falls); command_times.push_back($realtime); end
+        3'b011: begin command_names.push_back("ACT"); command_falls.push_back(phy_falls); command_times.push_back($realtime); end
+        default: ;
+      endcase
 
   always @(posedge clk_interconnect) begin
     interconnect_period_seen = $realtime - interconnect_rise_time;
@@ -703,22 +725,48 @@ module dmc_tb;
     u_port3.stream_reads = 1'b0;
   endfunction
 
-  // Credits. Ports 1 to 3 stream 32-byte reads, one burst a grant, and the bus takes a burst every
-  // 8 memory clocks (11.2 core clocks). Without credit the three ports take turns, so every grant
-  // goes to a port other than the two before it. Only port 1 gets a budget, and a grant that
-  // breaks the turns shows it served ahead of the others.
-  function automatic bit out_of_turn(int index);
-    return act_ports[index] == act_ports[index - 1] || act_ports[index] == act_ports[index - 2];
+  // Credits. Port 1 streams 128-byte reads, four bursts a grant, and ports 2 and 3 stream 32-byte
+  // reads, one burst a grant. Port 1 then keeps an ungranted request while its budget lasts,
+  // because its eight queued requests cover more bursts than the arbiter's pipeline holds. Without
+  // credit the three ports take turns, so every grant goes to a port other than the two before
+  // it. Only port 1 gets a budget, and a grant that breaks the turns shows it served ahead.
+  int      grant_ports [$];
+  realtime grant_times [$];
+
+  function automatic void collect_grants();
+    int run = 0;
+    grant_ports.delete();
+    grant_times.delete();
+    foreach (burst_ports[index]) begin
+      if (burst_ports[index] != 1) begin
+        if (run % 4 != 0)
+          fail($sformatf("a grant of port 1 ended after %0d bursts at %.0f ns, its requests take 4", run % 4,
+                         burst_times[index]));
+        run = 0;
+        grant_ports.push_back(burst_ports[index]);
+        grant_times.push_back(burst_times[index]);
+      end else begin
+        if (run % 4 == 0) begin
+          grant_ports.push_back(1);
+          grant_times.push_back(burst_times[index]);
+        end
+        run++;
+      end
+    end
   endfunction
 
-  // Grants out of turn from index first on, in stretches no more than 30 grants apart
+  function automatic bit out_of_turn(int index);
+    return grant_ports[index] == grant_ports[index - 1] || grant_ports[index] == grant_ports[index - 2];
+  endfunction
+
+  // Grants out of turn from index first on, in stretches no more than 8 grants apart
   function automatic void find_stretches(int first, ref int firsts [$], ref int lasts [$]);
     int previous = -100;
     firsts.delete();
     lasts.delete();
-    for (int index = first; index < act_ports.size(); index++)
+    for (int index = first; index < grant_ports.size(); index++)
       if (out_of_turn(index)) begin
-        if (index - previous > 30) begin
+        if (index - previous > 8) begin
           firsts.push_back(index);
           lasts.push_back(index);
         end
@@ -727,12 +775,23 @@ module dmc_tb;
       end
   endfunction
 
-  // Port 1 grants in a stretch, counted from the turn before it
-  function automatic int served_in(int first, int last);
-    int served = 0;
-    for (int index = first - 2; index <= last; index++)
-      served += act_ports[index] == 1;
-    return served;
+  // Longest run of port 1 grants in a stretch. Grants of port 0 carry no burst and do not show,
+  // so the turn before a stretch can hold a second grant of port 1 and the run is counted instead.
+  function automatic int longest_run(int first, int last);
+    int run = 0;
+    int longest = 0;
+    for (int index = first - 2; index <= last; index++) begin
+      run = grant_ports[index] == 1 ? run + 1 : 0;
+      longest = run > longest ? run : longest;
+    end
+    return longest;
+  endfunction
+
+  function automatic int others_in(int first, int last);
+    int others = 0;
+    for (int index = first; index <= last; index++)
+      others += grant_ports[index] != 1;
+    return others;
   endfunction
 
   task automatic check_credits();
@@ -746,6 +805,7 @@ module dmc_tb;
     int          lasts [$];
     int          served;
     int          others [2];
+    int          others_after;
     realtime     starts [2];
 
     // CFG2 is 0x0100 and CFG3 0x04081020 so far. Two packets write the period byte by byte, which
@@ -759,76 +819,216 @@ module dmc_tb;
     write_config(32'h8000_0010, 2'd0, words, strobes, "the high byte of the credit period");
     #(600 * core_period);
 
-    act_ports.delete();
-    act_times.delete();
-    act_logging = 1'b1;
+    burst_ports.delete();
+    burst_times.delete();
+    burst_logging = 1'b1;
     start_streams();
+    u_port1.stream_size = 2'd3;
     #4_000;
-    for (int index = 8; index < act_ports.size(); index++)
+    collect_grants();
+    for (int index = 8; index < grant_ports.size(); index++)
       if (out_of_turn(index))
         fail($sformatf("grants to ports %0d, %0d and %0d in a row at %.0f ns, none of them holds credit",
-                       act_ports[index - 2], act_ports[index - 1], act_ports[index], act_times[index]));
+                       grant_ports[index - 2], grant_ports[index - 1], grant_ports[index], grant_times[index]));
 
-    // CFG2 becomes 0x2110, a period of 8464 core clocks, and port 1 gets a budget of 40 bursts.
-    // Only byte 1 of each register is strobed. The new values load at the next boundary, at most 16
-    // core clocks after the packet is granted, and again one period later.
-    after_write = act_ports.size();
+    // CFG2 becomes 0x2110, a period of 8464 core clocks, and port 1 gets a budget of 40 bursts, which
+    // is 10 grants. Only byte 1 of each register is strobed. The new values load at the next
+    // boundary, at most 16 core clocks after the packet is granted, and again one period later.
+    after_write = grant_ports.size();
     words = '{64'hFFFF_FFFF_FFFF_21FF, 64'hFFFF_FFFF_FFFF_28FF, 64'h0, 64'h0};
     strobes = '{8'h02, 8'h02, 8'h00, 8'h00};
     write_config(32'h8000_0010, 2'd0, words, strobes, "a credit period of 8464 core clocks");
     written = $realtime;
     period_ns = 8464 * core_period;
     #(period_ns + 12_000);
+    collect_grants();
     find_stretches(after_write, firsts, lasts);
     if (firsts.size() != 2)
       fail($sformatf("port 1 was served ahead of its turn in %0d stretches in %.1f us, a credit period of %.1f us gives 2",
                      firsts.size(), ($realtime - written) / 1000.0, period_ns / 1000.0));
-    if (act_times[firsts[0]] < written - 1_000 || act_times[firsts[0]] > written + 2_000)
+    if (grant_times[firsts[0]] < written - 1_000 || grant_times[firsts[0]] > written + 2_500)
       fail($sformatf("port 1 was first served on its new budget at %.0f ns, the packet was answered at %.0f ns",
-                     act_times[firsts[0]], written));
-    if (act_times[firsts[1]] - act_times[firsts[0]] < period_ns - 500 || act_times[firsts[1]] - act_times[firsts[0]] > period_ns + 500)
-      fail($sformatf("credit boundaries %.0f ns apart, expected %.0f ns", act_times[firsts[1]] - act_times[firsts[0]], period_ns));
+                     grant_times[firsts[0]], written));
+    if (grant_times[firsts[1]] - grant_times[firsts[0]] < period_ns - 700 ||
+        grant_times[firsts[1]] - grant_times[firsts[0]] > period_ns + 700)
+      fail($sformatf("credit boundaries %.0f ns apart, expected %.0f ns", grant_times[firsts[1]] - grant_times[firsts[0]],
+                     period_ns));
+
+    // Once port 1 has a budget no other port is granted until it is used, except the one that may
+    // already sit in the grant register when the budget loads
     foreach (firsts[stretch]) begin
-      served = served_in(firsts[stretch], lasts[stretch]);
-      others[stretch] = lasts[stretch] - firsts[stretch] + 3 - served;
-      starts[stretch] = act_times[firsts[stretch]];
-      $display("[%0t] credit period 8464: from %.0f ns, %0d grants to port 1 and %0d to the others before the turns resumed",
-               $time, act_times[firsts[stretch]], served, others[stretch]);
-      if (served < 37 || served > 43)
-        fail($sformatf("port 1 was served %0d times ahead of the others on a budget of 40 bursts", served));
+      served = longest_run(firsts[stretch], lasts[stretch]);
+      others[stretch] = others_in(firsts[stretch], lasts[stretch]);
+      starts[stretch] = grant_times[firsts[stretch]];
+      $display("[%0t] credit period 8464: from %.0f ns, %0d grants to port 1 in a row and %0d to the others before the turns resumed",
+               $time, grant_times[firsts[stretch]], served, others[stretch]);
+      if (served != 10)
+        fail($sformatf("port 1 was granted %0d times in a row on a budget of 40 bursts, 10 grants of 4", served));
     end
 
-    // CFG2 0 stands for 65536 core clocks, so a budget of 8 written now loads at the next boundary
-    // and then lasts far beyond the end of the run
-    boundary = act_times[firsts[1]] + period_ns;
-    after_write = act_ports.size();
+    // CFG2 0 stands for 65536 core clocks, so a budget of 8 bursts written now loads at the next
+    // boundary and then lasts far beyond the end of the run
+    boundary = grant_times[firsts[1]] + period_ns;
     words = '{64'h0, 64'h0000_0800, 64'h0, 64'h0};
     strobes = '{8'h03, 8'h02, 8'h00, 8'h00};
     write_config(32'h8000_0010, 2'd0, words, strobes, "a credit period of 65536 core clocks");
     written = $realtime;
     #(boundary + 12_000 - $realtime);
-    act_logging = 1'b0;
+    burst_logging = 1'b0;
     stop_streams();
+    u_port1.stream_size = 2'd1;
+    collect_grants();
+
+    // The packet's own grant on port 0 shifts the turns once, and its bursts reach the bus up to
+    // 16 bursts later, so the search starts 3 us after the response
+    after_write = 0;
+    while (after_write < grant_ports.size() && grant_times[after_write] < written + 3_000)
+      after_write++;
     find_stretches(after_write, firsts, lasts);
     if (firsts.size() != 1)
       fail($sformatf("port 1 was served ahead of its turn in %0d stretches after CFG2 was set to 0, one boundary gives 1",
                      firsts.size()));
-    served = served_in(firsts[0], lasts[0]);
-    $display("[%0t] credit period 65536: from %.0f ns, %0d grants to port 1", $time, act_times[firsts[0]], served);
-    if (served < 4 || served > 12)
-      fail($sformatf("port 1 was served %0d times ahead of the others on a budget of 8 bursts", served));
+    served = longest_run(firsts[0], lasts[0]);
+    others_after = others_in(firsts[0], lasts[0]);
+    $display("[%0t] credit period 65536: from %.0f ns, %0d grants to port 1 in a row and %0d to the others", $time,
+             grant_times[firsts[0]], served, others_after);
+    if (served != 2)
+      fail($sformatf("port 1 was granted %0d times in a row on a budget of 8 bursts, 2 grants of 4", served));
+    if (others_after > 1)
+      fail($sformatf("port 1 held a budget of 8 bursts from %.0f ns, but %0d grants went to ports without credit before it was used",
+                     grant_times[firsts[0]], others_after));
     drain("the credit checks", 100_000);
 
     // New budgets wait for the boundary
-    if (act_times[firsts[0]] < boundary - 500 || act_times[firsts[0]] > boundary + 500)
+    if (grant_times[firsts[0]] < boundary - 700 || grant_times[firsts[0]] > boundary + 700)
       fail($sformatf("a budget written at %.0f ns was first used at %.0f ns, the next boundary was due at %.0f ns",
-                     written, act_times[firsts[0]], boundary));
+                     written, grant_times[firsts[0]], boundary));
 
     // Ports that hold credit are served first, so no other port is granted while port 1 holds credit
     foreach (others[stretch])
-      if (others[stretch] > 2)
+      if (others[stretch] > 1)
         fail($sformatf("port 1 held a budget of 40 bursts from %.0f ns, but %0d grants went to ports without credit before it was used",
                        starts[stretch], others[stretch]));
+  endtask
+
+  // CAS latency changes under streamed reads with a refresh interval of 1 us, timed so that the
+  // refresh debt reaches the limit of eight around the barrier. Once PRECHARGE ALL has gone out the
+  // barrier runs to its end, so no REF may come between PRECHARGE ALL and MRS, and a forced window
+  // right after the barrier shows the debt reached the limit inside it.
+  task automatic check_barrier_at_refresh_limit();
+    timing_t     cl2 = TIMING_DEFAULT;
+    timing_t     cl3 = TIMING_DEFAULT;
+    logic [63:0] refresh_fast = {48'b0, 4'd8, 12'd100};
+    logic [63:0] refresh_default = {48'b0, 4'd8, 12'd750};
+    realtime     window;
+    realtime     pushed;
+    realtime     lead = 1_100.0;
+    bit          waited;
+    int          hits = 0;
+
+    // tRP and tMRD of 15 stretch the barrier after PRECHARGE ALL to 31 clocks
+    cl2.cl = 2;
+    cl2.rp = 15;
+    cl2.mrd = 15;
+    cl3.rp = 15;
+    cl3.mrd = 15;
+    drain("traffic before the refresh limit checks", 100_000);
+    configure_timing(TIMING_DEFAULT, refresh_fast, 1'b1, "a refresh interval of 1 us");
+    u_phy.u_sdram.restart_contract_refresh(1000.0, 8);
+    start_streams();
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int first;
+      int precharge = -1;
+      int mode_set = -1;
+
+      // A forced window starts a drain of up to four bursts after the debt reaches eight, and the
+      // debt reaches eight again 6 to 7.5 us after that. PRECHARGE ALL is aimed across that time.
+      expect_within("a forced refresh window", 20_000);
+      while (u_phy.u_sdram.refreshes_in_row != 2)
+        #10;
+      done_waiting();
+      window = $realtime - 70.0;
+      command_names.delete();
+      command_falls.delete();
+      command_times.delete();
+      command_logging = 1'b1;
+      #(window + 6_000.0 + 100.0 * attempt - lead - $realtime);
+      pushed = $realtime;
+      first = command_names.size();
+      configure_timing(attempt % 2 == 0 ? cl2 : cl3, refresh_fast, 1'b0,
+                       $sformatf("CAS latency %0d aimed %0d ns after the forced window", attempt % 2 == 0 ? 2 : 3,
+                                 6_000 + 100 * attempt));
+      #1_000;
+      command_logging = 1'b0;
+      for (int index = first; index < command_names.size(); index++) begin
+        if (command_names[index] == "PREA" && precharge < 0)
+          precharge = index;
+        if (command_names[index] == "MRS" && precharge >= 0 && mode_set < 0)
+          mode_set = index;
+      end
+      if (precharge < 0 || mode_set < 0) begin
+        fail("a CAS latency change gave no PRECHARGE ALL and MRS");
+        break;
+      end
+      // a barrier that waited for a forced window says nothing about the usual lead
+      waited = 1'b0;
+      for (int index = first; index < precharge; index++)
+        waited |= command_names[index] == "REF";
+      if (!waited)
+        lead = command_times[precharge] - pushed;
+      for (int index = precharge + 1; index < mode_set; index++)
+        fail($sformatf("%s between the PRECHARGE ALL and the MRS of a configuration barrier", command_names[index]));
+      $display("[%0t] PRECHARGE ALL %.0f ns after the push, %.0f ns after the window", $time, command_times[precharge] - pushed,
+               command_times[precharge] - window);
+      if (mode_set + 1 < command_names.size() && command_names[mode_set + 1] == "REF" &&
+          command_falls[mode_set + 1] - command_falls[mode_set] <= 20) begin
+        hits++;
+        $display("[%0t] forced refresh %0d memory clocks after the MRS of the barrier", $time,
+                 command_falls[mode_set + 1] - command_falls[mode_set]);
+      end
+    end
+    stop_streams();
+    if (hits == 0)
+      fail("no CAS latency change met the refresh limit inside its barrier");
+    drain("the refresh limit checks", 100_000);
+    configure_timing(TIMING_DEFAULT, refresh_default, 1'b1, "the default refresh interval");
+    u_phy.u_sdram.restart_contract_refresh(7500.0, 8);
+  endtask
+
+  // Core reset a few core clocks after the ports reopen from a memory reset, while the
+  // configuration replay waits in the command FIFO for the DRAM initialization. The core's own
+  // replay then carries the reset values, so the DRAM must come up with CAS latency 3.
+  task automatic core_reset_during_replay();
+    timing_t cl2 = TIMING_DEFAULT;
+    cl2.cl = 2;
+    configure_timing(cl2, {48'b0, 4'd8, 12'd750}, 1'b0, "CAS latency 2 ahead of a memory reset");
+    run_traffic(3_000);
+    `EACH_PORT(auto_traffic = 1'b0)
+    u_phy.u_sdram.contract = slower_of(cl2, TIMING_DEFAULT);
+    u_phy.u_sdram.contract_exact = 1'b0;
+    pulse_memory_reset();
+    expect_within("the ports to reopen after the memory reset", 20_000);
+    while (!p0_req_ready)
+      #0.5;
+    done_waiting();
+    #(3 * core_period);
+    if (u_phy.u_sdram.initialized())
+      fail("the DRAM was initialized before the replay could wait for it");
+    $display("[%0t] core reset with the configuration replay in the command FIFO", $time);
+    rst_core_n = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    dropped_bursts.delete();
+    run_traffic(2_000);
+    wait_initialized("DRAM initialization after the memory and core resets", 150_000);
+    drain("traffic across the replay", 100_000);
+    if (u_phy.u_sdram.cas_latency != TIMING_DEFAULT.cl)
+      fail($sformatf("the DRAM came up with CAS latency %0d after a core reset during the replay, the reset value is %0d",
+                     u_phy.u_sdram.cas_latency, TIMING_DEFAULT.cl));
+    u_phy.u_sdram.contract = TIMING_DEFAULT;
+    u_phy.u_sdram.contract_exact = 1'b1;
+    write_reference_data();
+    read_reference_data();
   endtask
 
   task automatic run_config();
@@ -842,6 +1042,8 @@ module dmc_tb;
     longint      mode_sets;
     power_on();
     wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 85)
+    core_reset_during_replay();
     mode_sets = u_phy.u_sdram.mode_set_count;
     `EACH_PORT(ready_percent = 85)
     queue_on_one_bank(2'd0, 13'h40, "default timing");
@@ -894,6 +1096,7 @@ module dmc_tb;
     if (u_phy.u_sdram.mode_set_count != mode_sets + 2)
       fail($sformatf("%0d mode register sets after initialization, the two CAS latency changes need one each",
                      u_phy.u_sdram.mode_set_count - mode_sets));
+    check_barrier_at_refresh_limit();
     check_credits();
     finish_run();
   endtask
@@ -1175,6 +1378,49 @@ module dmc_tb;
     finish_run();
   endtask
 
+  // Memory reset, then a core reset of the minimum length a few core clocks after the ports have
+  // reopened with the replay pushed, while the memory root switches source. The memory side must
+  // see the core reset although its clock is stopped.
+  task automatic core_reset_in_memory_switch();
+    int in_switch = 0;
+    for (int step = 0; step < 4; step++) begin
+      string target = "the fast source";
+      run_traffic(2_000);
+      `EACH_PORT(auto_traffic = 1'b0)
+      pulse_memory_reset();
+      expect_within("the ports to reopen after the memory reset", 20_000);
+      while (!p0_req_ready)
+        #0.5;
+      done_waiting();
+      safe_sel_mem = !safe_sel_mem;
+      if (safe_sel_mem)
+        target = "clk_safe";
+      #(2.3 + 9.0 * step);
+      if (safe_active_mem != safe_sel_mem)
+        in_switch++;
+      $display("[%0t] core reset with the memory root on its way to %s", $time, target);
+      rst_core_n = 1'b0;
+      #(RESET_NS);
+      rst_core_n = 1'b1;
+      dropped_bursts.delete();
+      expect_within("the switch of the memory root", 20_000);
+      while (safe_active_mem != safe_sel_mem)
+        #10;
+      done_waiting();
+      run_traffic(2_000);
+      wait_initialized("DRAM initialization after the memory reset and the switch", 300_000);
+    end
+    if (in_switch == 0)
+      fail("no core reset came while the memory root was switching");
+    if (safe_sel_mem) begin
+      safe_sel_mem = 1'b0;
+      expect_within("the memory root back on the fast source", 20_000);
+      while (safe_active_mem)
+        #10;
+      done_waiting();
+    end
+  endtask
+
   // Both resets together, and overlapping with either one first
   task automatic run_both_resets();
     power_on();
@@ -1219,6 +1465,7 @@ module dmc_tb;
       dropped_bursts.delete();
       wait_initialized("DRAM initialization after both resets", 150_000);
     end
+    core_reset_in_memory_switch();
     run_traffic(10_000);
     drain("traffic after the resets", 100_000);
     write_reference_data();
