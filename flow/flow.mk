@@ -47,6 +47,10 @@ $(eval $(call openroad_stage,place,pdn.odb))
 $(eval $(call openroad_stage,stitch,place.odb))
 $(eval $(call openroad_stage,repair,stitch.odb,$(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,detail,repair.odb))
+$(eval $(call openroad_stage,cts,detail.odb,$(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,route,cts.odb,$(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,droute,route.odb))
+$(eval $(call openroad_stage,eco,droute.odb,$(wildcard constraints/*.sdc)))
 
 # Checks of the placed database, one mode at a time
 $(FLOW_OUT)/check_%.key: $(FLOW_OUT)/detail.odb FORCE
@@ -103,3 +107,56 @@ picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
 	$(FLOW_ENV) PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} flow/picture.py $(FLOW_OUT)/$(PICTURE_STAGE).boxes $(PICTURE)
 	@echo "picture: $(PICTURE)"
+
+# Final views: database, DEF, netlist and SPEF, then the GDS
+FINAL := $(FLOW_OUT)/final
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(FLOW_OUT)/final.key: $(FLOW_OUT)/eco.odb FORCE
+	@$(STAMP) $@ flow/setup.tcl flow/final.tcl $(FLOW_OUT)/eco.odb
+
+$(FINAL)/dmc_top.odb: $(FLOW_OUT)/final.key
+	$(FLOW_ENV) $(OPENROAD) -no_init -exit flow/final.tcl > $(FLOW_OUT)/final.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/final.log; exit 1; }
+
+$(FINAL)/dmc_top.gds: $(FINAL)/dmc_top.odb flow/gds.py
+	$${PYTHON_EXE:-python3} flow/gds.py --def $(FINAL)/dmc_top.def --top dmc_top --out $@.tmp \
+	  --lef $(KIT_LEFS) --gds $(KIT_GDS) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: route final gds
+route: $(FLOW_OUT)/droute.odb
+final: $(FINAL)/dmc_top.odb
+gds: $(FINAL)/dmc_top.gds
+
+# Clock reports of the routed design, every mode at every corner, one session each. They run
+# every time, so that a failed limit is never hidden behind a report left from an earlier run.
+.PHONY: clock-report
+clock-report: $(FINAL)/dmc_top.odb
+	@mkdir -p $(FLOW_OUT)/clock
+	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,slow typ fast,$(mode):$(corner))) | \
+	  xargs -P 3 -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
+	    $(FLOW_ENV) MODE=$$mode CORNER=$$corner $(OPENROAD) -no_init -exit flow/clock_report.tcl \
+	      > $(FLOW_OUT)/clock/clock_$${mode}_$$corner.log 2>&1; status=$$?; \
+	    grep "^clock:" $(FLOW_OUT)/clock/clock_$${mode}_$$corner.log || echo "clock: $$mode $$corner: no result"; \
+	    exit $$status' sh {}
+
+# Hand-off views, each Liberty corner in a session of its own
+VIEWS := $(FLOW_OUT)/views
+
+.PHONY: views
+views: $(FINAL)/dmc_top.gds
+	@mkdir -p $(VIEWS)
+	$(FLOW_ENV) VIEW=lef $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail $(VIEWS)/lef.log; exit 1; }
+	for corner in slow typ fast; do \
+	  $(FLOW_ENV) VIEW=lib CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lib_$$corner.log 2>&1 \
+	    || { tail $(VIEWS)/lib_$$corner.log; exit 1; }; \
+	done
+	$(FLOW_ENV) VIEW=sdc $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/sdc.log 2>&1 || { tail $(VIEWS)/sdc.log; exit 1; }
+	cp $(FINAL)/dmc_top.gds $(FINAL)/dmc_top.v $(FINAL)/dmc_top.spef $(VIEWS)/
+	@ls $(VIEWS)

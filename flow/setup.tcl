@@ -64,9 +64,26 @@ set max_wire_length 400
 # the step from placement estimates to routed parasitics. The clock uncertainty covers the skew.
 set setup_margin 0.2
 
+# Clock tree
+# The kit's fanout limit of eight binds the leaves. Trunk buffers every 100 um put about eleven
+# buffers in series across half the die and gave 3.7 ns of insertion at the slow corner. A buf_16
+# drives 300 um of trunk with edges well inside the clock slew limit, so the trunk takes a buffer
+# every 300 um, and leaves gather sinks within 80 um.
+set cts_cluster_size 8
+set cts_cluster_diameter 80
+set cts_buffer_distance 300
+
+# Hold is repaired with 0.05 ns of margin at the fast corner, for the step to extracted parasitics.
+set hold_margin 0.05
+
 # Routing
+# Metal2 carries most pin access, so global routing leaves it the most room. Metal3 runs across the
+# columns of SRAM pins. Metal4 and Metal5 are crossed by the grid's stripes only every 75.6 um.
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_master sg13g2_antennanp
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc read_views {} {
     global platform sram_kit sram_master
@@ -132,17 +149,30 @@ proc trace_root {iterm} {
     }
 }
 
+# The clock port behind a net, through the buffers that the tree put on the source nets
+proc source_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
 proc root_domain {root} {
     set mixer [[[[$root findITerm A0] getNet] getFirstOutput] getInst]
     foreach pin {A B} {
         set gate [[[[$mixer findITerm $pin] getNet] getFirstOutput] getInst]
         foreach iterm [$gate getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                foreach bterm [[$iterm getNet] getBTerms] {
-                    switch [$bterm getName] {
-                        clk_core_src {return core}
-                        clk_mem_src {return memory}
-                    }
+                switch [source_port [$iterm getNet]] {
+                    clk_core_src {return core}
+                    clk_mem_src {return memory}
                 }
             }
         }

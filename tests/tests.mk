@@ -120,3 +120,27 @@ four-state: $(FOUR_STATE_BUILD)/four_state.vvp $(FOUR_STATE_BUILD)/undriven.vvp
 	@$(call expect_fail,$(FOUR_STATE_BUILD)/undriven.vvp,$(FOUR_STATE_BUILD)/fault-undriven.log,\
 		+seed=1,"XZ .*p2_rsp_last is z")
 	@echo "PASS four-state"
+
+# Scan shift through every chain of a gate netlist
+
+.PHONY: scan-shift scan-shift-broken
+
+NETLIST ?= $(TESTS_ROOT)/build/flow/final/dmc_top.v
+SCAN_SHIFT_BUILD := $(TESTS_ROOT)/build/scanshift
+SCAN_SHIFT := python3 $(TESTS_ROOT)/tests/scan_shift/scan_shift.py --netlist $(NETLIST)
+
+scan-shift:
+	@$(SCAN_SHIFT) --build $(SCAN_SHIFT_BUILD)/pass
+
+# A cut chain must stop the trace, and a register that captures D in shift must fail the shift.
+scan-shift-broken:
+	@for item in tie_scd:3:"cannot be traced" tie_sce:6:"FAIL SHIFT chain 6"; do \
+		fault=$${item%%:*}; rest=$${item#*:}; chain=$${rest%%:*}; expected=$${rest#*:}; \
+		log=$(SCAN_SHIFT_BUILD)/$$fault.log; \
+		if $(SCAN_SHIFT) --build $(SCAN_SHIFT_BUILD)/$$fault --fault $$fault --fault-chain $$chain \
+			> $$log 2>&1; then echo "FAIL scan-shift-broken $$fault: the run passed"; exit 1; fi; \
+		grep -q "$$expected" $$log || { echo "FAIL scan-shift-broken $$fault: '$$expected' not reported"; \
+			tail -n 5 $$log; exit 1; }; \
+		grep '^FAIL' $$log | head -n 2; \
+	done
+	@echo "PASS scan-shift-broken"

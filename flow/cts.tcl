@@ -1,0 +1,69 @@
+# Clock trees of dmc, one per domain below its root mux, then setup and hold repair
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage detail
+source $platform/setRC.tcl
+read_sdc $project_dir/constraints/flow.sdc
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# Root cells
+# The kit's smallest mux, OR and AND cells put about 1.1 ns between the clock pins and the root
+# net at the slow corner, most of it in slow edges on the mux output. Each root path takes the
+# next drive strength. The wider cells no longer fit the row that placement fixed, so each row is
+# packed again from its west end, two sites apart, and stays fixed. The legalizer then moves the
+# cells that the row now covers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach domain {u_core_clock u_mem_clock} {
+    replace_cell $domain.root_mux sg13g2_mux2_2
+    replace_cell $domain.root_or sg13g2_or2_2
+    foreach side {fast_gate safe_gate} {
+        replace_cell $domain.$side.clock_and sg13g2_and2_2
+    }
+    set row {}
+    foreach inst [$block getInsts] {
+        if {[string match $domain.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+            lappend row [list [lindex [$inst getLocation] 0] $inst]
+        }
+    }
+    set row [lsort -integer -index 0 $row]
+    set x [lindex $row 0 0]
+    foreach entry $row {
+        set inst [lindex $entry 1]
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        set x [expr {$x + [[$inst getMaster] getWidth] + round(2 * 0.48 * $dbu)}]
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Trees
+# The kit's fanout limit of eight binds clock nets, so leaves take eight sinks at most. The root
+# buffer sits at the root mux, which the floorplan placed at the centre of its domain.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+report_cts
+detailed_placement
+
+# Constraints with the tree
+# The port delays count from the mean arrival at the registers once the tree is built.
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup, then hold
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+save_stage cts

@@ -1,0 +1,45 @@
+# Hand-off views of the routed dmc: LEF, a Liberty timing model for one corner, or the SDC of
+# every mode as the timer read it
+source [file join [file dirname [info script]] setup.tcl]
+
+set view $::env(VIEW)
+set views_dir $flow_out/views
+file mkdir $views_dir
+
+switch $view {
+    lef {
+        read_views
+        read_db $flow_out/final/dmc_top.odb
+        write_abstract_lef -bloat_occupied_layers $views_dir/dmc_top.lef
+    }
+    lib {
+        # One corner a session. With several corners loaded, the fast model takes the slow
+        # clock-to-output delays, which hides hold misses at the chip level.
+        set corner $::env(CORNER)
+        set corner_files {
+            slow {stdcell_slow_1p08V_125C slow_1p08V_125C}
+            typ {stdcell_typ_1p20V_25C typ_1p20V_25C}
+            fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+        }
+        lassign [dict get $corner_files $corner] cell_corner sram_corner
+        define_corners $corner
+        read_liberty $platform/lib/sg13g2_$cell_corner.lib
+        read_liberty $sram_kit/lib/${sram_master}_$sram_corner.lib
+        read_db $flow_out/final/dmc_top.odb
+        read_spef $flow_out/final/dmc_top.spef
+        set ::clock_tree_built 1
+        read_sdc $project_dir/constraints/func.sdc
+        set_propagated_clock [all_clocks]
+        write_timing_model -library_name dmc_top_$corner -corner $corner $views_dir/dmc_top_$corner.lib
+    }
+    sdc {
+        foreach mode {func safe shift} {
+            read_timing_views
+            read_db $flow_out/final/dmc_top.odb
+            set ::clock_tree_built 1
+            read_sdc $project_dir/constraints/$mode.sdc
+            write_sdc -no_timestamp $views_dir/dmc_top_$mode.sdc
+            ord::clear
+        }
+    }
+}
