@@ -209,7 +209,8 @@ Counterexamples
 ~~~~~~~~~~~~~~~
 
 The link rules that we started from failed in the message model, and so did one choice in the
-issue loop. Each case is a testbench scenario.
+issue loop. Each case is a testbench scenario, and the last column names the bench run that
+repeats it on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -217,26 +218,31 @@ issue loop. Each case is a testbench scenario.
    * - Rule that failed
      - Scenario
      - Property
+     - Bench run
    * - A side learns of a peer reset only from the peer's link state
      - Memory reset, then a core reset of minimum length a few core clocks after the core link
        is back in RUN and has pushed the configuration replay, while the memory root is
        stopped for a switch. The memory side never sees the core in RST. It starts on its old
        copy of the write pointer, and both sides run with unequal FIFO pointers.
      - Pointers after a reset
+     - ``both_resets``, four reset positions during a switch of the memory root
    * - The memory side starts as soon as it sees the core in CLR
      - Core reset while the configuration replay is still in the FIFO. The memory side's copy
        of the core link shows CLR a clock before its copy of the write pointer shows zero, so
        it starts with a write pointer of 1 against a read pointer of 0.
      - Pointers after a reset
+     - ``config``, core reset three core clocks after the ports reopen from a memory reset
    * - Copies of the peer link state reset to RST
      - Core reset in mid-traffic. The core link leaves reset at once and clears the write
        pointer while the memory side is still taking entries.
      - No entry from before a reset is read
+     - ``core_reset``
    * - The configuration barrier waits while a forced refresh window is open
      - A CL change arrives with the refresh debt one below the limit, and the debt reaches the
        limit after PRECHARGE ALL. The barrier waits for the window and REF waits for the
        barrier, so no command is issued again.
      - No command for too long
+     - ``config``, sixteen CL changes aimed across the eighth postponed refresh
 
 Link handshake
 --------------

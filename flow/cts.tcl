@@ -30,7 +30,9 @@ foreach domain {u_core_clock u_mem_clock} {
     set x [lindex $row 0 0]
     foreach entry $row {
         set inst [lindex $entry 1]
+        $inst setPlacementStatus PLACED
         $inst setLocation $x [lindex [$inst getLocation] 1]
+        $inst setPlacementStatus FIRM
         set x [expr {$x + [[$inst getMaster] getWidth] + round(2 * 0.48 * $dbu)}]
     }
 }

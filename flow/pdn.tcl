@@ -81,6 +81,66 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
 
+# Every second SRAM via stack
+# A stack's Metal5 pad covers the whole crossing of strap and supply stripe, 4.4 um of every 5.7,
+# so the stacks along a strap close Metal5, the only horizontal routing layer across an SRAM.
+# Every second stack along each strap is taken out, alternating between the two straps of a net
+# over the SRAM, so that every stripe keeps a stack and Metal5 gets tracks between them.
+proc stack_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set outline [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        # stacks by strap column, each a list of y and the boxes at that crossing
+        set columns {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                lassign [stack_centre $box] x y
+                if {$x < [$outline xMin] || $x > [$outline xMax] || $y < [$outline yMin] || $y > [$outline yMax]} {
+                    continue
+                }
+                set layers ""
+                if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+                    set via [$box getBlockVia]
+                    set layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+                } elseif {![$box isVia]} {
+                    set layers [[$box getTechLayer] getName]
+                }
+                if {$layers ni {Metal4-Metal5 Metal5-TopMetal1 Metal5}} {
+                    continue
+                }
+                dict lappend columns $x [list $y $box]
+            }
+        }
+        set parity 0
+        foreach x [lsort -integer [dict keys $columns]] {
+            set rows {}
+            foreach entry [dict get $columns $x] {
+                dict lappend rows [lindex $entry 0] [lindex $entry 1]
+            }
+            set index 0
+            foreach y [lsort -integer [dict keys $rows]] {
+                if {$index % 2 == $parity} {
+                    foreach box [dict get $rows $y] {
+                        odb::dbSBox_destroy $box
+                        incr removed
+                    }
+                }
+                incr index
+            }
+            set parity [expr {1 - $parity}]
+        }
+    }
+}
+puts "pdn: $removed shapes of SRAM via stacks taken out"
+
 # Every supply pin on its net
 set open_supplies 0
 foreach inst [$block getInsts] {

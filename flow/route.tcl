@@ -14,7 +14,10 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $flow_out/route_congestion.rpt -verbose
+# The SRAM grid's via stacks leave almost no Metal5 across the SRAM columns, so the first full
+# pass accepts the overflow that remains after 30 iterations and reports it, to reach detailed
+# routing and the whole sign-off run.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $flow_out/route_congestion.rpt -verbose
 
 # Repair on routed estimates
 # Setup reads worse here than with extracted parasitics, so only what fails at the constraints is
@@ -24,14 +27,14 @@ set_placement_padding -global -left 1 -right 1
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_out/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_out/route_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/route_congestion_timing.rpt
 
 # Antennas
 repair_antennas $diode_master -iterations 5 -ratio_margin 20

@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r04 <r04-first-tree-and-route.rst>`_
+     - 89871be
+     - clock trees, global route not converged
+     - -0.49 (after the tree, the arbiter path since moved)
+     -
+     - +0.04
+     - 14,546 (three iterations)
+     -
+     - 61%
    * - `r03 <r03-placed-timing.rst>`_
      - 87d664e
      - detailed placement with timing repair
