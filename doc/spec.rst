@@ -980,3 +980,23 @@ or reordered within a port, and that every offered response beat stays stable un
 
 The unit tests of ``dmc_clock_mux`` switch it at random source phases and check every root pulse,
 stop the fast source high and low, and recover it by a reset with the select high.
+
+Sign-off
+--------
+
+The block is signed off by the ``signoff`` command in ``func``, ``safe`` and ``shift`` at the
+slow, typical and fast corners, from one routed layout. The block has one level, so the command's
+timing on the flat layout is already the flat timing, and no separate flat-timing script is needed.
+The project's own scripts cover what the command does not measure. ``make clock-report`` reads the
+insertion delay from each clock pin through its root mux to every register, and the skew within
+each domain, in every mode and corner, and fails where insertion at the slow corner in ``func`` or
+``safe`` exceeds 2.7 ns or skew exceeds 0.6 ns. The constraints set no clock slew limit, so the
+script reads no slew. ``make scan-shift`` shifts a random pattern through every chain of the final
+netlist, and ``make four-state`` checks that no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at QUEUE_DEPTH 8 together with the outline of the Floorplan section. From then
+on an RTL change needs a reason from a report, a review or a failing test, and the run record that
+follows names it.

@@ -13,28 +13,29 @@ a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three m
 *Placed design of run r03: ports 0 to 3 red, orange, green and purple, other core logic blue,
 buffer control cyan, memory side brown, clock muxes pink, SRAMs grey.*
 
-**Status: not signed off.** The design is at the trial-netlist stage: full-size RTL, testbench,
-protocol models, constraints for the three modes and the flow through detailed placement. Clock
-trees, routing, GDS and the full sign-off run come next.
+**Status: not signed off.** The RTL is frozen (see below). The flow now runs from synthesis
+through clock trees, routing, an ECO stage and the GDS to the hand-off views, but no complete
+sign-off run has finished yet. The first global route (r04) showed that the SRAM power grid closed
+Metal5 across the SRAM columns, and the run with that fixed is the next record.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits given in runs/runs.rst; bench figures are from
-this commit. The last RTL change (credit reload and memory-reset failure marking) came after r03,
-so its placed timing is not yet remeasured. Placed timing uses
-estimated parasitics and ideal clocks, and insertion delays come from a trial clock tree, so both
-are estimates until the routed runs.
+Figures come from the runs named, on the commits given in runs/runs.rst. Bench, coverage and
+mutant figures are from this commit. Placed timing uses estimated parasitics and ideal clocks, and
+the clock figures of r04 use placement parasitics, so both are estimates until a routed run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload` |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
+| Bench, coverage and mutants | 11 runs pass (18 s CPU), lines 98.8%, branches 98.6%, mutants pass | `make mutants` |
 | Setup slack at the slow corner, func and safe | core +0.142 ns, memory +0.295 ns, safe +2.62 ns (placed) | r03, 87d664e |
-| Hold slack at the fast corner | -0.163 ns (placed, before hold repair) | r03 |
-| Clock insertion at most 2.7 ns, func and safe | 2.37 to 3.72 ns mean to max (estimate) | r03 |
-| Skew within each domain at most 0.6 ns | core 0.57 ns, memory 0.78 ns (estimate) | r03 |
-| Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die | r03 |
+| Hold slack at the fast corner | +0.04 ns after the tree (placement parasitics) | r04 |
+| Clock insertion at most 2.7 ns, func and safe | 3.69 ns core, 3.05 ns memory (func), 4.0 ns core (safe) | r04, first trees |
+| Skew within each domain at most 0.6 ns | core 0.40 ns, memory 0.48 ns | r04 |
+| Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²) | r03 |
 | Cells, at most 60,000 (planned about 30,000) | 42,410 synthesized, 53,862 placed | r01, r03 |
+| Global route without overflow | 14,546 over the SRAMs | r04 |
 | Static IR drop at most 3% per rail | not run yet | |
 | Sign-off in func, safe and shift | not run yet (early sign-off passes) | r03 |
 
@@ -43,32 +44,37 @@ are estimates until the routed runs.
 Closed in this state:
 - The full-size RTL of every unit, with QUEUE_DEPTH 8 (r01).
 - The specification, interface, integration notes and the review table (doc/).
-- The Murphi models of the messages and the issue loop pass (`make model`), and their findings
-  changed the crossing handshake.
+- The Murphi models pass (`make model`), and each of their four counterexamples is repeated by a
+  bench run (doc/models.rst).
+- The bench passes all 11 runs, coverage reaches 98.8% of lines and 98.6% of branches, and the
+  mutant check passes. CI runs all three.
 - The clock mux unit test, the mode-switch test (two switches each way under traffic, every pulse
   at least half the faster period) and the four-state test pass.
 - Placed setup timing is met in every mode (r03), pin access on the turned SRAMs passes, and the
   early sign-off and the floorplan check pass.
+- The scan-shift simulation traces and shifts all eight chains of a gate netlist (six core chains
+  of 1,460 registers, two memory chains of 558) and fails on a cut chain and on a held scan
+  enable (`make scan-shift`, `make scan-shift-broken`). It has run on the placed netlist only.
 
-Open, each listed in signoff/pending or below:
-- The bench found three design faults. Two are fixed: new budgets now wait for the next period
-  boundary, and a write that completed before a memory reset keeps its OK response. One remains:
-  a port holding credit is not served ahead of ports without credit, because the arbiter leaves
-  the last granted port out of the next pick. The `config` run fails on it, and the mutant check
-  cannot be scored until it passes (both in signoff/pending).
+Open:
+- Global routing overflowed over the SRAMs in r04. Every second SRAM via stack is now taken out,
+  and the routing stage accepts any overflow that remains for the first full pass.
+- Clock insertion misses 2.7 ns by about 1 ns in r04. The root cells now stay in their row and the
+  trunk buffers stand three times further apart. No run has measured the result yet.
+- No run has reached detailed routing, so the routed figures, the clock reports per mode, the
+  hand-off views and the whole sign-off (`make signoff`) have not run.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
-- Survivor mutants of the read-pair arbiter priority and of an idle SRAM read enable remain; the
-  second can change no output.
-- The clock insertion and the memory skew estimates miss their targets, and hold is not repaired.
-  Both are for the clock-tree stage.
-- Clock trees, routing, GDS, hand-off views, coverage, scan-shift simulation and the whole sign-off
-  run have not been run.
+- Two mutants survive: the read-pair arbiter's odd-port priority, and an SRAM read enable held
+  high, which can change no output.
 - The core side of the link does not wait for its own copies of the memory pointers to read zero
   (doc/spec.rst, Crossing handshake); no model or test checks that margin.
-- The model's counterexamples still to become bench runs: a memory reset followed by a short core
-  reset while the memory root switches, a core reset while the configuration replay is in the
-  FIFO, and a CAS latency change that meets the refresh limit after PRECHARGE ALL.
+
+## RTL freeze
+
+The RTL is frozen from this commit. The outline is fixed at 2262.24 by 1508.22 um, derived in
+the specification (Floorplan), and stands as the goal `die_area_um2` in signoff/dmc.toml. From here
+an RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -81,8 +87,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the bench models' self-test, the sign-off bench with mutants, the clock mux, four-state and
-mode-switch tests, the flow through detailed placement with its checks in every mode, the early
+It runs the bench models' self-test, the sign-off bench with coverage and mutants, the clock mux,
+four-state and mode-switch tests, the flow through detailed placement with its checks in every mode, the early
 sign-off on the placed database and the floorplan check, and ends with a line `N passed, N failed`.
 
 | Target | What it does |
@@ -94,6 +100,11 @@ sign-off on the placed database and the floorplan check, and ends with a line `N
 | `make clock-mux-test`, `make modeswitch`, `make four-state` | the project's own simulations |
 | `make synth`, `make place` | flow to the netlist, or to the placed database with timing reports |
 | `make early` | early sign-off on the placed database |
+| `make route`, `make final`, `make gds` | clock trees, routing and the ECO stage, the final database, netlist and SPEF, the GDS |
+| `make clock-report` | insertion and skew per domain in every mode and corner of the routed design; fails over 2.7 ns or 0.6 ns |
+| `make scan-shift`, `make scan-shift-broken` | shift through every scan chain of the final netlist, and its failure on two broken copies |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC for func, safe and shift |
+| `make signoff` | the views, the project's own checks and `signoff run signoff/dmc.toml --record`; run it from a clean checkout |
 | `make picture` | layout picture of the placed database |
 
 ## Repository
