@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r05 <r05-release-pass.rst>`_
+     - d4189eb
+     - clock trees, routing in progress
+     - -0.53 (after the tree)
+     -
+     - +0.05
+     -
+     -
+     - 60%
    * - `r04 <r04-first-tree-and-route.rst>`_
      - 89871be
      - clock trees, global route not converged

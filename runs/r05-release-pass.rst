@@ -1,0 +1,56 @@
+r05: first complete pass from a clean checkout
+==============================================
+
+``make signoff`` from a clean checkout of commit d4189eb, with the root rows fixed, trunk
+buffers every 300 um and every second SRAM via stack taken out (r04).
+
+Clock trees
+-----------
+
+The clock script on the ``cts`` database, with placement parasitics, at the slow corner:
+
+.. code-block:: text
+
+   dmc clock tree, mode func, corner slow, placement estimates (ns)
+   domain   clock          registers  to_mux     min    mean     max    skew
+   core     clk_core_src        8762   0.981   2.365   2.605   2.854   0.489
+   memory   clk_mem_src         1116   0.983   2.104   2.269   2.663   0.559
+   dmc clock tree, mode safe, corner slow, placement estimates (ns)
+   core     clk_safe            8762   1.250   2.633   2.873   3.122   0.489
+   memory   clk_safe            1116   1.200   2.321   2.487   2.880   0.559
+
+Against r04 the core domain's worst insertion fell from 3.69 to 2.85 ns in ``func``, and skew
+stays inside 0.6 ns in both domains. Insertion still misses 2.7 ns by 0.15 ns in ``func`` and by
+0.42 ns in ``safe``. The sources of the rest, from the tree's own structure:
+
+* The tree builder buffers each source net as a tree of its own, rooted at the centre of its
+  sinks. Two buffers (0.26 ns) stand between ``clk_core_src`` and its gate, and the root of
+  ``clk_safe`` lies in the spine at y = 831 um, midway between the muxes, so the core side runs
+  400 um south and back. That is the 0.27 ns by which ``safe`` is worse than ``func``.
+* The register tree's root buffer stands at the centre of its registers, 457 um south of the
+  core mux, so the mux drives 0.1 pF (0.38 ns).
+
+Setup after the tree
+--------------------
+
+Setup after the tree's repair was -0.53 ns, on a path through 22 ``rebuffer`` cells in a row:
+
+.. code-block:: text
+
+     1    0.005    0.038    0.172    5.251 v rebuffer9638/X (sg13g2_buf_2)
+     1    0.003    0.030    0.111    5.362 v rebuffer9594/X (sg13g2_buf_2)
+     ...
+     1    0.011    0.046    0.129    7.530 v rebuffer9431/X (sg13g2_buf_2)
+
+The chain was made by the setup repair after placement, on a side path of a fanout tree, and
+costs 2.5 ns. Hold was repaired to +0.05 ns with 663 buffers.
+
+A first answer was tried on the same placed database: chains of three or more rebuffer cells
+(29 cells) were taken out after the setup repair, which then ran again without new buffers. The
+placed setup slack fell from -0.05 to -0.71 ns (both with the 0.2 ns repair margin), so the chains
+do carry load isolation that sizing alone cannot replace, and the change was not kept. The path
+stays open.
+
+For the clock insertion, the next run takes the source nets' tree buffers out after the tree is
+built, lets the fast pins drive their gates directly, and gives ``clk_safe`` a trunk placed by
+script, one buffer at each mux and repeaters down the spine.

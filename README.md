@@ -30,12 +30,13 @@ the clock figures of r04 use placement parasitics, so both are estimates until a
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
 | Bench, coverage and mutants | 11 runs pass (18 s CPU), lines 98.8%, branches 98.6%, mutants pass | `make mutants` |
 | Setup slack at the slow corner, func and safe | core +0.142 ns, memory +0.295 ns, safe +2.62 ns (placed) | r03, 87d664e |
-| Hold slack at the fast corner | +0.04 ns after the tree (placement parasitics) | r04 |
-| Clock insertion at most 2.7 ns, func and safe | 3.69 ns core, 3.05 ns memory (func), 4.0 ns core (safe) | r04, first trees |
-| Skew within each domain at most 0.6 ns | core 0.40 ns, memory 0.48 ns | r04 |
+| Setup slack at the slow corner after the clock tree | -0.53 ns (placement parasitics, a chain of 22 rebuffer cells) | r05 |
+| Hold slack at the fast corner | +0.05 ns after the tree (placement parasitics) | r05 |
+| Clock insertion at most 2.7 ns, func and safe | func 2.85 ns core, 2.66 ns memory; safe 3.12 ns core, 2.88 ns memory (placement parasitics) | r05 |
+| Skew within each domain at most 0.6 ns | core 0.49 ns, memory 0.56 ns (placement parasitics) | r05 |
 | Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²) | r03 |
 | Cells, at most 60,000 (planned about 30,000) | 42,410 synthesized, 53,862 placed | r01, r03 |
-| Global route without overflow | 14,546 over the SRAMs | r04 |
+| Global route without overflow | 14,546 over the SRAMs (r04); r05 in progress | r04 |
 | Static IR drop at most 3% per rail | not run yet | |
 | Sign-off in func, safe and shift | not run yet (early sign-off passes) | r03 |
 
@@ -59,8 +60,14 @@ Closed in this state:
 Open:
 - Global routing overflowed over the SRAMs in r04. Every second SRAM via stack is now taken out,
   and the routing stage accepts any overflow that remains for the first full pass.
-- Clock insertion misses 2.7 ns by about 1 ns in r04. The root cells now stay in their row and the
-  trunk buffers stand three times further apart. No run has measured the result yet.
+- Clock insertion misses 2.7 ns by 0.15 ns in func and 0.42 ns in safe (r05, placement
+  parasitics). The tree builder's own buffers on the source nets cost about 0.26 ns, and the
+  clk_safe source tree detours 400 um through the spine. The next run replaces them by a trunk
+  placed by script (r05 record). The plan's clk_safe trunk placed by script is not yet in a
+  landed run.
+- Setup after the clock tree fails by 0.53 ns on a chain of 22 rebuffer cells that the placement
+  repair left on a side path. Taking such chains out made placed setup worse (r05), so it stays
+  open.
 - No run has reached detailed routing, so the routed figures, the clock reports per mode, the
   hand-off views and the whole sign-off (`make signoff`) have not run.
 - After two memory resets close together, a complete write still gets an error if an earlier write
