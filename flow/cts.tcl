@@ -47,6 +47,63 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 report_cts
+
+# Source nets
+# The tree builder gives each source pin's net a small tree of its own, rooted at the centre of
+# its sinks. For the fast pins that puts two buffers, about 0.26 ns, between the pin and its gate,
+# and the clk_safe root came to lie in the spine midway between the muxes, 400 um from either.
+# Those buffers are taken out. The fast pins then drive their gates directly, and clk_safe gets a
+# trunk placed here: a buffer at each mux for that mux's sinks, and repeaters down the spine.
+# The delay buffers that balance the source-clocked synchronizers stay.
+set source_buffers {}
+foreach port {clk_core_src clk_mem_src clk_safe} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+                lappend source_buffers [$inst getName]
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+}
+if {[llength $source_buffers]} {
+    remove_buffers {*}$source_buffers
+}
+
+set trunk_x [expr {[lindex [[$block findInst u_core_clock.root_mux] getLocation] 0] / double($dbu) + 22.0}]
+set core_y [expr {[lindex [[$block findInst u_core_clock.root_mux] getLocation] 1] / double($dbu)}]
+set memory_y [expr {[lindex [[$block findInst u_mem_clock.root_mux] getLocation] 1] / double($dbu)}]
+set split_y [expr {($core_y + $memory_y) / 2.0}]
+set core_loads {}
+set memory_loads {}
+foreach pin [get_pins -of_objects [get_nets clk_safe]] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set y [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 1]
+    if {$y / double($dbu) > $split_y} {
+        lappend core_loads $pin
+    } else {
+        lappend memory_loads $pin
+    }
+}
+insert_buffer -net clk_safe -load_pins $core_loads -buffer_cell sg13g2_buf_16 \
+    -location [list $trunk_x [expr {$core_y - 7.56}]] -buffer_name clk_safe_core -net_name clk_safe_core
+set trunk_net clk_safe
+set trunk_step [expr {($core_y - $memory_y) / 3.0}]
+foreach index {0 1 2} {
+    set y [expr {$core_y - 7.56 - $index * $trunk_step}]
+    if {$index == 2} {
+        set y [expr {$memory_y + 7.56}]
+    }
+    insert_buffer -net $trunk_net -load_pins $memory_loads -buffer_cell sg13g2_buf_16 \
+        -location [list $trunk_x $y] -buffer_name clk_safe_trunk_$index -net_name clk_safe_trunk_$index
+    set trunk_net [get_full_name [get_nets -of_objects [lindex $memory_loads 0]]]
+}
 detailed_placement
 
 # Constraints with the tree

@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r06 <r06-source-trunks.rst>`_
+     - this commit
+     - clock trees only
+     -
+     -
+     - +0.05
+     -
+     -
+     - 60%
    * - `r05 <r05-release-pass.rst>`_
      - d4189eb
      - clock trees, routing in progress

@@ -60,11 +60,10 @@ Closed in this state:
 Open:
 - Global routing overflowed over the SRAMs in r04. Every second SRAM via stack is now taken out,
   and the routing stage accepts any overflow that remains for the first full pass.
-- Clock insertion misses 2.7 ns by 0.15 ns in func and 0.42 ns in safe (r05, placement
-  parasitics). The tree builder's own buffers on the source nets cost about 0.26 ns, and the
-  clk_safe source tree detours 400 um through the spine. The next run replaces them by a trunk
-  placed by script (r05 record). The plan's clk_safe trunk placed by script is not yet in a
-  landed run.
+- Clock insertion misses 2.7 ns by 0.15 ns in func and 0.42 ns in safe in r05 (placement
+  parasitics). With the source nets' tree buffers replaced by a clk_safe trunk placed by script
+  (r06, cts stage only), func is inside 2.7 ns (2.63 ns core, 2.44 ns memory) and safe misses by
+  0.08 ns in the core domain and 0.20 ns in the memory domain. No routed run has this change yet.
 - Setup after the clock tree fails by 0.53 ns on a chain of 22 rebuffer cells that the placement
   repair left on a side path. Taking such chains out made placed setup worse (r05), so it stays
   open.
