@@ -1,8 +1,10 @@
-r05: first complete pass from a clean checkout
-==============================================
+r05: first pass from a clean checkout, stopped in global routing
+================================================================
 
 ``make signoff`` from a clean checkout of commit d4189eb, with the root rows fixed, trunk
-buffers every 300 um and every second SRAM via stack taken out (r04).
+buffers every 300 um and every second SRAM via stack taken out (r04). The run passed synthesis,
+placement and the clock trees, and was stopped after 70 minutes in the first global route, which
+was not converging. No database was detailed-routed, so the whole sign-off did not run.
 
 Clock trees
 -----------
@@ -54,3 +56,42 @@ stays open.
 For the clock insertion, the next run takes the source nets' tree buffers out after the tree is
 built, lets the fast pins drive their gates directly, and gives ``clk_safe`` a trunk placed by
 script, one buffer at each mux and repeaters down the spine.
+
+Global route
+------------
+
+The router spent 70 minutes in its overflow iterations, then dropped the clock nets' non-default
+rules and started them again, and the run was stopped there. Short routes of the placed database
+before the tree (three iterations, congestion allowed) separate the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed database, power grid over the SRAMs, layer adjustments
+     - Overflow
+     - Metal3
+     - Metal5
+   * - Every via stack, adjustments 0.65, 0.5, 0.15, 0.15
+     - 3,831
+     - 884
+     - 2,579
+   * - Every second via stack (this run)
+     - 3,062
+     - 895
+     - 1,879
+   * - No supply shapes over the SRAMs at all
+     - 1,857
+     - 799
+     - 844
+   * - Every second via stack, no adjustments
+     - 1,303
+     - 87
+     - 996
+
+All the overflow lies over the SRAM columns, and in most of those cells the router sees no
+horizontal capacity at all, although the SRAM view obstructs only Metal1 to Metal4 and Metal5 is
+free there once the supply shapes are gone. Taking the grid's via stacks out halves the overflow
+but leaves about a thousand on Metal5 that nothing in the grid explains. The cause of the missing
+Metal5 capacity over the SRAMs is not found yet, and until it is the route cannot converge. The
+next steps are to read the router's capacity over one SRAM cell by cell, and to compare with an
+SRAM left unturned.

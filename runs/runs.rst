@@ -18,7 +18,7 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - DRC
      - Cells, utilization
    * - `r06 <r06-source-trunks.rst>`_
-     - this commit
+     - ffa3682
      - clock trees only
      -
      -
@@ -28,11 +28,11 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - 60%
    * - `r05 <r05-release-pass.rst>`_
      - d4189eb
-     - clock trees, routing in progress
+     - clock trees, global route stopped (not converging)
      - -0.53 (after the tree)
      -
      - +0.05
-     -
+     - 3,062 (placed, three iterations)
      -
      - 60%
    * - `r04 <r04-first-tree-and-route.rst>`_

@@ -36,7 +36,7 @@ the clock figures of r04 use placement parasitics, so both are estimates until a
 | Skew within each domain at most 0.6 ns | core 0.49 ns, memory 0.56 ns (placement parasitics) | r05 |
 | Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²) | r03 |
 | Cells, at most 60,000 (planned about 30,000) | 42,410 synthesized, 53,862 placed | r01, r03 |
-| Global route without overflow | 14,546 over the SRAMs (r04); r05 in progress | r04 |
+| Global route without overflow | not converged; 3,062 on the placed database with every second SRAM via stack, all over the SRAMs | r05 |
 | Static IR drop at most 3% per rail | not run yet | |
 | Sign-off in func, safe and shift | not run yet (early sign-off passes) | r03 |
 
@@ -58,8 +58,9 @@ Closed in this state:
   enable (`make scan-shift`, `make scan-shift-broken`). It has run on the placed netlist only.
 
 Open:
-- Global routing overflowed over the SRAMs in r04. Every second SRAM via stack is now taken out,
-  and the routing stage accepts any overflow that remains for the first full pass.
+- Global routing does not converge (r05). All overflow lies over the SRAM columns, where the
+  router sees almost no horizontal capacity. The grid's via stacks explain half of it, and every
+  second one is now taken out; the cause of the rest is not found yet (r05 record).
 - Clock insertion misses 2.7 ns by 0.15 ns in func and 0.42 ns in safe in r05 (placement
   parasitics). With the source nets' tree buffers replaced by a clk_safe trunk placed by script
   (r06, cts stage only), func is inside 2.7 ns (2.63 ns core, 2.44 ns memory) and safe misses by
@@ -68,7 +69,9 @@ Open:
   repair left on a side path. Taking such chains out made placed setup worse (r05), so it stays
   open.
 - No run has reached detailed routing, so the routed figures, the clock reports per mode, the
-  hand-off views and the whole sign-off (`make signoff`) have not run.
+  hand-off views and the whole sign-off have not run. `make signoff` from a clean checkout (r05)
+  stopped in global routing. The targets for the later stages (route, ECO, final views, GDS,
+  clock reports, views, scan shift on the final netlist) are written but have not run to the end.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
 - Two mutants survive: the read-pair arbiter's odd-port priority, and an SRAM read enable held
