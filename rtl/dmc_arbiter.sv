@@ -12,8 +12,9 @@ module dmc_arbiter (
   input  logic [3:0][12:0] offer_row,
   input  logic [3:0][5:0]  offer_column,
   input  logic [3:0][4:0]  offer_slot,
-  input  logic [3:0]       offer_more,
+  input  logic [3:0]       offer_more_next,
   input  logic [3:0]       has_credit,
+  input  logic [3:0]       has_credit_next,
 
   // grant register, holding the granted request
   output logic             grant_valid,
@@ -49,9 +50,9 @@ module dmc_arbiter (
 
   // A credited port's next request is offered two clocks after its grant is taken. If it has one,
   // only other credited ports may be picked until then, or a lone credited port would lose every
-  // second pick to ports without credit. Whether the granted port holds credit and more requests
-  // is registered a clock early to keep it off the pick path. It is renewed every clock that the
-  // grant waits, so it lags the port by one clock at most.
+  // second pick to ports without credit. Whether the granted port holds credit and another request
+  // is registered from the credit counters' and the port's next state, so it is exact in every
+  // clock and still off the pick path.
   assign hold_class = reserve || grant_valid && holding;
   assign pool = (credited != 4'b0000) ? credited : hold_class ? 4'b0000 : candidate;
 
@@ -83,14 +84,14 @@ module dmc_arbiter (
       reserve <= 1'b0;
     end else if (load) begin
       grant_valid <= found;
-      holding <= found && has_credit[pick] && offer_more[pick];
+      holding <= found && has_credit_next[pick] && offer_more_next[pick];
       reserve <= grant_valid && holding;
       if (found) begin
         grant_port <= pick;
         search_start <= pick + 2'd1;
       end
     end else begin
-      holding <= has_credit[grant_port] && offer_more[grant_port];
+      holding <= has_credit_next[grant_port] && offer_more_next[grant_port];
     end
   end
 

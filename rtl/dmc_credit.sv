@@ -12,7 +12,8 @@ module dmc_credit
   input  logic [3:0]  grant_take,
   input  logic [2:0]  grant_bursts,
 
-  output logic [3:0]  has_credit
+  output logic [3:0]  has_credit,
+  output logic [3:0]  has_credit_next
 );
 
   logic [15:0] period_count;
@@ -45,6 +46,7 @@ module dmc_credit
     assign spent = grant_take[p] ? {5'd0, grant_bursts} : 8'd0;
     assign difference = {1'b0, base} - {1'b0, spent};
     assign credit_next = difference[8] ? 8'd0 : difference[7:0];
+    assign has_credit_next[p] = credit_next != 8'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -52,7 +54,7 @@ module dmc_credit
         has_credit[p] <= 1'b1;
       end else begin
         credit <= credit_next;
-        has_credit[p] <= credit_next != 8'd0;
+        has_credit[p] <= has_credit_next[p];
       end
     end
   end

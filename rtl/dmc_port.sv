@@ -64,7 +64,7 @@ module dmc_port
   output logic [12:0] offer_row,
   output logic [5:0]  offer_column,
   output logic [4:0]  offer_slot,
-  output logic        offer_more,
+  output logic        offer_more_next,
   input  logic        grant_take,
 
   // write masks, addressed one clock ahead
@@ -519,7 +519,6 @@ module dmc_port
   assign offer_load = !offer_valid && ungranted != '0 && !grant_error && eligible;
   assign skip = !offer_valid && ungranted != '0 && grant_error;
   assign take = offer_valid && grant_take;
-  assign offer_more = ungranted > COUNT_WIDTH'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -562,6 +561,16 @@ module dmc_port
   assign ungranted_down = ungranted - 1'b1;
   assign passed_up = passed + 1'b1;
   assign passed_down = passed - 1'b1;
+
+  // Whether another request than the offered one waits after this edge, for the arbiter's
+  // register of the granted port. Both compares come from the flop, and the late alloc only
+  // selects between them.
+  logic more_kept;
+  logic more_added;
+
+  assign more_kept = advance ? ungranted > COUNT_WIDTH'(2) : ungranted > COUNT_WIDTH'(1);
+  assign more_added = advance ? ungranted > COUNT_WIDTH'(1) : ungranted != '0;
+  assign offer_more_next = !link_clear_core && (alloc ? more_added : more_kept);
 
   // On a link clear every queued request is passed to the response side as failed.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -230,7 +230,7 @@ module dmc_top #(
   logic [3:0][5:0]   rb_fill_ptr;
 
   logic [3:0]        offer_valid;
-  logic [3:0]        offer_more;
+  logic [3:0]        offer_more_next;
   logic [3:0][1:0]   offer_kind;
   logic [3:0][2:0]   offer_bursts;
   logic [3:0][1:0]   offer_bank;
@@ -303,7 +303,7 @@ module dmc_top #(
     .offer_row       (offer_row[0]),
     .offer_column    (offer_column[0]),
     .offer_slot      (offer_slot[0]),
-    .offer_more      (offer_more[0]),
+    .offer_more_next (offer_more_next[0]),
     .grant_take      (grant_take[0]),
     .mask_follow     (mask_follow[0]),
     .mask_slot       (mask_slot),
@@ -366,7 +366,7 @@ module dmc_top #(
     .offer_row       (offer_row[1]),
     .offer_column    (offer_column[1]),
     .offer_slot      (offer_slot[1]),
-    .offer_more      (offer_more[1]),
+    .offer_more_next (offer_more_next[1]),
     .grant_take      (grant_take[1]),
     .mask_follow     (mask_follow[1]),
     .mask_slot       (mask_slot),
@@ -429,7 +429,7 @@ module dmc_top #(
     .offer_row       (offer_row[2]),
     .offer_column    (offer_column[2]),
     .offer_slot      (offer_slot[2]),
-    .offer_more      (offer_more[2]),
+    .offer_more_next (offer_more_next[2]),
     .grant_take      (grant_take[2]),
     .mask_follow     (mask_follow[2]),
     .mask_slot       (mask_slot),
@@ -492,7 +492,7 @@ module dmc_top #(
     .offer_row       (offer_row[3]),
     .offer_column    (offer_column[3]),
     .offer_slot      (offer_slot[3]),
-    .offer_more      (offer_more[3]),
+    .offer_more_next (offer_more_next[3]),
     .grant_take      (grant_take[3]),
     .mask_follow     (mask_follow[3]),
     .mask_slot       (mask_slot),
@@ -522,6 +522,7 @@ module dmc_top #(
   logic [4:0]        grant_slot;
   logic              grant_ready;
   logic [3:0]        has_credit;
+  logic [3:0]        has_credit_next;
   logic [15:0]       cfg_period;
   logic [31:0]       cfg_budget;
   logic              cfg_apply;
@@ -547,8 +548,9 @@ module dmc_top #(
     .offer_row     (offer_row),
     .offer_column  (offer_column),
     .offer_slot    (offer_slot),
-    .offer_more    (offer_more),
+    .offer_more_next (offer_more_next),
     .has_credit    (has_credit),
+    .has_credit_next (has_credit_next),
     .grant_valid   (grant_valid),
     .grant_port    (grant_port),
     .grant_kind    (grant_kind),
@@ -569,7 +571,8 @@ module dmc_top #(
     .cfg_apply    (cfg_apply),
     .grant_take   (grant_take),
     .grant_bursts (grant_bursts),
-    .has_credit   (has_credit)
+    .has_credit   (has_credit),
+    .has_credit_next (has_credit_next)
   );
 
   dmc_cpg u_cpg (
