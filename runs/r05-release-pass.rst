@@ -95,3 +95,36 @@ but leaves about a thousand on Metal5 that nothing in the grid explains. The cau
 Metal5 capacity over the SRAMs is not found yet, and until it is the route cannot converge. The
 next steps are to read the router's capacity over one SRAM cell by cell, and to compare with an
 SRAM left unturned.
+
+.. image:: r05-clock-trees.png
+   :width: 600
+
+The placement after the tree (ports 0 to 3 red, orange, green and purple, other core logic blue,
+buffer control cyan, memory side brown, clock muxes pink, SRAMs grey) shows where the crossing
+demand comes from. The placer has spread each port's logic well into the SRAM band: port 0 down the
+west flank, ports 1 and 3 into the gaps and the east flank, and buffer control across the south.
+Nets between those cells and the rest of their port cross the SRAM columns, where Metal5 is the
+only horizontal layer. Soft blockages between the columns, except the planned pin channels, would
+keep that logic in the bands. A first trial on the database after global placement (three
+iterations, every second via stack, the flow's adjustments) supports this, without curing it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Overflow
+     - Metal3
+     - Metal5
+   * - As in this run
+     - 2,405
+     - 542
+     - 1,599
+   * - Soft blockages over the flanks, the gaps between pairs and the spine, in the SRAM band
+     - 1,486
+     - 210
+     - 1,025
+
+The overflow still lies over the SRAMs, spread evenly along their height, and scan stitching adds
+about 650 more (3,062 after stitching). The trial is not in the flow yet. Reading the router's
+capacity over an SRAM is still the next step, since about a thousand overflows on Metal5 remain
+where the SRAMs leave Metal5 free.

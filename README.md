@@ -8,10 +8,10 @@ an outside PHY. Write and read data wait in eight two-port 256x32 SRAMs. Both cl
 a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three modes: full rate
 (`func`), safe (`safe`) and scan shift (`shift`).
 
-![Placed cells by unit around the eight SRAMs](runs/r03-placement.png)
+![Placed cells by unit around the eight SRAMs](runs/r05-clock-trees.png)
 
-*Placed design of run r03: ports 0 to 3 red, orange, green and purple, other core logic blue,
-buffer control cyan, memory side brown, clock muxes pink, SRAMs grey.*
+*Placed design with clock trees, run r05: ports 0 to 3 red, orange, green and purple, other core
+logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs grey.*
 
 **Status: not signed off.** The RTL is frozen (see below). The flow now runs from synthesis
 through clock trees, routing, an ECO stage and the GDS to the hand-off views, but no complete
@@ -74,8 +74,14 @@ Open:
   clock reports, views, scan shift on the final netlist) are written but have not run to the end.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
-- Two mutants survive: the read-pair arbiter's odd-port priority, and an SRAM read enable held
-  high, which can change no output.
+- The mutant check passes, with four survivors: the read-pair arbiter's odd-port priority, an SRAM
+  read enable held high (which can change no output), one bit of a port's next credit count, and
+  the arbiter's credit-hold flag held high in its one-clock extension.
+- Gate-level simulation of the synthesized netlist (the sign-off `gatesim` check) was run once with
+  random start values. It found a one-clock lag in the arbiter's credit hold at a period boundary,
+  which is fixed (the only RTL change after freeze, for that failing test). The config run's check
+  of a CAS latency change at the refresh limit then missed its aim in one seed of that run, since
+  its timing rests on the start state (listed in signoff/pending).
 - The core side of the link does not wait for its own copies of the memory pointers to read zero
   (doc/spec.rst, Crossing handshake); no model or test checks that margin.
 
