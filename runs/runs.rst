@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - r07 (``make place``, no record)
+     - 114213f
+     - detailed placement with timing repair, final RTL
+     - +0.117 / +0.302
+     - 0
+     - -0.046 (before the tree)
+     -
+     -
+     - 57%
    * - `r06 <r06-source-trunks.rst>`_
      - ffa3682
      - clock trees only

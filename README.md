@@ -29,7 +29,7 @@ the clock figures of r04 use placement parasitics, so both are estimates until a
 | 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload` |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
 | Bench, coverage and mutants | 11 runs pass (18 s CPU), lines 98.8%, branches 98.6%, mutants pass | `make mutants` |
-| Setup slack at the slow corner, func and safe | core +0.142 ns, memory +0.295 ns, safe +2.62 ns (placed) | r03, 87d664e |
+| Setup slack at the slow corner, func and safe | core +0.117 ns, memory +0.302 ns, safe +2.58 ns (placed, ideal clocks) | r07, 114213f |
 | Setup slack at the slow corner after the clock tree | -0.53 ns (placement parasitics, a chain of 22 rebuffer cells) | r05 |
 | Hold slack at the fast corner | +0.05 ns after the tree (placement parasitics) | r05 |
 | Clock insertion at most 2.7 ns, func and safe | func 2.85 ns core, 2.66 ns memory; safe 3.12 ns core, 2.88 ns memory (placement parasitics) | r05 |
