@@ -920,11 +920,16 @@ module dmc_tb;
     timing_t     cl3 = TIMING_DEFAULT;
     logic [63:0] refresh_fast = {48'b0, 4'd8, 12'd100};
     logic [63:0] refresh_default = {48'b0, 4'd8, 12'd750};
-    realtime     window;
+    realtime     idle_refreshes [$];
+    realtime     tick;
+    realtime     last_refresh;
+    realtime     limit;
     realtime     pushed;
-    realtime     lead = 1_100.0;
-    bit          waited;
+    realtime     aim = -2_650.0;
+    realtime     miss;
+    int          in_row;
     int          hits = 0;
+    int          attempts = 0;
 
     // tRP and tMRD of 15 stretch the barrier after PRECHARGE ALL to 31 clocks
     cl2.cl = 2;
@@ -935,31 +940,66 @@ module dmc_tb;
     drain("traffic before the refresh limit checks", 100_000);
     configure_timing(TIMING_DEFAULT, refresh_fast, 1'b1, "a refresh interval of 1 us");
     u_phy.u_sdram.restart_contract_refresh(1000.0, 8);
+
+    // The idle controller refreshes at every tick of the refresh timer, which runs on unchanged
+    // from here, so the idle REFs give the phase of every later tick
+    command_names.delete();
+    command_falls.delete();
+    command_times.delete();
+    command_logging = 1'b1;
+    #3_500;
+    command_logging = 1'b0;
+    foreach (command_names[index])
+      if (command_names[index] == "REF")
+        idle_refreshes.push_back(command_times[index]);
+    if (idle_refreshes.size() < 3 || idle_refreshes[$] - idle_refreshes[$ - 1] < 990.0 ||
+        idle_refreshes[$] - idle_refreshes[$ - 1] > 1_010.0) begin
+      fail($sformatf("%0d REFs 1 us apart from the idle controller in 3.5 us, the refresh timer phase is unknown",
+                     idle_refreshes.size()));
+      return;
+    end
+    tick = idle_refreshes[$];
+
+    // The lead from the push to PRECHARGE ALL varies by a microsecond with the traffic and the
+    // credit period, so every attempt re-aims from the miss of the one before until one lands in
+    // the barrier
     start_streams();
-    for (int attempt = 0; attempt < 16; attempt++) begin
+    while (attempts < 12 || hits == 0 && attempts < 48) begin
       int first;
       int precharge = -1;
       int mode_set = -1;
 
-      // A forced window starts a drain of up to four bursts after the debt reaches eight, and the
-      // debt reaches eight again 6 to 7.5 us after that. PRECHARGE ALL is aimed across that time.
+      // Wait for the end of a forced window. The debt is zero after its last REF and reaches the
+      // limit at the eighth tick after it.
       expect_within("a forced refresh window", 20_000);
-      while (u_phy.u_sdram.refreshes_in_row != 2)
+      while (u_phy.u_sdram.refreshes_in_row < 2)
         #10;
+      in_row = 0;
+      while (u_phy.u_sdram.refreshes_in_row != 0) begin
+        if (u_phy.u_sdram.refreshes_in_row != in_row)
+          last_refresh = $realtime;
+        in_row = u_phy.u_sdram.refreshes_in_row;
+        #10;
+      end
       done_waiting();
-      window = $realtime - 70.0;
+      limit = tick + $ceil((last_refresh - tick) / 1_000.0) * 1_000.0 + 7_000.0;
+
+      // PRECHARGE ALL is aimed 150 ns ahead of the limit, so the debt reaches it between
+      // PRECHARGE ALL and the end of tMRD. A small dither keeps the re-aim from settling on a miss.
       command_names.delete();
       command_falls.delete();
       command_times.delete();
       command_logging = 1'b1;
-      #(window + 6_000.0 + 100.0 * attempt - lead - $realtime);
+      if (limit + aim + 70.0 * (attempts % 3 - 1) > $realtime)
+        #(limit + aim + 70.0 * (attempts % 3 - 1) - $realtime);
       pushed = $realtime;
       first = command_names.size();
-      configure_timing(attempt % 2 == 0 ? cl2 : cl3, refresh_fast, 1'b0,
-                       $sformatf("CAS latency %0d aimed %0d ns after the forced window", attempt % 2 == 0 ? 2 : 3,
-                                 6_000 + 100 * attempt));
+      configure_timing(attempts % 2 == 0 ? cl2 : cl3, refresh_fast, 1'b0,
+                       $sformatf("CAS latency %0d pushed %.0f ns ahead of the refresh limit", attempts % 2 == 0 ? 2 : 3,
+                                 limit - $realtime));
       #1_000;
       command_logging = 1'b0;
+      attempts++;
       for (int index = first; index < command_names.size(); index++) begin
         if (command_names[index] == "PREA" && precharge < 0)
           precharge = index;
@@ -970,24 +1010,27 @@ module dmc_tb;
         fail("a CAS latency change gave no PRECHARGE ALL and MRS");
         break;
       end
-      // a barrier that waited for a forced window says nothing about the usual lead
-      waited = 1'b0;
-      for (int index = first; index < precharge; index++)
-        waited |= command_names[index] == "REF";
-      if (!waited)
-        lead = command_times[precharge] - pushed;
       for (int index = precharge + 1; index < mode_set; index++)
         fail($sformatf("%s between the PRECHARGE ALL and the MRS of a configuration barrier", command_names[index]));
-      $display("[%0t] PRECHARGE ALL %.0f ns after the push, %.0f ns after the window", $time, command_times[precharge] - pushed,
-               command_times[precharge] - window);
+      $display("[%0t] PRECHARGE ALL %.0f ns after the push, %.0f ns from the refresh limit", $time,
+               command_times[precharge] - pushed, command_times[precharge] - limit);
       if (mode_set + 1 < command_names.size() && command_names[mode_set + 1] == "REF" &&
           command_falls[mode_set + 1] - command_falls[mode_set] <= 20) begin
         hits++;
         $display("[%0t] forced refresh %0d memory clocks after the MRS of the barrier", $time,
                  command_falls[mode_set + 1] - command_falls[mode_set]);
+        continue;
       end
+
+      // A barrier that waited for a forced window lost its time to the window as well, so the
+      // next push comes a little earlier than needed
+      miss = command_times[precharge] - (limit - 150.0);
+      aim -= 0.6 * (miss > 1_500.0 ? 1_500.0 : miss < -1_500.0 ? -1_500.0 : miss);
+      if (aim < -6_000.0 || aim > -500.0)
+        aim = -2_650.0;
     end
     stop_streams();
+    $display("[%0t] %0d of %0d CAS latency changes met the refresh limit inside the barrier", $time, hits, attempts);
     if (hits == 0)
       fail("no CAS latency change met the refresh limit inside its barrier");
     drain("the refresh limit checks", 100_000);

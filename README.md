@@ -80,8 +80,10 @@ Open:
 - Gate-level simulation of the synthesized netlist (the sign-off `gatesim` check) was run once with
   random start values. It found a one-clock lag in the arbiter's credit hold at a period boundary,
   which is fixed (the only RTL change after freeze, for that failing test). The config run's check
-  of a CAS latency change at the refresh limit then missed its aim in one seed of that run, since
-  its timing rests on the start state (listed in signoff/pending).
+  of a CAS latency change at the refresh limit then missed its aim in one seed, because its timing
+  rested on the start state. It now measures the refresh timer's phase and re-aims each attempt,
+  and the synthesized netlist passes every gate-level item (the final netlist's item cannot run
+  without a routed database).
 - The core side of the link does not wait for its own copies of the memory pointers to read zero
   (doc/spec.rst, Crossing handshake); no model or test checks that margin.
 
