@@ -88,7 +88,9 @@ asynchronous reset group that R6 had introduced, and its row says what it change
      - Each mux at its domain's centre of sinks, ``clk_safe`` down the spine in a scripted
        ``sg13g2_buf_16`` trunk, memory logic within 400 um of the south centre, and a budget of
        0.5 + 0.55 + 1.5 ns.
-     - Clock script on the trial placement (estimate) and on routed runs
+     - Clock script on the trial placement (estimate) and on routed runs. At the clock-tree stage
+       (r06, placement parasitics) func is inside 2.7 ns and safe reads 2.78 ns core and 2.90 ns
+       memory, so this finding is still open; no routed run exists yet.
    * - R10
      - Two reads of one bank at CL 3 precharged at clock 13 where 10 is legal, losing three clocks
        per bank conflict.
