@@ -13,26 +13,27 @@ a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three m
 *Placed design with clock trees, run r05: ports 0 to 3 red, orange, green and purple, other core
 logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs grey.*
 
-**Status: not signed off.** The RTL is frozen (see below). The flow now runs from synthesis
-through clock trees, routing, an ECO stage and the GDS to the hand-off views, but no complete
-sign-off run has finished yet. The first global route (r04) showed that the SRAM power grid closed
-Metal5 across the SRAM columns, and the run with that fixed is the next record.
+**Status: not signed off.** The RTL is frozen (see below). The flow is written from synthesis
+through clock trees, routing, an ECO stage and the GDS to the hand-off views, and has run through
+the clock trees. Global routing does not converge yet, because the router finds too little
+horizontal capacity over the SRAM columns (r04, r05), so no routed database, GDS or complete
+sign-off run exists.
 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in runs/runs.rst. Bench, coverage and
 mutant figures are from this commit. Placed timing uses estimated parasitics and ideal clocks, and
-the clock figures of r04 use placement parasitics, so both are estimates until a routed run.
+the clock figures of r05 and r06 use placement parasitics, so all are estimates until a routed run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload` |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
-| Bench, coverage and mutants | 11 runs pass (18 s CPU), lines 98.8%, branches 98.6%, mutants pass | `make mutants` |
+| Bench, coverage and mutants | 11 runs pass (about 20 s CPU), lines 98.8%, branches 98.6%, mutants pass; gate-level runs of the synthesized netlist pass | `make mutants`, sign-off `gatesim` |
 | Setup slack at the slow corner, func and safe | core +0.117 ns, memory +0.302 ns, safe +2.58 ns (placed, ideal clocks) | r07, 114213f |
 | Setup slack at the slow corner after the clock tree | -0.53 ns (placement parasitics, a chain of 22 rebuffer cells) | r05 |
 | Hold slack at the fast corner | +0.05 ns after the tree (placement parasitics) | r05 |
-| Clock insertion at most 2.7 ns, func and safe | func 2.85 ns core, 2.66 ns memory; safe 3.12 ns core, 2.88 ns memory (placement parasitics) | r05 |
+| Clock insertion at most 2.7 ns, func and safe | func 2.63 ns core, 2.44 ns memory; safe 2.78 ns core, 2.90 ns memory (placement parasitics) | r06 |
 | Skew within each domain at most 0.6 ns | core 0.49 ns, memory 0.56 ns (placement parasitics) | r05 |
 | Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²) | r03 |
 | Cells, at most 60,000 (planned about 30,000) | 42,410 synthesized, 53,862 placed | r01, r03 |
@@ -51,8 +52,13 @@ Closed in this state:
   mutant check passes. CI runs all three.
 - The clock mux unit test, the mode-switch test (two switches each way under traffic, every pulse
   at least half the faster period) and the four-state test pass.
-- Placed setup timing is met in every mode (r03), pin access on the turned SRAMs passes, and the
+- Placed setup timing of the final RTL is met in every mode (r07), pin access on the turned SRAMs passes, and the
   early sign-off and the floorplan check pass.
+- Gate-level simulation of the synthesized netlist (the sign-off `gatesim` check, random start
+  values) passes. Its first run found a one-clock lag in the arbiter's credit hold at a period
+  boundary, which is fixed (the only RTL change after freeze, for that failing test), and a bench
+  check whose aim rested on the start state, which now measures the refresh timer's phase. The
+  final netlist's item cannot run without a routed database.
 - The scan-shift simulation traces and shifts all eight chains of a gate netlist (six core chains
   of 1,460 registers, two memory chains of 558) and fails on a cut chain and on a held scan
   enable (`make scan-shift`, `make scan-shift-broken`). It has run on the placed netlist only.
@@ -74,16 +80,9 @@ Open:
   clock reports, views, scan shift on the final netlist) are written but have not run to the end.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
-- The mutant check passes, with four survivors: the read-pair arbiter's odd-port priority, an SRAM
+- Four mutants survive inside the check's bar: the read-pair arbiter's odd-port priority, an SRAM
   read enable held high (which can change no output), one bit of a port's next credit count, and
-  the arbiter's credit-hold flag held high in its one-clock extension.
-- Gate-level simulation of the synthesized netlist (the sign-off `gatesim` check) was run once with
-  random start values. It found a one-clock lag in the arbiter's credit hold at a period boundary,
-  which is fixed (the only RTL change after freeze, for that failing test). The config run's check
-  of a CAS latency change at the refresh limit then missed its aim in one seed, because its timing
-  rested on the start state. It now measures the refresh timer's phase and re-aims each attempt,
-  and the synthesized netlist passes every gate-level item (the final netlist's item cannot run
-  without a routed database).
+  the arbiter's credit-hold flag held high in its one-clock extension. They need better tests.
 - The core side of the link does not wait for its own copies of the memory pointers to read zero
   (doc/spec.rst, Crossing handshake); no model or test checks that margin.
 
