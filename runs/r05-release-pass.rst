@@ -128,3 +128,22 @@ The overflow still lies over the SRAMs, spread evenly along their height, and sc
 about 650 more (3,062 after stitching). The trial is not in the flow yet. Reading the router's
 capacity over an SRAM is still the next step, since about a thousand overflows on Metal5 remain
 where the SRAMs leave Metal5 free.
+
+The other global router
+-----------------------
+
+OpenROAD's second global router (``global_route -use_cugr``) was run on the same databases. It
+reports its overflow in its own terms (wire overflow), so the figures compare only roughly:
+
+.. code-block:: text
+
+   after global placement:   Total wire overflow:   17     Bottleneck: (3, 171, 207)   11 s
+   after the clock tree:     Total wire overflow:   325    Bottleneck: (3, 175, 207)   15 s
+
+Where the first router found thousands of overflows over the SRAMs and did not converge in 70
+minutes, this one routes the tree's database in 15 seconds with a few hundred, and its bottleneck
+is a Metal4 cell at the north edge near the centre (about x = 1260 um), where the request port and
+clock pins crowd, not over the SRAMs. That points at the first router's capacity model over the
+turned SRAMs rather than at the floorplan. The next run tries the route stage with this router,
+judged at global route as before; the repair steps' incremental routes and the detailed router's
+use of its guides are not yet tried with it.

@@ -64,9 +64,12 @@ Closed in this state:
   enable (`make scan-shift`, `make scan-shift-broken`). It has run on the placed netlist only.
 
 Open:
-- Global routing does not converge (r05). All overflow lies over the SRAM columns, where the
-  router sees almost no horizontal capacity. The grid's via stacks explain half of it, and every
-  second one is now taken out; the cause of the rest is not found yet (r05 record).
+- Global routing does not converge (r05). All of the first router's overflow lies over the SRAM
+  columns, where it sees almost no horizontal capacity. The grid's via stacks explain half of it,
+  and every second one is now taken out. OpenROAD's other global router (`-use_cugr`) routes the
+  same clock-tree database in 15 s with a wire overflow of 325, its bottleneck at the north pin
+  edge, which points at the first router's capacity model over the turned SRAMs (r05 record). The
+  route stage has not yet been run with it.
 - Clock insertion misses 2.7 ns by 0.15 ns in func and 0.42 ns in safe in r05 (placement
   parasitics). With the source nets' tree buffers replaced by a clk_safe trunk placed by script
   (r06, cts stage only), func is inside 2.7 ns (2.63 ns core, 2.44 ns memory) and safe misses by
