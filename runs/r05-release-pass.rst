@@ -145,5 +145,12 @@ minutes, this one routes the tree's database in 15 seconds with a few hundred, a
 is a Metal4 cell at the north edge near the centre (about x = 1260 um), where the request port and
 clock pins crowd, not over the SRAMs. That points at the first router's capacity model over the
 turned SRAMs rather than at the floorplan. The next run tries the route stage with this router,
-judged at global route as before; the repair steps' incremental routes and the detailed router's
-use of its guides are not yet tried with it.
+judged at global route as before.
+
+A first trial of the route stage with this router for the first route, on the clock-tree database
+(build folder ``cugr``, not in the flow yet), ran the repair steps and their incremental routes
+without an error. The first route gave a wire overflow of 425 in 11 seconds, and the incremental
+routes after the repairs still ended with congestion. At the routed estimates, setup was -0.555 ns
+after repair, again on the command FIFO entry path through the rebuffer chain, 359 endpoints
+needed hold repair, and 511 nets broke the antenna rule before repair. The session ended during
+the antenna repair, so detailed routing of this database was not tried.
