@@ -12,21 +12,32 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports -filter "direction == output" phy_*]
 set_load 0.010 [get_ports -filter "direction == output" {p0_* p1_* p2_* p3_* scan_* safe_active_*}]
 
+# Reference registers
+# Port budgets start at the register nearest the mean clock arrival of each domain. Each search
+# reads the clock arrival of every register, so each clock is searched once a reading of the file.
+array unset ::clock_references
+proc reference_of {clock} {
+    if {![info exists ::clock_references($clock)]} {
+        set ::clock_references($clock) [at_mean_arrival $clock]
+    }
+    return $::clock_references($clock)
+}
+
 # Request ports
 set request_inputs [get_ports -filter "direction == input" {p0_* p1_* p2_* p3_*}]
 set request_outputs [get_ports -filter "direction == output" {p0_* p1_* p2_* p3_*}]
-set_input_delay {*}[at_mean_arrival $core_clock] -max $request_delay $request_inputs
-set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 $request_inputs
-set_output_delay {*}[at_mean_arrival $core_clock] -max $request_delay $request_outputs
-set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 $request_outputs
+set_input_delay {*}[reference_of $core_clock] -max $request_delay $request_inputs
+set_input_delay {*}[reference_of $core_clock] -min 0.0 $request_inputs
+set_output_delay {*}[reference_of $core_clock] -max $request_delay $request_outputs
+set_output_delay {*}[reference_of $core_clock] -min 0.0 $request_outputs
 
 # PHY ports
 set phy_inputs [get_ports -filter "direction == input" phy_*]
 set phy_outputs [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}[at_mean_arrival $memory_clock] -max $phy_delay $phy_inputs
-set_input_delay {*}[at_mean_arrival $memory_clock] -min 0.0 $phy_inputs
-set_output_delay {*}[at_mean_arrival $memory_clock] -max $phy_delay $phy_outputs
-set_output_delay {*}[at_mean_arrival $memory_clock] -min 0.0 $phy_outputs
+set_input_delay {*}[reference_of $memory_clock] -max $phy_delay $phy_inputs
+set_input_delay {*}[reference_of $memory_clock] -min 0.0 $phy_inputs
+set_output_delay {*}[reference_of $memory_clock] -max $phy_delay $phy_outputs
+set_output_delay {*}[reference_of $memory_clock] -min 0.0 $phy_outputs
 
 # Scan ports
 source [file join [file dirname [info script]] scan.sdc]

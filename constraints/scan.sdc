@@ -12,12 +12,12 @@ foreach index {0 1 2 3 4 5 6 7} {
     set clock [expr {$index < 6 ? $core_clock : $memory_clock}]
     set scan_in [get_ports "scan_in\[$index\]"]
     set scan_out [get_ports "scan_out\[$index\]"]
-    set_input_delay {*}[at_mean_arrival $clock] -max [scan_budget $clock] $scan_in
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_in
-    set_output_delay {*}[at_mean_arrival $clock] -max [scan_budget $clock] $scan_out
-    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_out
+    set_input_delay {*}[reference_of $clock] -max [scan_budget $clock] $scan_in
+    set_input_delay {*}[reference_of $clock] -min 0.0 $scan_in
+    set_output_delay {*}[reference_of $clock] -max [scan_budget $clock] $scan_out
+    set_output_delay {*}[reference_of $clock] -min 0.0 $scan_out
 }
 
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival clk_scan] -max [scan_budget clk_scan] $test_controls
-set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 $test_controls
+set_input_delay {*}[reference_of clk_scan] -max [scan_budget clk_scan] $test_controls
+set_input_delay {*}[reference_of clk_scan] -min 0.0 $test_controls

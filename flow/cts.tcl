@@ -1,5 +1,6 @@
 # Clock trees of dmc, one per domain below its root mux, then setup and hold repair
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 
 load_stage detail
 source $platform/setRC.tcl
@@ -115,6 +116,8 @@ estimate_parasitics -placement
 
 # Setup, then hold
 repair_timing -setup -setup_margin $setup_margin -verbose
+remove_rebuffer_chains
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

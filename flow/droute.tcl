@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -output_drc $flow_out/droute_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -verbose 1
+detailed_route -output_drc $flow_out/droute_drc.rpt -verbose 1
 
 # Antennas the router left
 # A diode needs a place in the rows, so fill around each violator is taken out first, and the
@@ -15,8 +14,7 @@ if {[check_antennas] > 0} {
     repair_antennas $diode_master -iterations 5 -ratio_margin 20
     filler_placement $fill_masters
     global_connect
-    detailed_route -output_drc $flow_out/droute_drc_antenna.rpt \
-        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+    detailed_route -output_drc $flow_out/droute_drc_antenna.rpt -verbose 1
     check_antennas
 }
 global_connect

@@ -2,6 +2,7 @@
 # Timing is read with extracted parasitics at both corners. Where setup or hold fails, the failing
 # paths are repaired in place, and only the nets whose pins changed are routed again.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_lib.tcl]
 
 load_stage droute
 source $platform/setRC.tcl
@@ -9,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $project_dir/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $repair_dont_use]
+route_setup
 
 proc extract {} {
     global platform
@@ -16,8 +18,8 @@ proc extract {} {
 }
 
 extract
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
@@ -61,13 +63,12 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $flow_out/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers end] -verbose 1
+    detailed_route -output_drc $flow_out/eco_drc.rpt -verbose 1
     filler_placement $fill_masters
     global_connect
 
     extract
-    puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 check_antennas

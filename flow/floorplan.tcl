@@ -206,6 +206,9 @@ set scan_half 60.0
 set_io_pin_constraint -pin_names [get_ports scan_*] \
     -region left:[format %.2f [expr {$die_height / 2.0 - $scan_half}]]-[format %.2f [expr {$die_height / 2.0 + $scan_half}]]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+# Pins stand five tracks apart. Packed on every track, a port's pins filled about 100 um of the
+# north edge and left its wires no room to turn, which was the second global router's bottleneck
+# (runs r05). Each port's 180 or so pins then take about 430 um of its 520 um span.
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 save_stage floorplan

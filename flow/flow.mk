@@ -45,12 +45,13 @@ $(eval $(call openroad_stage,scan,floorplan.odb))
 $(eval $(call openroad_stage,pdn,scan.odb))
 $(eval $(call openroad_stage,place,pdn.odb))
 $(eval $(call openroad_stage,stitch,place.odb))
-$(eval $(call openroad_stage,repair,stitch.odb,$(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,repair,stitch.odb,flow/chains.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,detail,repair.odb))
-$(eval $(call openroad_stage,cts,detail.odb,$(wildcard constraints/*.sdc)))
-$(eval $(call openroad_stage,route,cts.odb,$(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,cts,detail.odb,flow/chains.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,groute,cts.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,route,groute.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,droute,route.odb))
-$(eval $(call openroad_stage,eco,droute.odb,$(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,eco,droute.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 
 # Checks of the placed database, one mode at a time
 $(FLOW_OUT)/check_%.key: $(FLOW_OUT)/detail.odb FORCE

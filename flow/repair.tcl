@@ -1,5 +1,6 @@
 # Electrical and setup repair of dmc on placement parasitics
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 
 load_stage stitch
 source $platform/setRC.tcl
@@ -19,6 +20,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -verbose
+remove_rebuffer_chains
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
 report_design_area
 
 save_stage repair

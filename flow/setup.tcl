@@ -32,6 +32,7 @@ set south_band_share [expr {180.0 / 530.0}]
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set request_ports {p0 p1 p2 p3}
+set pin_spacing_tracks 5
 
 # Scan
 set scan_replaced_master sg13g2_dfrbp_1

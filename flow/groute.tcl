@@ -1,0 +1,30 @@
+# First global route of dmc, and repair on its routed estimates
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_lib.tcl]
+
+load_stage cts
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $repair_dont_use]
+route_setup
+pin_access
+
+route_all groute_first
+report_slack first
+
+# Repair on routed estimates
+# Slew, capacitance and fanout are repaired on the routed wires, and hold with its margin. Setup
+# reads about 0.6 ns worse on routed estimates than with extracted parasitics, so it is repaired
+# after extraction, in the ECO stage.
+set_placement_padding -global -left 1 -right 1
+repair_design
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+save_stage groute
