@@ -55,6 +55,8 @@ report_cts
 # and the clk_safe root came to lie in the spine midway between the muxes, 400 um from either.
 # Those buffers are taken out. The fast pins then drive their gates directly, and clk_safe gets a
 # trunk placed here: a buffer at each mux for that mux's sinks, and repeaters down the spine.
+# insert_buffer numbers the names that it is given, so buffers and nets take different stems, or
+# a buffer and its net can end with one name, which a Verilog reader refuses.
 # The delay buffers that balance the source-clocked synchronizers stay.
 set source_buffers {}
 foreach port {clk_core_src clk_mem_src clk_safe} {
@@ -93,7 +95,7 @@ foreach pin [get_pins -of_objects [get_nets clk_safe]] {
     }
 }
 insert_buffer -net clk_safe -load_pins $core_loads -buffer_cell sg13g2_buf_16 \
-    -location [list $trunk_x [expr {$core_y - 7.56}]] -buffer_name clk_safe_core -net_name clk_safe_core
+    -location [list $trunk_x [expr {$core_y - 7.56}]] -buffer_name clkbuf_safe_core -net_name clk_safe_core
 set trunk_net clk_safe
 set trunk_step [expr {($core_y - $memory_y) / 3.0}]
 foreach index {0 1 2} {
@@ -102,7 +104,7 @@ foreach index {0 1 2} {
         set y [expr {$memory_y + 7.56}]
     }
     insert_buffer -net $trunk_net -load_pins $memory_loads -buffer_cell sg13g2_buf_16 \
-        -location [list $trunk_x $y] -buffer_name clk_safe_trunk_$index -net_name clk_safe_trunk_$index
+        -location [list $trunk_x $y] -buffer_name clkbuf_safe_trunk_$index -net_name clk_safe_trunk_$index
     set trunk_net [get_full_name [get_nets -of_objects [lindex $memory_loads 0]]]
 }
 detailed_placement

@@ -17,58 +17,77 @@ proc extract {} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 }
 
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+}
+
 extract
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+set misses [electrical_misses]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout misses" \
+    $setup_slack $hold_slack $misses]
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     puts "eco: nothing to repair"
 } else {
-    # Cells that stay are locked, so that only new and resized cells move.
     set block [ord::get_db_block]
     remove_fillers
-    set fixed {}
+    set before {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend fixed $inst
-        }
-    }
-    set nets_before {}
-    foreach net [$block getNets] {
-        dict set nets_before [$net getName] [llength [$net getITerms]]
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
     global_route -start_incremental
+    # Nets that the router detoured past the SRAM columns are the slew and capacitance misses, and
+    # most of the setup misses: repeaters first, then sizing and buffering on the failing paths.
+    repair_design
     if {$setup_slack < 0.0} {
         repair_timing -setup -verbose
     }
-    if {$hold_slack < 0.0} {
-        repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+
+    # Cells that kept their master stay where they are, so that only new and resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
     set_placement_padding -global -left 1 -right 1
     detailed_placement
-    foreach inst $fixed {
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 
-    # Nets with new or moved pins lose their wires and are routed again
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-            if {[$net getWire] ne "NULL"} {
+    # Every net of a new, resized or moved cell loses its wires and is routed again.
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
     }
+    puts "eco: $changed cells new, resized or moved"
     global_route -end_incremental
     detailed_route -output_drc $flow_out/eco_drc.rpt -verbose 1
     filler_placement $fill_masters
     global_connect
 
     extract
-    puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout misses" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]
 }
 
 check_antennas

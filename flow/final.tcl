@@ -5,6 +5,17 @@ load_stage eco
 set final_dir $flow_out/final
 file mkdir $final_dir
 
+# A Verilog netlist cannot give a cell and a net one name.
+set inst_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set inst_names [$inst getName] 1
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $inst_names [$net getName]]} {
+        error "final: net and instance share the name [$net getName]"
+    }
+}
+
 write_db $final_dir/dmc_top.odb
 write_def $final_dir/dmc_top.def
 write_verilog -remove_cells [concat $fill_masters] $final_dir/dmc_top.v

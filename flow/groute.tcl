@@ -15,11 +15,13 @@ route_all groute_first
 report_slack first
 
 # Repair on routed estimates
-# Slew, capacitance and fanout are repaired on the routed wires, and hold with its margin. Setup
-# reads about 0.6 ns worse on routed estimates than with extracted parasitics, so it is repaired
-# after extraction, in the ECO stage.
+# Slew, capacitance and fanout are repaired on the routed wires, then setup and hold. Where the
+# SRAM columns leave little vertical room the router detours some nets by a millimetre or more, and
+# a route without this repair read -3.2 ns at the slow corner (runs r08). Setup is repaired to the
+# constraints only, since routed estimates read worse than extracted parasitics.
 set_placement_padding -global -left 1 -right 1
 repair_design
+repair_timing -setup -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

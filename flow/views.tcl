@@ -27,6 +27,10 @@ switch $view {
         read_liberty $sram_kit/lib/${sram_master}_$sram_corner.lib
         read_db $flow_out/final/dmc_top.odb
         read_spef $flow_out/final/dmc_top.spef
+        # The model leaves the input drivers to the chip's timing: write_timing_model would count
+        # the SDC's driving cell into every arc.
+        rename set_driving_cell ""
+        proc set_driving_cell {args} {}
         set ::clock_tree_built 1
         read_sdc $project_dir/constraints/func.sdc
         set_propagated_clock [all_clocks]

@@ -81,3 +81,14 @@ reason = "command FIFO words, read through the memory side's read pointer only o
 scheme = "other"
 from = ["u_core_clock.gate_clear_sync.rst_sync_n", "u_mem_clock.gate_clear_sync.rst_sync_n"]
 reason = "clear of a fast gate latch from a clk_safe synchronizer of the reset; it acts once the reset has been low for two clk_safe edges, by which time a running fast source has closed the latch at its own falling edge, so it matters only for a source that has stopped (specification, clocking section)"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["u_core_clock.fast_gate.enable_latch", "u_core_clock.safe_gate.enable_latch", "u_mem_clock.fast_gate.enable_latch", "u_mem_clock.safe_gate.enable_latch"]
+reason = "gate latches of the glitch-free root muxes, open while their source clock is low, so that a gate changes only between pulses"
+
+[[allow]]
+what = "constant_output"
+names = ["phy_cke", "phy_cs_n"]
+reason = "the interface holds clock enable at 1 (no power-down) and serves one rank, so chip select is low in every command, NOP included"
