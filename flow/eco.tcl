@@ -81,7 +81,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     }
     puts "eco: $changed cells new, resized or moved"
     global_route -end_incremental
-    detailed_route -output_drc $flow_out/eco_drc.rpt -verbose 1
+    # As in the detailed routing stage: twelve threads and eight iterations at most
+    set_thread_count 12
+    detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 8 -verbose 1
     filler_placement $fill_masters
     global_connect
 
