@@ -868,6 +868,10 @@ all, and about 350 um for the four remaining gaps and their halos. Down the core
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
 
+Signal pins stand at least five routing tracks apart (2.4 um on Metal2). Packed on every track, a
+request port's 180 or so pins filled about 100 um of the north edge, and the wires leaving them
+had no room to turn there. Spread, each port's pins take up to about 430 um of its 520 um span.
+
 Metal1 rails are strapped by TopMetal1 (vertical) and TopMetal2 (horizontal) at a pitch of
 75.6 um, and the SRAMs' Metal4 supply pins are joined to TopMetal1 through Metal5. A VDD and a VSS
 TopMetal1 stripe are placed over every channel and over the spine, found by query from the SRAM
