@@ -24,3 +24,6 @@ write_verilog -remove_cells [concat $fill_masters] $final_dir/dmc_top.v
 # The kit's extraction rules hold one corner, so one SPEF serves every timing corner.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $final_dir/dmc_top.spef
+if {![file exists $final_dir/dmc_top.spef]} {
+    error "final: no SPEF was written, so the design has no extracted parasitics"
+}

@@ -36,8 +36,12 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    kit_cells = set()
     for path in args.gds:
         layout.read(path)
+        kit = db.Layout()
+        kit.read(path)
+        kit_cells.update(cell.name for cell in kit.each_cell())
 
     final = db.Layout()
     final.dbu = layout.dbu
@@ -46,7 +50,9 @@ def main():
 
     errors = 0
     for cell in final.each_cell():
-        if cell.is_empty():
+        # The SRAM's layout holds a few cells that are empty in the kit's own GDS too. Any other
+        # empty cell is a placeholder that no layout filled.
+        if cell.is_empty() and cell.name not in kit_cells:
             print(f"gds: cell {cell.name} has no layout")
             errors += 1
         elif cell.name != args.top and cell.parent_cells() == 0:
