@@ -83,3 +83,51 @@ iteration to 213 after nine, its later iterations taking 10 to 12 minutes for ab
 each; on ``build/n2`` 25,341, 2,245, 1,015 and then 615 and 588 after about seven. Neither was near
 an end after 85 and 55 minutes, and both were stopped. The flow now bounds detailed routing at eight
 iterations on twelve threads; what is left goes to the ECO stage and, if it stays, to the open items.
+
+With the bound, ``build/n2`` came out of eight iterations with 615 violations. The antenna check
+then found 106 nets; 119 diodes and one jumper mended them, and the second detailed route ended at
+1,095 violations: 1,058 shorts and 37 spacing faults, all on Metal5 over the SRAMs (for example
+x = 700 to 1050 um over ``wb0`` and ``wb1``, and x = 2000 um over ``rb3``).
+
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+To find every miss early, the final stage and the GDS were made from ``build/n2``'s detailed-routing
+database in a scratch folder (``n2x``, not the flow's own path: the ECO stage was left out) and the
+whole sign-off was run on it without recording. The flow's clock script on the same database:
+
+.. code-block:: text
+
+   dmc clock tree, mode func, corner slow, extracted parasitics (ns)
+   domain   clock          registers  to_mux     min    mean     max    skew
+   core     clk_core_src        8762   0.714   1.952   2.124   2.246   0.294
+   memory   clk_mem_src         1116   0.733   1.690   1.843   2.046   0.356
+   dmc clock tree, mode safe, corner slow, extracted parasitics (ns)
+   core     clk_safe            8762   0.845   2.083   2.254   2.376   0.294
+   memory   clk_safe            1116   1.053   2.011   2.163   2.367   0.356
+
+The tree meets 2.7 ns and 0.6 ns in both rate modes once routed on upper metal; the placement
+parasitics had read 0.3 to 0.5 ns more.
+
+Sign-off passed lock, design, bench, coverage, mutants, gatesim (synthesized and final netlists),
+size, equiv, rtl, structure, crossings, placement, macros, grid, antenna, corners, clocks, sdc,
+constrained and exceptions. It failed:
+
+* **slack**: setup -7.13 ns in func at the slow corner (1,277 endpoints), on nets the router
+  detoured (``_59520_``, an a221oi_1, drives 466 fF with 8.9 ns slew); hold -0.054 to -0.070 ns at
+  SRAM data and address pins in every mode; output hold -0.091 ns on 29 PHY outputs in shift,
+  where the port budget counts from the mean arrival of all registers on ``clk_scan`` and the
+  memory registers arrive about 0.3 ns earlier than the core's.
+* **electrical**: 256 slew and 73 capacitance misses at the slow corner, the same detoured nets.
+* **routing**: 465 shorts and 11 spacing faults on Metal5, most between signal wires and the
+  Metal5 pads of the SRAM supply via stacks. A pad covers 4.4 um of every 5.7 um along a strap,
+  so with every second stack taken out a Metal5 track still crosses a strap column only about
+  six times in ten, and Metal5 is the only horizontal layer over an SRAM.
+* **lvs**: 101 shorts, and 740 faults at the SRAMs' pin edges where the Metal1 rails of the rows
+  end on the macro's own Metal1 (every 3.78 um along the edge, for example x = 1963.68 um): the pin
+  channels have no halo, so the rows run up to the macro.
+* **parasitics**, **power** and **ir**: 300 nets of output ports that also feed internal pins (the
+  response data registers, whose outputs also feed the next scan flop) have parasitics that the
+  timer cannot attach (STA-1652, pin ``p0_rsp_rdata[20]:22`` not found), and power and drop stop on
+  them. A buffer between each output register and its port would give each such port a net of
+  its own.
