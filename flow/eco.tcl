@@ -85,6 +85,24 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
         }
     }
     puts "eco: $changed cells new, resized or moved"
+
+    # The detailed router refuses its own wires to the SRAM pins when it reads them back (DRT-1010,
+    # a non-orthogonal step onto an off-grid pin), so every net of an SRAM is routed again too,
+    # within its guides.
+    set sram_nets 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr sram_nets
+            }
+        }
+    }
+    puts "eco: $sram_nets SRAM nets to route again"
     # The first router ends the incremental route; the overflow that it reports over the SRAMs is
     # left to the detailed router, as in the route stages.
     global_route -end_incremental -allow_congestion

@@ -126,8 +126,43 @@ constrained and exceptions. It failed:
 * **lvs**: 101 shorts, and 740 faults at the SRAMs' pin edges where the Metal1 rails of the rows
   end on the macro's own Metal1 (every 3.78 um along the edge, for example x = 1963.68 um): the pin
   channels have no halo, so the rows run up to the macro.
+* **drc** (deck run of 78 minutes in all for the whole sign-off): NWell and pSD rules where cells
+  abut the SRAMs' pin edges (NW.d 3,731, pSD.c 1,112, pSD.g 741, NW.f 390, for example along
+  x = 1863.8 and 1963.4 um), and 19 Metal5 spacing faults over the SRAMs. Both come from the
+  pin channels' missing halo and the Metal5 crowding above.
 * **parasitics**, **power** and **ir**: 300 nets of output ports that also feed internal pins (the
   response data registers, whose outputs also feed the next scan flop) have parasitics that the
   timer cannot attach (STA-1652, pin ``p0_rsp_rdata[20]:22`` not found), and power and drop stop on
   them. A buffer between each output register and its port would give each such port a net of
   its own.
+
+The verdict was SIGNOFF FAIL: 21 checks passed; routing, power, ir, drc, lvs, parasitics, slack,
+electrical and record failed (record because no run has been recorded). The whole run took 78
+minutes. Its figures: setup slack -7.127 ns, hold slack -0.091 ns, wire length 5.40 m, cell area
+1,230,300 um2, 42,935 synthesized cells, read stream 16.17 memory clocks a request.
+
+ECO round
+---------
+
+With its extraction read through a SPEF, the ECO stage read setup -5.90 ns, hold -0.12 ns and 220
+slew or capacitance misses on the routed database. Its repair inserted 16 repeaters and 142 hold
+buffers and upsized 258 cells, which took setup to -4.20 ns (57 endpoints); the rebuffering of the
+worst detoured nets failed (RSZ-0075). The round then stopped in detailed routing: the router
+refused its own wires when it read them back (DRT-1010, a non-orthogonal step onto an off-grid pin,
+first at the pin edge of ``rb3``, then, once every SRAM net was unrouted, on port nets at the die
+edge). So ``make signoff`` has not run to its end on a database of the flow, and no run is recorded.
+
+What the next run changes
+-------------------------
+
+* A halo of a few microns on the SRAMs' pin edges, so that rows and their rails stop short of the
+  macro (LVS edge faults, NWell and pSD rules).
+* Fewer SRAM supply via stacks, or none under the strap columns that signal wires must cross, so
+  that Metal5 has room over the SRAMs (routing shorts, detours and the setup and slew misses that
+  follow from them); the drop check will say how few can stay.
+* A buffer on every output port (the unattached parasitics, power and drop).
+* Hold repair against the shift mode's output budgets.
+* In the ECO stage, unroute every net with an off-grid segment before detailed routing.
+
+The layout picture (cells of the routed database by unit) is runs/r08-routed.png. Port logic
+fills the flanks, gaps and channels of the SRAM band, which is where its north-south wires crowd.

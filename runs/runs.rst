@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r08 <r08-first-routing.rst>`_
+     - 89d6635
+     - detailed routing; whole sign-off on it without the ECO round (ECO stopped in detailed routing)
+     - -7.127 (sign-off, extracted, worst of all modes)
+     - setup misses 1,277 endpoints in func
+     - -0.091 (output hold in shift)
+     - wire overflow 442 at global route
+     - 1,095 after detailed routing (Metal5 over the SRAMs)
+     - 60%
    * - r07 (``make place``, no record)
      - 114213f
      - detailed placement with timing repair, final RTL

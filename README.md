@@ -8,38 +8,39 @@ an outside PHY. Write and read data wait in eight two-port 256x32 SRAMs. Both cl
 a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three modes: full rate
 (`func`), safe (`safe`) and scan shift (`shift`).
 
-![Placed cells by unit around the eight SRAMs](runs/r05-clock-trees.png)
+![Routed design, run r08](runs/r08-routed.png)
 
-*Placed design with clock trees, run r05: ports 0 to 3 red, orange, green and purple, other core
-logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs grey.*
+*Cells of the routed database of r08, by unit: ports 0 to 3 red, orange, green and purple, other core logic
+blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs grey.*
 
-**Status: not signed off.** The RTL is frozen (see below). The flow is written from synthesis
-through clock trees, routing, an ECO stage and the GDS to the hand-off views, and has run through
-the clock trees. Global routing does not converge yet, because the router finds too little
-horizontal capacity over the SRAM columns (r04, r05), so no routed database, GDS or complete
-sign-off run exists.
+**Status: not signed off.** The RTL is frozen (see below). The flow runs from synthesis through
+clock trees, global and detailed routing to the final views and the GDS, and the whole sign-off
+has run once on a routed database (r08, verdict SIGNOFF FAIL, 21 checks passed). That run was made
+on the detailed-routing database, because the ECO stage stops in detailed routing, so `make
+signoff` has not run to its end and no run is recorded in runs/signoff.csv.
 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in runs/runs.rst. Bench, coverage and
-mutant figures are from this commit. Placed timing uses estimated parasitics and ideal clocks, and
-the clock figures of r05 and r06 use placement parasitics, so all are estimates until a routed run.
+mutant figures are from this commit. The r08 figures are sign-off's own, on the routed database
+before the ECO round, with parasitics extracted from it.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload` |
+| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload`, r08 |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
-| Bench, coverage and mutants | 11 runs pass (about 20 s CPU), lines 98.8%, branches 98.6%, mutants pass; gate-level runs of the synthesized netlist pass | `make mutants`, sign-off `gatesim` |
-| Setup slack at the slow corner, func and safe | core +0.117 ns, memory +0.302 ns, safe +2.58 ns (placed, ideal clocks) | r07, 114213f |
-| Setup slack at the slow corner after the clock tree | -0.53 ns (placement parasitics, a chain of 22 rebuffer cells) | r05 |
-| Hold slack at the fast corner | +0.05 ns after the tree (placement parasitics) | r05 |
-| Clock insertion at most 2.7 ns, func and safe | func 2.63 ns core, 2.44 ns memory; safe 2.78 ns core, 2.90 ns memory (placement parasitics) | r06 |
-| Skew within each domain at most 0.6 ns | core 0.49 ns, memory 0.56 ns (placement parasitics) | r05 |
+| Bench, coverage and mutants | 11 runs pass, lines 98.8%, branches 98.6%, mutants pass with 4 survivors; gate-level runs of the synthesized and final netlists pass | r08 (`bench`, `coverage`, `mutants`, `gatesim`) |
+| Final netlist equal to the synthesized one and to the RTL | equiv and rtl pass | r08 |
+| Setup slack at the slow corner, every mode | -7.127 ns in func, 1,277 endpoints, on nets detoured around the SRAM band | r08 |
+| Hold slack, every mode and corner | -0.054 to -0.070 ns at SRAM inputs; -0.091 ns output hold on 29 PHY outputs in shift | r08 |
+| Clock insertion at most 2.7 ns, func and safe | func 2.246 ns core, 2.046 ns memory; safe 2.376 ns core, 2.367 ns memory (routed, extracted) | r08 (flow's clock script) |
+| Skew within each domain at most 0.6 ns | core 0.294 ns, memory 0.356 ns (routed, extracted) | r08 |
 | Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²) | r03 |
-| Cells, at most 60,000 (planned about 30,000) | 42,410 synthesized, 53,862 placed | r01, r03 |
-| Global route without overflow | not converged; 3,062 on the placed database with every second SRAM via stack, all over the SRAMs | r05 |
-| Static IR drop at most 3% per rail | not run yet | |
-| Sign-off in func, safe and shift | not run yet (early sign-off passes) | r03 |
+| Cells, at most 60,000 (planned about 30,000) | 42,935 synthesized | r08 |
+| Routing without shorts or spacing faults | 465 shorts and 11 spacing faults on Metal5 over the SRAMs | r08 |
+| DRC and LVS clean | NWell and pSD faults where cells abut the SRAMs' pin edges, 19 Metal5 faults; LVS 101 shorts and 740 edge faults | r08 |
+| Static IR drop at most 3% per rail | not measured: power stops on 300 port nets whose parasitics do not attach | r08 |
+| Sign-off in func, safe and shift | SIGNOFF FAIL, 21 checks pass, 9 fail (all listed in signoff/pending) | r08 |
 
 ## What is closed and what is open
 
@@ -52,35 +53,32 @@ Closed in this state:
   mutant check passes. CI runs all three.
 - The clock mux unit test, the mode-switch test (two switches each way under traffic, every pulse
   at least half the faster period) and the four-state test pass.
-- Placed setup timing of the final RTL is met in every mode (r07), pin access on the turned SRAMs passes, and the
-  early sign-off and the floorplan check pass.
-- Gate-level simulation of the synthesized netlist (the sign-off `gatesim` check, random start
-  values) passes. Its first run found a one-clock lag in the arbiter's credit hold at a period
-  boundary, which is fixed (the only RTL change after freeze, for that failing test), and a bench
-  check whose aim rested on the start state, which now measures the refresh timer's phase. The
-  final netlist's item cannot run without a routed database.
+- Global routing converges with OpenROAD's second global router (wire overflow 442 left to the
+  detailed router); the first did not over the turned SRAMs (r05, r08).
+- Clock trees: insertion and skew meet 2.7 ns and 0.6 ns in func and safe on the routed,
+  extracted design (r08), which closes the safe-mode miss seen with placement parasitics.
+- Setup after the clock tree is met (+0.04 ns, placement parasitics) once the rebuffer chains that
+  the setup repair strings are taken out (r08).
+- In the one complete sign-off run (r08): lock, design, bench, coverage, mutants, gatesim on both
+  netlists, size, equiv, rtl, structure, crossings (every crossing listed with its scheme),
+  placement, macros, grid, antenna, corners, clocks, sdc, constrained, exceptions and goals pass.
 - The scan-shift simulation traces and shifts all eight chains of a gate netlist (six core chains
   of 1,460 registers, two memory chains of 558) and fails on a cut chain and on a held scan
   enable (`make scan-shift`, `make scan-shift-broken`). It has run on the placed netlist only.
 
-Open:
-- Global routing does not converge (r05). All of the first router's overflow lies over the SRAM
-  columns, where it sees almost no horizontal capacity. The grid's via stacks explain half of it,
-  and every second one is now taken out. OpenROAD's other global router (`-use_cugr`) routes the
-  same clock-tree database in 15 s with a wire overflow of 325, its bottleneck at the north pin
-  edge, which points at the first router's capacity model over the turned SRAMs (r05 record). The
-  route stage has not yet been run with it.
-- Clock insertion misses 2.7 ns by 0.15 ns in func and 0.42 ns in safe in r05 (placement
-  parasitics). With the source nets' tree buffers replaced by a clk_safe trunk placed by script
-  (r06, cts stage only), func is inside 2.7 ns (2.63 ns core, 2.44 ns memory) and safe misses by
-  0.08 ns in the core domain and 0.20 ns in the memory domain. No routed run has this change yet.
-- Setup after the clock tree fails by 0.53 ns on a chain of 22 rebuffer cells that the placement
-  repair left on a side path. Taking such chains out made placed setup worse (r05), so it stays
-  open.
-- No run has reached detailed routing, so the routed figures, the clock reports per mode, the
-  hand-off views and the whole sign-off have not run. `make signoff` from a clean checkout (r05)
-  stopped in global routing. The targets for the later stages (route, ECO, final views, GDS,
-  clock reports, views, scan shift on the final netlist) are written but have not run to the end.
+Open (each stands in signoff/pending):
+- Metal5 over the SRAMs: detailed routing ends with 1,095 violations there, and sign-off finds 465
+  shorts, most against the Metal5 pads of the SRAM supply via stacks, which close four tenths of
+  Metal5 at every strap column. The same crowding makes the router detour nets around the SRAM
+  band, which gives the setup (-7.1 ns), slew and capacitance misses (r08).
+- The SRAMs' pin edges have no halo, so rows run up to the macro: LVS edge faults on the rails and
+  the NWell and pSD DRC faults (r08).
+- 300 output ports that also feed internal pins have no buffer of their own; their parasitics do
+  not attach, and power and drop stop on them (r08).
+- Hold at SRAM inputs (-0.07 ns) and output hold in shift (-0.09 ns) (r08).
+- The ECO stage stops in detailed routing on the router's own wires read back (DRT-1010), so
+  `make signoff` has not run to its end and no run is recorded; the scan-shift simulation on the
+  final netlist waits for it.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
 - Four mutants survive inside the check's bar: the read-pair arbiter's odd-port priority, an SRAM
