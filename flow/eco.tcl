@@ -106,9 +106,34 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     # The first router ends the incremental route; the overflow that it reports over the SRAMs is
     # left to the detailed router, as in the route stages.
     global_route -end_incremental -allow_congestion
-    # As in the detailed routing stage: twelve threads and eight iterations at most
+    # As in the detailed routing stage: twelve threads and eight iterations at most. The router
+    # refuses some of its own wires when it reads them back (DRT-1010, a step onto an off-grid pin
+    # at an SRAM or the die edge). Each refused net loses its wires and is routed again, within its
+    # guides, and the router starts anew; three rounds at most.
     set_thread_count 12
-    detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 8 -verbose 1
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 8 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set names {}
+        foreach {match name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $log] {
+            lappend names $name
+        }
+        set names [lsort -unique $names]
+        if {$round == 3 || ![llength $names]} {
+            error "eco: detailed routing failed: $message"
+        }
+        puts "eco: round $round, [llength $names] nets with refused wires to route again"
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     filler_placement $fill_masters
     global_connect
 

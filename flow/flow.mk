@@ -158,6 +158,9 @@ views: $(FINAL)/dmc_top.gds
 	  $(FLOW_ENV) VIEW=lib CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lib_$$corner.log 2>&1 \
 	    || { tail $(VIEWS)/lib_$$corner.log; exit 1; }; \
 	done
-	$(FLOW_ENV) VIEW=sdc $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/sdc.log 2>&1 || { tail $(VIEWS)/sdc.log; exit 1; }
+	for mode in $(MODES); do \
+	  $(FLOW_ENV) VIEW=sdc MODE=$$mode $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
 	cp $(FINAL)/dmc_top.gds $(FINAL)/dmc_top.v $(FINAL)/dmc_top.spef $(VIEWS)/
 	@ls $(VIEWS)

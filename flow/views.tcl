@@ -34,16 +34,15 @@ switch $view {
         set ::clock_tree_built 1
         read_sdc $project_dir/constraints/func.sdc
         set_propagated_clock [all_clocks]
-        write_timing_model -library_name dmc_top_$corner -corner $corner $views_dir/dmc_top_$corner.lib
+        write_timing_model -library_name dmc_top_$corner $views_dir/dmc_top_$corner.lib
     }
     sdc {
-        foreach mode {func safe shift} {
-            read_timing_views
-            read_db $flow_out/final/dmc_top.odb
-            set ::clock_tree_built 1
-            read_sdc $project_dir/constraints/$mode.sdc
-            write_sdc -no_timestamp $views_dir/dmc_top_$mode.sdc
-            ord::clear
-        }
+        # One mode a session: clearing the database to read the next one crashed OpenROAD.
+        set mode $::env(MODE)
+        read_timing_views
+        read_db $flow_out/final/dmc_top.odb
+        set ::clock_tree_built 1
+        read_sdc $project_dir/constraints/$mode.sdc
+        write_sdc -no_timestamp $views_dir/dmc_top_$mode.sdc
     }
 }

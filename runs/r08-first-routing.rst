@@ -166,3 +166,15 @@ What the next run changes
 
 The layout picture (cells of the routed database by unit) is runs/r08-routed.png. Port logic
 fills the flanks, gaps and channels of the SRAM band, which is where its north-south wires crowd.
+
+Project checks on the routed netlist
+------------------------------------
+
+On the same routed database (``n2x``): the clock script in all nine modes and corners is within
+its limits (slow figures above; typical 1.50 / 1.38 ns func, 1.59 / 1.59 ns safe; fast 1.08 /
+1.00 ns func, 1.14 / 1.15 ns safe, core / memory; skew at most 0.356 ns). The scan-shift
+simulation of the routed netlist traces 9,878 registers in eight chains and shifts them with no
+mismatch (``make scan-shift NETLIST=...``, 229 s). The hand-off views first failed there:
+``write_timing_model`` takes no ``-corner`` here, and reading a second mode's SDC after
+``ord::clear`` crashed OpenROAD, so the Liberty views take the session's one corner and the SDC
+views take one mode a session.

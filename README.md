@@ -64,7 +64,10 @@ Closed in this state:
   placement, macros, grid, antenna, corners, clocks, sdc, constrained, exceptions and goals pass.
 - The scan-shift simulation traces and shifts all eight chains of a gate netlist (six core chains
   of 1,460 registers, two memory chains of 558) and fails on a cut chain and on a held scan
-  enable (`make scan-shift`, `make scan-shift-broken`). It has run on the placed netlist only.
+  enable (`make scan-shift`, `make scan-shift-broken`). It passes on the routed netlist of r08
+  (65 to 968 bits compared a chain, no mismatch).
+- The clock script's reports of r08's routed database are within 2.7 ns and 0.6 ns in every mode
+  at the slow, typical and fast corners (runs/r08-first-routing.rst).
 
 Open (each stands in signoff/pending):
 - Metal5 over the SRAMs: detailed routing ends with 1,095 violations there, and sign-off finds 465
@@ -76,9 +79,8 @@ Open (each stands in signoff/pending):
 - 300 output ports that also feed internal pins have no buffer of their own; their parasitics do
   not attach, and power and drop stop on them (r08).
 - Hold at SRAM inputs (-0.07 ns) and output hold in shift (-0.09 ns) (r08).
-- The ECO stage stops in detailed routing on the router's own wires read back (DRT-1010), so
-  `make signoff` has not run to its end and no run is recorded; the scan-shift simulation on the
-  final netlist waits for it.
+- The ECO stage stopped in detailed routing on the router's own wires read back (DRT-1010), so
+  `make signoff` has not run to its end and no run is recorded.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
 - Four mutants survive inside the check's bar: the read-pair arbiter's odd-port priority, an SRAM
