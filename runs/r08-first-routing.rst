@@ -178,3 +178,15 @@ mismatch (``make scan-shift NETLIST=...``, 229 s). The hand-off views first fail
 ``write_timing_model`` takes no ``-corner`` here, and reading a second mode's SDC after
 ``ord::clear`` crashed OpenROAD, so the Liberty views take the session's one corner and the SDC
 views take one mode a session.
+
+CI and the ECO round again
+--------------------------
+
+``.ci/run`` passed on commit b0f3172 from a clean clone with an empty HOME: 8 steps passed, none
+failed, in 22 min 37 s.
+
+The ECO round then ran again with the refused nets' wires taken out. Taking them out one error at
+a time found two nets in the first round and a third in the second, all port nets at the die edge,
+so every net of an SRAM or a port (1,721 nets) now loses its wires before detailed routing. With
+that, the router read the database without an error, but its first iteration counted 708,926
+violations at 90%, against 25,341 in the first detailed route.
