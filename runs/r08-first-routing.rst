@@ -190,3 +190,8 @@ a time found two nets in the first round and a third in the second, all port net
 so every net of an SRAM or a port (1,721 nets) now loses its wires before detailed routing. With
 that, the router read the database without an error, but its first iteration counted 708,926
 violations at 90%, against 25,341 in the first detailed route.
+The next two iterations ended at 938,072 and 925,301 violations, so the round was stopped after
+about 35 minutes of detailed routing. Why the router counts so many on a database that its own
+run had left at 1,095 has not been found; the incremental global route before it ended with
+congestion (GRT-0115) and no other warning of its own. The ECO round stays open, and with it the
+recorded run of ``make signoff``.

@@ -79,8 +79,10 @@ Open (each stands in signoff/pending):
 - 300 output ports that also feed internal pins have no buffer of their own; their parasitics do
   not attach, and power and drop stop on them (r08).
 - Hold at SRAM inputs (-0.07 ns) and output hold in shift (-0.09 ns) (r08).
-- The ECO stage stopped in detailed routing on the router's own wires read back (DRT-1010), so
-  `make signoff` has not run to its end and no run is recorded.
+- The ECO round does not finish. Its detailed routing refused the router's own wires read back
+  (DRT-1010) until every SRAM and port net was unrouted, and then counted over 900,000 violations
+  in its first iterations and was stopped (r08). So `make signoff` has not run to its end and no
+  run is recorded.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
 - Four mutants survive inside the check's bar: the read-pair arbiter's odd-port priority, an SRAM
