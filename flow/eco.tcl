@@ -86,10 +86,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     }
     puts "eco: $changed cells new, resized or moved"
 
-    # The detailed router refuses its own wires to the SRAM pins when it reads them back (DRT-1010,
-    # a non-orthogonal step onto an off-grid pin), so every net of an SRAM is routed again too,
-    # within its guides.
-    set sram_nets 0
+    # The detailed router refuses its own wires to off-grid pins when it reads them back (DRT-1010,
+    # a non-orthogonal step onto a pin of an SRAM or of the die edge), so every net of an SRAM or
+    # a port is routed again too, within its guides.
+    set edge_nets 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $sram_master} {
             continue
@@ -98,18 +98,25 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                incr sram_nets
+                incr edge_nets
             }
         }
     }
-    puts "eco: $sram_nets SRAM nets to route again"
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr edge_nets
+        }
+    }
+    puts "eco: $edge_nets SRAM and port nets to route again"
     # The first router ends the incremental route; the overflow that it reports over the SRAMs is
     # left to the detailed router, as in the route stages.
     global_route -end_incremental -allow_congestion
     # As in the detailed routing stage: twelve threads and eight iterations at most. The router
     # refuses some of its own wires when it reads them back (DRT-1010, a step onto an off-grid pin
     # at an SRAM or the die edge). Each refused net loses its wires and is routed again, within its
-    # guides, and the router starts anew; three rounds at most.
+    # guides, and the router starts anew; five rounds at most.
     set_thread_count 12
     for {set round 1} {1} {incr round} {
         utl::teeStringBegin
@@ -123,7 +130,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
             lappend names $name
         }
         set names [lsort -unique $names]
-        if {$round == 3 || ![llength $names]} {
+        if {$round == 5 || ![llength $names]} {
             error "eco: detailed routing failed: $message"
         }
         puts "eco: round $round, [llength $names] nets with refused wires to route again"
