@@ -30,3 +30,12 @@ set memory_clock clk_mem_src
 set request_delay 2.9
 set phy_delay 5.0
 source [file join [file dirname [info script]] common.sdc]
+
+# PHY output hold for shift
+# In shift every register runs on clk_scan, and the port budgets count from the register nearest
+# the mean arrival of them all, a core register. The memory registers that drive the PHY outputs
+# arrive about 0.3 ns earlier, so their output hold in shift was short by up to 0.09 ns (runs
+# r08). The flow repairs hold on these outputs with that much more, so that the one repair serves
+# both modes. This file is read by the flow only; the mode files keep the budget of the
+# specification.
+set_output_delay {*}[reference_of $memory_clock] -min -0.35 $phy_outputs

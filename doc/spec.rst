@@ -842,8 +842,10 @@ ports to the PHY.
 * The core logic fills a band of about 350 um along the north edge and the memory logic a band of
   about 180 um along the south edge. The memory logic and the PHY pins stay within about 400 um of
   the south centre.
-* SRAMs get a halo of 20 um on their backs and ends. The pin channels get no halo beyond their
-  width.
+* SRAMs get a halo of 20 um on their backs and ends. Along the pin edges, cells keep 4.8 um
+  (ten sites) from the macro and the channels get no other halo. With none there, the rows'
+  Metal1 rails ended on the SRAMs' own Metal1 and the cells' wells and implants abutted the macro
+  edge, which failed LVS and the deck's NWell and pSD rules along every pin edge (runs r08).
 
 Across the core this leaves 8 x 137 um of SRAM, four channels of 100 um and the spine, 1636 um in
 all, and about 350 um for the four remaining gaps and their halos. Down the core, 703 um of SRAM,
@@ -877,6 +879,16 @@ Metal1 rails are strapped by TopMetal1 (vertical) and TopMetal2 (horizontal) at 
 TopMetal1 stripe are placed over every channel and over the spine, found by query from the SRAM
 positions, so that no row segment between macros floats. The supply pins are on TopMetal2. Static
 IR drop must stay within 3% per rail.
+
+Over each SRAM, four TopMetal1 straps (VDD over ``VDD!`` and over ``VDDARRAY!``, and two VSS) cross
+its Metal4 supply stripes, which run east to west once the SRAM is turned. A via stack at a
+crossing puts a Metal5 pad over the whole stripe width, and Metal5 is the only routing layer over
+an SRAM. Each strap keeps a stack on one stripe in four of its net, the same stripes on every
+strap, so that the pads line up and about seven Metal5 tracks in eight cross the SRAM. The stripes
+of one supply pin are joined inside the macro (one LEF pin of many ports), so each pin is fed at
+about ten places along each strap. The first routed run kept every second stack, alternating
+between the straps of a net, which closed about half the tracks and left over a thousand Metal5
+shorts over the SRAMs (runs r08).
 
 The turned SRAMs' signal pins can be reached only by short Metal2 stubs, so the first placed
 database runs OpenROAD's pin access on them. If that fails, the floorplan falls back to rows of

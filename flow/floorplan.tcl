@@ -117,11 +117,11 @@ foreach {west east} $sram_order {
         $inst setPlacementStatus FIRM
     }
 
-    # Keep-outs on the backs and ends, none on the pin edges
+    # Keep-outs on the backs and ends, and a narrow one along the pin edges
     set bottom [expr {$sram_y - $halo_end}]
     set top [expr {$sram_y + $sram_height + $halo_end}]
-    lappend keepouts [list [expr {$west_x - $halo_back}] $bottom [expr {$west_x + $sram_width}] $top]
-    lappend keepouts [list $east_x $bottom [expr {$east_x + $sram_width + $halo_back}] $top]
+    lappend keepouts [list [expr {$west_x - $halo_back}] $bottom [expr {$west_x + $sram_width + $halo_pin}] $top]
+    lappend keepouts [list [expr {$east_x - $halo_pin}] $bottom [expr {$east_x + $sram_width + $halo_back}] $top]
 
     # The spine follows the second pair, between wb1 and wb2.
     set x [expr {$x + $pair_width + ($pair == 1 ? $spine_width : $gap)}]

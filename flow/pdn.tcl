@@ -81,11 +81,16 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
 
-# Every second SRAM via stack
-# A stack's Metal5 pad covers the whole crossing of strap and supply stripe, 4.4 um of every 5.7,
-# so the stacks along a strap close Metal5, the only horizontal routing layer across an SRAM.
-# Every second stack along each strap is taken out, alternating between the two straps of a net
-# over the SRAM, so that every stripe keeps a stack and Metal5 gets tracks between them.
+# One SRAM via stack in four
+# A stack's Metal5 pad covers the whole crossing of strap and supply stripe, and Metal5 is the only
+# horizontal routing layer across an SRAM. With every second stack taken out, alternating between
+# the two straps of a net, every supply stripe still kept a pad somewhere across the SRAM, so about
+# half of the Metal5 tracks were closed over its whole width, and detailed routing left over a
+# thousand Metal5 shorts there (runs r08). Every strap now keeps the stacks on the same stripes,
+# one in four of its net's stripes, so the pads of all four straps line up and about one track in
+# eight is closed. The stripes of one supply pin are joined inside the SRAM (one pin of many
+# ports), so each pin is still fed at about ten places along each of its straps.
+set stack_keep_every 4
 proc stack_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -119,7 +124,6 @@ foreach inst [$block getInsts] {
                 dict lappend columns $x [list $y $box]
             }
         }
-        set parity 0
         foreach x [lsort -integer [dict keys $columns]] {
             set rows {}
             foreach entry [dict get $columns $x] {
@@ -127,7 +131,7 @@ foreach inst [$block getInsts] {
             }
             set index 0
             foreach y [lsort -integer [dict keys $rows]] {
-                if {$index % 2 == $parity} {
+                if {$index % $stack_keep_every != 0} {
                     foreach box [dict get $rows $y] {
                         odb::dbSBox_destroy $box
                         incr removed
@@ -135,7 +139,6 @@ foreach inst [$block getInsts] {
                 }
                 incr index
             }
-            set parity [expr {1 - $parity}]
         }
     }
 }

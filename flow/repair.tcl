@@ -7,6 +7,13 @@ source $platform/setRC.tcl
 read_sdc $project_dir/constraints/flow.sdc
 set_dont_use [get_lib_cells $repair_dont_use]
 
+# Output buffers
+# Each output port gets a buffer and a net of its own. The response registers drive their port and
+# the next scan register on one net, and the timer could not attach the extracted parasitics of
+# such nets to the port (STA-1652 on 300 nets), which stopped the parasitics, power and drop
+# checks (runs r08).
+buffer_ports -outputs -buffer_cell sg13g2_buf_2
+
 # Electrical repair
 # Buffers the high-fanout nets (resets, scan enable, the scan chains' long hops) and the long wires,
 # and fixes slew and capacitance to the kit's limits. Clock nets are left to the tree.

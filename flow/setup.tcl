@@ -26,6 +26,10 @@ set channel_width 100.0
 set spine_width 140.0
 set halo_back 20.0
 set halo_end 20.0
+# Cells keep 4.8 um (ten sites) from the pin edges. With none, the rows' Metal1 rails ended on the
+# SRAMs' own Metal1 and the cells' wells and implants abutted the macro edge (LVS shorts, and the
+# NW and pSD rules of the deck along every pin edge, runs r08).
+set halo_pin 4.8
 set south_band_share [expr {180.0 / 530.0}]
 
 # Pins
@@ -74,8 +78,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 80
 set cts_buffer_distance 300
 
-# Hold is repaired with 0.05 ns of margin at the fast corner, for the step to extracted parasitics.
-set hold_margin 0.05
+# Hold is repaired with 0.12 ns of margin at the fast corner, for the step to extracted parasitics:
+# with 0.05 ns, SRAM address and data pins missed hold by up to 0.07 ns once routed (runs r08).
+set hold_margin 0.12
 
 # Routing
 # Metal2 carries most pin access, so global routing leaves it the most room. Metal3 runs across the

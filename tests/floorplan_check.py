@@ -149,15 +149,18 @@ def check_macros(block, settings, um):
 def check_keepouts(block, settings, srams, um):
     back = round(float(settings["halo_back"]) * um)
     end = round(float(settings["halo_end"]) * um)
+    pin = round(float(settings["halo_pin"]) * um)
     keepouts = []
     for index, inst in enumerate(srams):
         x0, y0, x1, y1 = box_of(inst.getBBox())
         keepouts.append((inst.getName(), (x0, y0, x1, y1)))
         if index % 2 == 0:
+            keepouts.append((inst.getName() + " pin edge", (x1, y0, x1 + pin, y1)))
             keepouts.append((inst.getName() + " back", (x0 - back, y0, x0, y1)))
             keepouts.append((inst.getName() + " ends", (x0 - back, y0 - end, x1, y0)))
             keepouts.append((inst.getName() + " ends", (x0 - back, y1, x1, y1 + end)))
         else:
+            keepouts.append((inst.getName() + " pin edge", (x0 - pin, y0, x0, y1)))
             keepouts.append((inst.getName() + " back", (x1, y0, x1 + back, y1)))
             keepouts.append((inst.getName() + " ends", (x0, y0 - end, x1 + back, y0)))
             keepouts.append((inst.getName() + " ends", (x0, y1, x1 + back, y1 + end)))
