@@ -1,6 +1,7 @@
 # ECO round of dmc on the routed database
 # Timing is read with extracted parasitics at both corners. Where setup or hold fails, the failing
-# paths are repaired in place, and only the nets whose pins changed are routed again.
+# paths are repaired in place, and only the nets whose pins changed are routed again. Detailed
+# routing then also settles the violations that the detailed routing stage left.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_lib.tcl]
 
@@ -27,6 +28,43 @@ proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Step of the global routing grid in database units
+proc gcell_step {block} {
+    set xs [[$block getGCellGrid] getGridX]
+    if {[llength $xs] < 2} {
+        error "eco: the database has no global routing grid"
+    }
+    return [expr {[lindex $xs 1] - [lindex $xs 0]}]
+}
+
+# Box of a net's pins: its cells' outlines and its ports, or empty for a net with neither
+proc net_pin_box {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {![llength $boxes]} {
+        return ""
+    }
+    set x0 [[lindex $boxes 0] xMin]
+    set y0 [[lindex $boxes 0] yMin]
+    set x1 [[lindex $boxes 0] xMax]
+    set y1 [[lindex $boxes 0] yMax]
+    foreach box $boxes {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+set block [ord::get_db_block]
+set eco_iterations 30
+
 extract before
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -37,14 +75,12 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew or capacitance m
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     puts "eco: nothing to repair"
 } else {
-    set block [ord::get_db_block]
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    global_route -start_incremental
     # Nets that the router detoured past the SRAM columns are the slew and capacitance misses, and
     # most of the setup misses: repeaters first, then sizing and buffering on the failing paths.
     repair_design
@@ -69,85 +105,100 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
         $inst setPlacementStatus PLACED
     }
 
-    # Every net of a new, resized or moved cell loses its wires and is routed again.
-    set changed 0
+    # Every net of a new, resized or moved cell loses its wires and its guides. Each gets a guide of
+    # its own on every routing layer over the box of its pins, one global routing cell wider on
+    # each side, and the detailed router routes it there among the wires that stay. The first
+    # global router is not run again: its incremental mode rerouted every net and wrote new guides
+    # for them all, and the detailed router then counted over 900,000 violations (runs r08).
+    set tech [ord::get_db_tech]
+    set guide_layers {}
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        lappend guide_layers [$tech findLayer $layer]
+    }
+    set gcell [gcell_step $block]
+    set die [$block getDieArea]
+    set new 0
+    set resized 0
+    set moved 0
+    set nets {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+        if {![dict exists $before $name]} {
+            incr new
+        } else {
+            lassign [dict get $before $name] master location
+            if {$master ne [[$inst getMaster] getName]} {
+                incr resized
+            } elseif {$location ne [$inst getLocation]} {
+                incr moved
+            } else {
+                continue
             }
-        }
-    }
-    puts "eco: $changed cells new, resized or moved"
-
-    # The detailed router refuses its own wires to off-grid pins when it reads them back (DRT-1010,
-    # a non-orthogonal step onto a pin of an SRAM or of the die edge), so every net of an SRAM or
-    # a port is routed again too, within its guides.
-    set edge_nets 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $sram_master} {
-            continue
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr edge_nets
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
             }
         }
     }
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    puts "eco: $new cells new, $resized resized, $moved moved, [dict size $nets] nets to route again"
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr edge_nets
         }
-    }
-    puts "eco: $edge_nets SRAM and port nets to route again"
-    # The first router ends the incremental route; the overflow that it reports over the SRAMs is
-    # left to the detailed router, as in the route stages.
-    global_route -end_incremental -allow_congestion
-    # As in the detailed routing stage: twelve threads and eight iterations at most. The router
-    # refuses some of its own wires when it reads them back (DRT-1010, a step onto an off-grid pin
-    # at an SRAM or the die edge). Each refused net loses its wires and is routed again, within its
-    # guides, and the router starts anew; five rounds at most.
-    set_thread_count 12
-    for {set round 1} {1} {incr round} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 8 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
         }
-        set names {}
-        foreach {match name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $log] {
-            lappend names $name
+        set box [net_pin_box $net]
+        if {$box eq ""} {
+            continue
         }
-        set names [lsort -unique $names]
-        if {$round == 5 || ![llength $names]} {
-            error "eco: detailed routing failed: $message"
-        }
-        puts "eco: round $round, [llength $names] nets with refused wires to route again"
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
+        set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
+        set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
+        set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
+        foreach layer $guide_layers {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
         }
     }
     filler_placement $fill_masters
     global_connect
-
-    extract after
-    puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]
 }
+
+# Detailed routing runs whether or not anything was repaired, so that it also settles what the
+# detailed routing stage left, on twelve threads. Once the Metal5 over the SRAMs was opened up, its
+# later iterations took seconds each (runs r09), so it may run up to 30. The router refuses some of its own wires when it reads them back (DRT-1010, a step onto an off-grid pin
+# at an SRAM or the die edge). Each refused net loses its wires and is routed again, within its
+# guides, and the router starts anew; five rounds at most.
+set_thread_count 12
+for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $log] {
+        lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {$round == 5 || ![llength $names]} {
+        error "eco: detailed routing failed: $message"
+    }
+    puts "eco: round $round, [llength $names] nets with refused wires to route again"
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+extract after
+puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]
 
 check_antennas
 save_stage eco
