@@ -37,6 +37,25 @@ proc gcell_step {block} {
     return [expr {[lindex $xs 1] - [lindex $xs 0]}]
 }
 
+# Pins of every signal net, as a dict of net name and sorted pin names
+proc net_pins {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
 # Box of a net's pins: its cells' outlines and its ports, or empty for a net with neither
 proc net_pin_box {net} {
     set boxes {}
@@ -80,6 +99,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    set pins_before [net_pins $block]
 
     # Nets that the router detoured past the SRAM columns are the slew and capacitance misses, and
     # most of the setup misses: repeaters first, then sizing and buffering on the failing paths.
@@ -142,7 +162,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
             }
         }
     }
-    puts "eco: $new cells new, $resized resized, $moved moved, [dict size $nets] nets to route again"
+    # Nets whose pins changed without a changed cell: a removed buffer's nets, or a register output
+    # that the repair took into use (a Q_N pin with no guide stopped detailed routing, DRT-0222).
+    set rewired 0
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $nets $name] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
+            dict set nets $name [$block findNet $name]
+            incr rewired
+        }
+    }
+    puts "eco: $new cells new, $resized resized, $moved moved, $rewired nets rewired, [dict size $nets] nets to route again"
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
