@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/dmc.toml
+# Each flow folder gets a sign-off folder of its own, so that two runs never share one.
+SIGNOFF_OUT ?= build/signoff/dmc-$(notdir $(FLOW_OUT))
+# More arguments of the whole sign-off run, for example -j 7 to bound its cores
+SIGNOFF_ARGS ?=
 
 .PHONY: all test bench bench-models mutants early signoff views clean help
 
@@ -43,7 +47,7 @@ signoff: views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_OUT)/final/dmc_top.v || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_OUT) --record || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) --record || status=1; \
 	exit $$status
 
 -include flow/flow.mk
