@@ -81,6 +81,35 @@ proc net_pin_box {net} {
     return [list $x0 $y0 $x1 $y1]
 }
 
+# Guides of a net on every routing layer over the box of its pins, one global routing cell wider on
+# each side. A net of one pin, such as an unused register output, needs no route and gets no guide,
+# as from the global router: with one, the detailed router stopped on the pin (DRT-0222, r09).
+proc guide_over_pins {net} {
+    set block [$net getBlock]
+    set tech [ord::get_db_tech]
+    set gcell [gcell_step $block]
+    set die [$block getDieArea]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        return
+    }
+    set box [net_pin_box $net]
+    if {$box eq ""} {
+        return
+    }
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
+    set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
+    set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
+    set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
+    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
+
 set block [ord::get_db_block]
 set eco_iterations 30
 
@@ -130,13 +159,6 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     # each side, and the detailed router routes it there among the wires that stay. The first
     # global router is not run again: its incremental mode rerouted every net and wrote new guides
     # for them all, and the detailed router then counted over 900,000 violations (runs r08).
-    set tech [ord::get_db_tech]
-    set guide_layers {}
-    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-        lappend guide_layers [$tech findLayer $layer]
-    }
-    set gcell [gcell_step $block]
-    set die [$block getDieArea]
     set new 0
     set resized 0
     set moved 0
@@ -179,18 +201,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
-        set box [net_pin_box $net]
-        if {$box eq ""} {
-            continue
-        }
-        lassign $box x0 y0 x1 y1
-        set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
-        set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
-        set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
-        set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
-        foreach layer $guide_layers {
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-        }
+        guide_over_pins $net
     }
     filler_placement $fill_masters
     global_connect
@@ -214,15 +225,33 @@ for {set round 1} {1} {incr round} {
         lappend names $name
     }
     set names [lsort -unique $names]
-    if {$round == 5 || ![llength $names]} {
+    # A pin outside its net's guides (DRT-0222): the net loses its wires and its guides are made
+    # anew over its pins.
+    set unguided {}
+    foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) is not visited by any guide} $log] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: pin $inst_name/$pin_name of DRT-0222 not found"
+        }
+        set net [$iterm getNet]
+        puts "eco: pin $inst_name/$pin_name on net [$net getName], [llength [$net getITerms]] pins, [llength [$net getGuides]] guides"
+        lappend unguided $net
+    }
+    if {$round == 5 || (![llength $names] && ![llength $unguided])} {
         error "eco: detailed routing failed: $message"
     }
-    puts "eco: round $round, [llength $names] nets with refused wires to route again"
+    puts "eco: round $round, [llength $names] nets with refused wires and [llength $unguided] with unguided pins to route again"
     foreach name $names {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+    }
+    foreach net $unguided {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        guide_over_pins $net
     }
 }
 extract after
