@@ -207,6 +207,39 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     global_connect
 }
 
+# Nets at SRAM pins and ports
+# The detailed router refuses some of its own wires when a new session reads them back (DRT-1010,
+# a diagonal step onto an off-grid pin at an SRAM or the die edge), and it names only a batch of
+# about fifty such nets each time it stops: r09's round of routing found a new batch in each of
+# five tries. So every net of an SRAM pin or a port loses its wires up front, keeps its guides,
+# and is routed again here.
+set edge_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set edge_nets [$net getName] $net
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set edge_nets [$net getName] $net
+    }
+}
+dict for {name net} $edge_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength [$net getGuides]]} {
+        guide_over_pins $net
+    }
+}
+puts "eco: [dict size $edge_nets] SRAM and port nets to route again"
+
 # Detailed routing runs whether or not anything was repaired, so that it also settles what the
 # detailed routing stage left, on twelve threads. Once the Metal5 over the SRAMs was opened up, its
 # later iterations took seconds each (runs r09), so it may run up to 30. The router refuses some of its own wires when it reads them back (DRT-1010, a step onto an off-grid pin
