@@ -15,7 +15,22 @@ route_setup
 
 # The extracted parasitics reach the timer only through a SPEF: extract_parasitics alone leaves
 # the timer without wires, which read setup +0.18 ns where sign-off read -7.1 ns (runs r08).
-proc extract {name} {
+# Before routing, the routed database is extracted in a session of its own (flow/extract.tcl),
+# since an extraction in this session would spoil the wires that the router reads back.
+proc extract_saved {stage name} {
+    global flow_dir flow_out
+    set spef $flow_out/eco_$name.spef
+    file delete $spef
+    set ::env(EXTRACT_STAGE) $stage
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec [info nameofexecutable] -no_init -exit $flow_dir/extract.tcl > $flow_out/eco_extract_$name.log 2>@1} message]} {
+        error "eco: extraction of $stage failed: $message"
+    }
+    read_spef $spef
+}
+
+# After routing, once the stage is saved
+proc extract_here {name} {
     global platform flow_out
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $flow_out/eco_$name.spef
@@ -113,7 +128,7 @@ proc guide_over_pins {net} {
 set block [ord::get_db_block]
 set eco_iterations 30
 
-extract before
+extract_saved droute before
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set misses [electrical_misses]
@@ -207,44 +222,13 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     global_connect
 }
 
-# Nets at SRAM pins and ports
-# The detailed router refuses some of its own wires when a new session reads them back (DRT-1010,
-# a diagonal step onto an off-grid pin at an SRAM or the die edge), and it names only a batch of
-# about fifty such nets each time it stops: r09's round of routing found a new batch in each of
-# five tries. So every net of an SRAM pin or a port loses its wires up front, keeps its guides,
-# and is routed again here.
-set edge_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set edge_nets [$net getName] $net
-            }
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set edge_nets [$net getName] $net
-    }
-}
-dict for {name net} $edge_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    if {![llength [$net getGuides]]} {
-        guide_over_pins $net
-    }
-}
-puts "eco: [dict size $edge_nets] SRAM and port nets to route again"
-
 # Detailed routing runs whether or not anything was repaired, so that it also settles what the
 # detailed routing stage left, on twelve threads. Once the Metal5 over the SRAMs was opened up, its
-# later iterations took seconds each (runs r09), so it may run up to 30. The router refuses some of its own wires when it reads them back (DRT-1010, a step onto an off-grid pin
-# at an SRAM or the die edge). Each refused net loses its wires and is routed again, within its
-# guides, and the router starts anew; five rounds at most.
+# later iterations took seconds each (runs r09), so it may run up to 30. Should the router refuse
+# some of its own wires on reading them back (DRT-1010, a step onto an off-grid pin) or find a pin
+# outside its net's guides (DRT-0222), those nets lose their wires and are routed again, and the
+# router starts anew; five rounds at most. Refused wires were seen only after an extraction in the
+# same session, which this stage no longer makes (runs r09).
 set_thread_count 12
 for {set round 1} {1} {incr round} {
     utl::teeStringBegin
@@ -287,9 +271,10 @@ for {set round 1} {1} {incr round} {
         guide_over_pins $net
     }
 }
-extract after
-puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]
-
 check_antennas
 save_stage eco
+
+# Timing of the saved result
+extract_here after
+puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]

@@ -51,7 +51,7 @@ $(eval $(call openroad_stage,cts,detail.odb,flow/chains.tcl $(wildcard constrain
 $(eval $(call openroad_stage,groute,cts.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,route,groute.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,droute,route.odb))
-$(eval $(call openroad_stage,eco,droute.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,eco,droute.odb,flow/route_lib.tcl flow/extract.tcl $(wildcard constraints/*.sdc)))
 
 # Checks of the placed database, one mode at a time
 $(FLOW_OUT)/check_%.key: $(FLOW_OUT)/detail.odb FORCE
