@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r09 <r09-open-metal5.rst>`_
+     - e509ae9
+     - ``make signoff`` to its end, recorded: flow, ECO round, views, own checks, sign-off (SIGNOFF FAIL, 19 pass)
+     - -1.307 (sign-off, func slow; safe +2.792, shift +3.058)
+     - 102 endpoints, 9.44 ns in all (func slow)
+     - -0.017 (one SRAM address pin, fast corner)
+     - wire overflow 313 at global route
+     - 0 after the ECO round (54 after detailed routing); deck DRC 0, LVS pass
+     - 57,922 placed, 60.7%
    * - `r08 <r08-first-routing.rst>`_
      - 89d6635
      - detailed routing; whole sign-off on it without the ECO round (ECO stopped in detailed routing)

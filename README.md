@@ -8,39 +8,42 @@ an outside PHY. Write and read data wait in eight two-port 256x32 SRAMs. Both cl
 a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three modes: full rate
 (`func`), safe (`safe`) and scan shift (`shift`).
 
-![Routed design, run r08](runs/r08-routed.png)
+![Routed design, run r09](runs/r09-routed.png)
 
-*Cells of the routed database of r08, by unit: ports 0 to 3 red, orange, green and purple, other core logic
-blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs grey.*
+*Cells of the routed database of r09 after the ECO round, by unit: ports 0 to 3 red, orange, green
+and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
+grey.*
 
-**Status: not signed off.** The RTL is frozen (see below). The flow runs from synthesis through
-clock trees, global and detailed routing to the final views and the GDS, and the whole sign-off
-has run once on a routed database (r08, verdict SIGNOFF FAIL, 21 checks passed). That run was made
-on the detailed-routing database, because the ECO stage stops in detailed routing, so `make
-signoff` has not run to its end and no run is recorded in runs/signoff.csv.
+**Status: not signed off.** The RTL is frozen (see below). `make signoff` has run once to its end
+from the flow's own stages (run r09, commit e509ae9, folder `build/r09`, recorded in
+runs/signoff.csv): SIGNOFF FAIL, 19 checks pass. Routing, DRC and LVS are clean. Setup misses by
+1.31 ns in func at the slow corner, hold by 0.017 ns on one SRAM pin, and slew, capacitance,
+antenna, clock-pin slew and the port-net parasitics are open (signoff/pending). The listed rows of
+routing, DRC, LVS and record passed in that run; their pending rows were removed after it.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits given in runs/runs.rst. Bench, coverage and
-mutant figures are from this commit. The r08 figures are sign-off's own, on the routed database
-before the ECO round, with parasitics extracted from it.
+Figures come from sign-off's report of r09 (`make signoff FLOW_OUT=build/r09`, commit e509ae9)
+unless the row names another run; runs/runs.rst gives every run's commit. Bench, coverage and
+mutant figures are from the same run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | bench `workload`, r08 |
+| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r09 (bench `workload`) |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
-| Bench, coverage and mutants | 11 runs pass, lines 98.8%, branches 98.6%, mutants pass with 4 survivors; gate-level runs of the synthesized and final netlists pass | r08 (`bench`, `coverage`, `mutants`, `gatesim`) |
-| Final netlist equal to the synthesized one and to the RTL | equiv and rtl pass | r08 |
-| Setup slack at the slow corner, every mode | -7.127 ns in func, 1,277 endpoints, on nets detoured around the SRAM band | r08 |
-| Hold slack, every mode and corner | -0.054 to -0.070 ns at SRAM inputs; -0.091 ns output hold on 29 PHY outputs in shift | r08 |
-| Clock insertion at most 2.7 ns, func and safe | func 2.246 ns core, 2.046 ns memory; safe 2.376 ns core, 2.367 ns memory (routed, extracted) | r08 (flow's clock script) |
-| Skew within each domain at most 0.6 ns | core 0.294 ns, memory 0.356 ns (routed, extracted) | r08 |
-| Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²) | r03 |
-| Cells, at most 60,000 (planned about 30,000) | 42,935 synthesized | r08 |
-| Routing without shorts or spacing faults | 465 shorts and 11 spacing faults on Metal5 over the SRAMs | r08 |
-| DRC and LVS clean | NWell and pSD faults where cells abut the SRAMs' pin edges, 19 Metal5 faults; LVS 101 shorts and 740 edge faults | r08 |
-| Static IR drop at most 3% per rail | not measured: power stops on 300 port nets whose parasitics do not attach | r08 |
-| Sign-off in func, safe and shift | SIGNOFF FAIL, 21 checks pass, 9 fail (all listed in signoff/pending) | r08 |
+| Bench, coverage and mutants | bench passes, lines 98.8%, branches 98.6%, mutants 90% (control 95%); gate-level runs of the synthesized and final netlists pass | r09 |
+| Final netlist equal to the synthesized one and to the RTL | equiv and rtl pass | r09 |
+| Setup slack at the slow corner, every mode | func -1.307 ns (102 endpoints, core arbiter paths); safe +2.792 ns; shift +3.058 ns | r09 |
+| Hold slack, every mode and corner | -0.017 ns at the fast corner on one SRAM address pin, every mode; all else met | r09 |
+| Clock insertion at most 2.7 ns, func and safe (flow's clock script, slow corner) | func 2.240 ns core, 2.179 ns memory; safe 2.376 ns core, 2.541 ns memory | r09 |
+| Skew within each domain at most 0.6 ns | core 0.303 ns, memory 0.495 ns | r09 |
+| Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²); 60.7% placed with repair buffers | r03, r09 |
+| Cells, at most 60,000 (planned about 30,000) | 42,935 synthesized, 57,922 placed | r09 |
+| Routing without shorts or spacing faults | 0 router violations, no open or short | r09 |
+| DRC and LVS clean | DRC 0; LVS passes | r09 |
+| Antenna rules | 8 nets of the ECO round's routing over the ratio | r09 |
+| Static IR drop at most 3% per rail | not measured: power stops on 253 port nets whose parasitics do not attach | r09 |
+| Sign-off in func, safe and shift | SIGNOFF FAIL, 19 checks pass; failed: antenna, clocks, and the pending rows of routing, drc, lvs and record that had nothing left to fail; open: slack, electrical, parasitics, power, ir | r09 |
 
 ## What is closed and what is open
 
@@ -49,40 +52,48 @@ Closed in this state:
 - The specification, interface, integration notes and the review table (doc/).
 - The Murphi models pass (`make model`), and each of their four counterexamples is repeated by a
   bench run (doc/models.rst).
-- The bench passes all 11 runs, coverage reaches 98.8% of lines and 98.6% of branches, and the
-  mutant check passes. CI runs all three.
+- The bench passes, coverage reaches 98.8% of lines and 98.6% of branches, and the mutant check
+  passes. CI runs all three.
 - The clock mux unit test, the mode-switch test (two switches each way under traffic, every pulse
   at least half the faster period) and the four-state test pass.
-- Global routing converges with OpenROAD's second global router (wire overflow 442 left to the
-  detailed router); the first did not over the turned SRAMs (r05, r08).
+- The flow runs from synthesis to GDS in make stages keyed by content, and `make signoff` runs to
+  its end: the views, the clock script in every mode and corner, the scan shift of the final
+  netlist, the four-state test and the whole sign-off, recorded (r09).
+- Routing, DRC and LVS are clean (r09). A 4.8 um halo along the SRAMs' pin edges ended the LVS
+  rail faults and the NWell and pSD faults, and keeping one SRAM via stack in four, lined up
+  across the straps, opened Metal5 over the SRAMs: detailed routing ends at 54 violations instead
+  of 1,095 and the ECO round's routing at none (runs/r09-open-metal5.rst).
+- Safe and shift meet setup at every corner, and func meets it at the typical and fast corners
+  (r09). Setup in func at the slow corner went from -7.13 ns (r08) to -1.31 ns.
+- The ECO stage finishes on the routed database: it repairs on extracted parasitics read from a
+  session of its own, routes only the changed nets, and took setup on its own extraction from
+  -2.90 to -0.75 ns with routing clean (r09).
 - Clock trees: insertion and skew meet 2.7 ns and 0.6 ns in func and safe on the routed,
-  extracted design (r08), which closes the safe-mode miss seen with placement parasitics.
-- Setup after the clock tree is met (+0.04 ns, placement parasitics) once the rebuffer chains that
-  the setup repair strings are taken out (r08).
-- In the one complete sign-off run (r08): lock, design, bench, coverage, mutants, gatesim on both
-  netlists, size, equiv, rtl, structure, crossings (every crossing listed with its scheme),
-  placement, macros, grid, antenna, corners, clocks, sdc, constrained, exceptions and goals pass.
-- The scan-shift simulation traces and shifts all eight chains of a gate netlist (six core chains
-  of 1,460 registers, two memory chains of 558) and fails on a cut chain and on a held scan
-  enable (`make scan-shift`, `make scan-shift-broken`). It passes on the routed netlist of r08
-  (65 to 968 bits compared a chain, no mismatch).
-- The clock script's reports of r08's routed database are within 2.7 ns and 0.6 ns in every mode
-  at the slow, typical and fast corners (runs/r08-first-routing.rst).
+  extracted design, and the clock script's reports are within limits in every mode at the slow,
+  typical and fast corners (r09).
+- The scan-shift simulation passes on the final netlist of r09 (8 chains over 1,525 cycles) and
+  fails on a cut chain and on a held scan enable (`make scan-shift`, `make scan-shift-broken`).
+- In r09 these sign-off checks pass: lock, design, size, structure, placement, grid, equiv,
+  crossings, macros, corners, coverage, bench, routing, drc, lvs, constrained, exceptions, sdc,
+  gatesim, mutants, rtl and goals.
 
 Open (each stands in signoff/pending):
-- Metal5 over the SRAMs: detailed routing ends with 1,095 violations there, and sign-off finds 465
-  shorts, most against the Metal5 pads of the SRAM supply via stacks, which close four tenths of
-  Metal5 at every strap column. The same crowding makes the router detour nets around the SRAM
-  band, which gives the setup (-7.1 ns), slew and capacitance misses (r08).
-- The SRAMs' pin edges have no halo, so rows run up to the macro: LVS edge faults on the rails and
-  the NWell and pSD DRC faults (r08).
-- 300 output ports that also feed internal pins have no buffer of their own; their parasitics do
-  not attach, and power and drop stop on them (r08).
-- Hold at SRAM inputs (-0.07 ns) and output hold in shift (-0.09 ns) (r08).
-- The ECO round does not finish. Its detailed routing refused the router's own wires read back
-  (DRT-1010) until every SRAM and port net was unrouted, and then counted over 900,000 violations
-  in its first iterations and was stopped (r08). So `make signoff` has not run to its end and no
-  run is recorded.
+- Setup in func at the slow corner, -1.31 ns on 102 endpoints, from the port request masks to the
+  arbiter's command entry, and hold -0.017 ns on one SRAM address pin (r09). On the routed
+  estimates the same gates met; extracted, their nets carry about half as much capacitance again,
+  on gates of drive 1 with edges of 1.4 to 3.6 ns. Run r10 bounds every edge at 1.0 ns in the
+  flow's repair (see below).
+- Slew and capacitance at the slow corner (77 and 49 pins), the SRAM data outputs' 64 fF limit,
+  and 77 input ports with no buffer between port and logic (r09).
+- Antennas: the ECO round of r09 routed 500 nets again without repairing antennas, and 8 break the
+  ratio. The stage now repairs them (commit on branch r10, merged); no whole run shows it yet.
+- Clock-pin slew at the typical corner: 482 ps on 4 register clock pins, over 150 ps, on clock nets
+  that the ECO round routed again (r09).
+- Parasitics, power and drop: 253 output-port nets have no or partial parasitics, because a
+  coupling capacitance to an inner node of a bus port's net (for example `phy_wdata[30]:10`) is
+  not found when the SPEF is read back (STA-1652), with OpenROAD's own SPEF as well. Renaming the
+  nets of bus ports in the final stage removes every such warning on r09's database (see runs);
+  the flow does not do that yet.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
 - Four mutants survive inside the check's bar: the read-pair arbiter's odd-port priority, an SRAM
