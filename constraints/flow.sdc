@@ -39,3 +39,10 @@ source [file join [file dirname [info script]] common.sdc]
 # both modes. This file is read by the flow only; the mode files keep the budget of the
 # specification.
 set_output_delay {*}[reference_of $memory_clock] -min -0.35 $phy_outputs
+
+# Edge rate for repair
+# The kit's Liberty allows edges of 2.5 ns, and the repairs let gates of drive 1 drive 0.1 pF or
+# more with edges of 1 to 2.3 ns on routed estimates. Extracted, the same nets carry about half as
+# much capacitance again, and their edges of 1.4 to 3.6 ns cost up to 2.9 ns of setup (runs r09).
+# The flow repairs every edge to 1.0 ns, about a seventh of the core period.
+set_max_transition 1.0 [current_design]
