@@ -227,15 +227,29 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
 # later iterations took seconds each (runs r09), so it may run up to 30. Should the router refuse
 # some of its own wires on reading them back (DRT-1010, a step onto an off-grid pin) or find a pin
 # outside its net's guides (DRT-0222), those nets lose their wires and are routed again, and the
-# router starts anew; five rounds at most. Refused wires were seen only after an extraction in the
-# same session, which this stage no longer makes (runs r09).
+# router starts anew. Refused wires were seen only after an extraction in the same session, which
+# this stage no longer makes (runs r09).
+#
+# The router also stopped once inside its own code (vector<bool>::_M_fill_insert) on the first
+# 'guides tiles' iteration, after eleven clean ones (r10). On such a stop, which names no net, the
+# same routing is run again, bounded to end before the iteration that stopped, and then goes on in
+# a further call from what it reached; three calls that end, and six rounds in all, at most.
 set_thread_count 12
+set bound $eco_iterations
+set passes 0
 for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter $bound -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-        break
+        incr passes
+        set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+        set left [expr {[llength $counts] ? [lindex $counts end] : -1}]
+        puts "eco: routing call $passes ends with $left violations"
+        if {$left == 0 || $passes == 3 || $bound == $eco_iterations} {
+            break
+        }
+        continue
     }
     set names {}
     foreach {match name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $log] {
@@ -254,7 +268,14 @@ for {set round 1} {1} {incr round} {
         puts "eco: pin $inst_name/$pin_name on net [$net getName], [llength [$net getITerms]] pins, [llength [$net getGuides]] guides"
         lappend unguided $net
     }
-    if {$round == 5 || (![llength $names] && ![llength $unguided])} {
+    set started [regexp -all -inline {Start (\d+)[a-z]+ [a-z ]+ iteration} $log]
+    if {$round < 6 && ![llength $names] && ![llength $unguided] && [llength $started] >= 4} {
+        set stopped [lindex $started end]
+        set bound [expr {$stopped - 1}]
+        puts "eco: round $round, the router stopped in iteration $stopped ($message); routing again to iteration $bound"
+        continue
+    }
+    if {$round >= 6 || (![llength $names] && ![llength $unguided])} {
         error "eco: detailed routing failed: $message"
     }
     puts "eco: round $round, [llength $names] nets with refused wires and [llength $unguided] with unguided pins to route again"
