@@ -234,63 +234,77 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
 # 'guides tiles' iteration, after eleven clean ones (r10). On such a stop, which names no net, the
 # same routing is run again, bounded to end before the iteration that stopped, and then goes on in
 # a further call from what it reached; three calls that end, and six rounds in all, at most.
+proc route_detail {report} {
+    global eco_iterations flow_out block
+    set bound $eco_iterations
+    set passes 0
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $flow_out/$report -droute_end_iter $bound -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            incr passes
+            set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+            set left [expr {[llength $counts] ? [lindex $counts end] : -1}]
+            puts "eco: routing call $passes ends with $left violations"
+            if {$left == 0 || $passes == 3 || $bound == $eco_iterations} {
+                break
+            }
+            continue
+        }
+        set names {}
+        foreach {match name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $log] {
+            lappend names $name
+        }
+        set names [lsort -unique $names]
+        # A pin outside its net's guides (DRT-0222): the net loses its wires and its guides are made
+        # anew over its pins.
+        set unguided {}
+        foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) is not visited by any guide} $log] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: pin $inst_name/$pin_name of DRT-0222 not found"
+            }
+            set net [$iterm getNet]
+            puts "eco: pin $inst_name/$pin_name on net [$net getName], [llength [$net getITerms]] pins, [llength [$net getGuides]] guides"
+            lappend unguided $net
+        }
+        set started [regexp -all -inline {Start (\d+)[a-z]+ [a-z ]+ iteration} $log]
+        if {$round < 6 && ![llength $names] && ![llength $unguided] && [llength $started] >= 4} {
+            set stopped [lindex $started end]
+            set bound [expr {$stopped - 1}]
+            puts "eco: round $round, the router stopped in iteration $stopped ($message); routing again to iteration $bound"
+            continue
+        }
+        if {$round >= 6 || (![llength $names] && ![llength $unguided])} {
+            error "eco: detailed routing failed: $message"
+        }
+        puts "eco: round $round, [llength $names] nets with refused wires and [llength $unguided] with unguided pins to route again"
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        foreach net $unguided {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            guide_over_pins $net
+        }
+    }
+}
+
 set_thread_count 12
-set bound $eco_iterations
-set passes 0
-for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter $bound -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        incr passes
-        set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-        set left [expr {[llength $counts] ? [lindex $counts end] : -1}]
-        puts "eco: routing call $passes ends with $left violations"
-        if {$left == 0 || $passes == 3 || $bound == $eco_iterations} {
-            break
-        }
-        continue
-    }
-    set names {}
-    foreach {match name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $log] {
-        lappend names $name
-    }
-    set names [lsort -unique $names]
-    # A pin outside its net's guides (DRT-0222): the net loses its wires and its guides are made
-    # anew over its pins.
-    set unguided {}
-    foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) is not visited by any guide} $log] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco: pin $inst_name/$pin_name of DRT-0222 not found"
-        }
-        set net [$iterm getNet]
-        puts "eco: pin $inst_name/$pin_name on net [$net getName], [llength [$net getITerms]] pins, [llength [$net getGuides]] guides"
-        lappend unguided $net
-    }
-    set started [regexp -all -inline {Start (\d+)[a-z]+ [a-z ]+ iteration} $log]
-    if {$round < 6 && ![llength $names] && ![llength $unguided] && [llength $started] >= 4} {
-        set stopped [lindex $started end]
-        set bound [expr {$stopped - 1}]
-        puts "eco: round $round, the router stopped in iteration $stopped ($message); routing again to iteration $bound"
-        continue
-    }
-    if {$round >= 6 || (![llength $names] && ![llength $unguided])} {
-        error "eco: detailed routing failed: $message"
-    }
-    puts "eco: round $round, [llength $names] nets with refused wires and [llength $unguided] with unguided pins to route again"
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    foreach net $unguided {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        guide_over_pins $net
-    }
+route_detail eco_drc.rpt
+
+# Antennas of the nets routed again, as in the detailed routing stage
+if {[check_antennas] > 0} {
+    remove_fillers
+    repair_antennas $diode_master -iterations 5 -ratio_margin 20
+    filler_placement $fill_masters
+    global_connect
+    route_detail eco_drc_antenna.rpt
 }
 check_antennas
 save_stage eco
