@@ -232,8 +232,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
 #
 # The router also stopped once inside its own code (vector<bool>::_M_fill_insert) on the first
 # 'guides tiles' iteration, after eleven clean ones (r10). On such a stop, which names no net, the
-# same routing is run again, bounded to end before the iteration that stopped, and then goes on in
-# a further call from what it reached; three calls that end, and six rounds in all, at most.
+# same routing is run again, bounded to end before the iteration that stopped, and what it reaches
+# is kept: a further call stopped again, and grew to 30 GB in its first such iteration (r10).
 proc route_detail {report} {
     global eco_iterations flow_out block
     set bound $eco_iterations
@@ -247,7 +247,7 @@ proc route_detail {report} {
             set counts [regexp -all -inline {Number of violations = (\d+)} $log]
             set left [expr {[llength $counts] ? [lindex $counts end] : -1}]
             puts "eco: routing call $passes ends with $left violations"
-            if {$left == 0 || $passes == 3 || $bound == $eco_iterations} {
+            if {$left == 0 || $passes == 3 || $bound < $eco_iterations} {
                 break
             }
             continue
