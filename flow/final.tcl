@@ -16,6 +16,29 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# Nets of output bus ports
+# A net that a port names after itself, such as phy_wdata[30], has inner nodes in the SPEF
+# (phy_wdata[30]:10), and a coupling capacitance from another net to such a node is read as a pin
+# that does not exist (STA-1652), so 253 port nets had no or partial parasitics (runs r09). Each
+# output bus port's net gets a name of its own (phy_wdata_30_port), which the netlist joins to the
+# port with an assign. Input ports keep theirs: renamed, the netlist's assigns ran from the net to
+# the input port, and the final netlist failed the bench (r09, scratch folder r09x).
+set renamed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "OUTPUT"
+        || [$net getName] ne [$bterm getName] || ![string match {*\[*} [$net getName]]} {
+        continue
+    }
+    set name "[string map {[ _ ] _} [$net getName]]port"
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        error "final: the name $name for the net of port [$bterm getName] is taken"
+    }
+    $net rename $name
+    incr renamed
+}
+puts "final: $renamed nets of output bus ports renamed"
+
 write_db $final_dir/dmc_top.odb
 write_def $final_dir/dmc_top.def
 write_verilog -remove_cells [concat $fill_masters] $final_dir/dmc_top.v

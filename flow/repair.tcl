@@ -14,6 +14,11 @@ set_dont_use [get_lib_cells $repair_dont_use]
 # checks (runs r08).
 buffer_ports -outputs -buffer_cell sg13g2_buf_2
 
+# Input buffers
+# Sign-off asks for a buffer between every switching port and the logic; 77 input ports met logic
+# directly (r09).
+buffer_ports -inputs -buffer_cell sg13g2_buf_2
+
 # Electrical repair
 # Buffers the high-fanout nets (resets, scan enable, the scan chains' long hops) and the long wires,
 # and fixes slew and capacitance to the kit's limits. Clock nets are left to the tree.

@@ -150,4 +150,4 @@ sign-off on the placed database and the floorplan check, and ends with a line `N
 | `flow/` | the implementation flow, a small Tcl library driven by make |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, layout pictures (made by `make picture`), and signoff.csv, the recorded run's main figures as written by `signoff run --record` |
