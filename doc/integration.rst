@@ -190,8 +190,12 @@ and PHY clocks against ours.
 Hand-off views
 ==============
 
-These views are built by the Makefile from the final routed database. The flow reaches detailed
-placement so far, so none of them is built yet.
+These views are built by the Makefile (``make views``) from the final routed database into
+``build/flow/views`` (or the views folder of the flow folder given). Run r09 built all of them; the
+block is not signed off, and signoff/pending lists what is open. Every port other than the clock inputs has a
+buffer of its own between the port and the logic (r09 had them on the outputs only). In the netlist each output bus port's net is named apart from its
+port (``phy_wdata_30_port`` for ``phy_wdata[30]``) and joined to it by an ``assign``, so that
+the SPEF's inner nodes of that net do not read as pins of the port.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +208,8 @@ placement so far, so none of them is built yet.
    * - LEF
      - Outline, pins by side, obstructions, supply pins on TopMetal2
    * - Liberty
-     - Timing abstract of the block at the slow and fast corners
+     - Timing abstract of the block at the slow, typical and fast corners, each written in a
+       session of its own
    * - Netlist
      - Verilog of the final netlist, scan chains included
    * - SPEF

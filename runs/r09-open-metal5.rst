@@ -145,3 +145,11 @@ the net of ``phy_wdata[30]``) is read as a pin ``phy_wdata[30]:10`` that does no
 own SPEF in the ECO stage gives the same 1,001 warnings. A probe in a scratch folder (``r09x``)
 renamed the nets of the 779 bus ports in the final stage (``phy_wdata_30_port``, joined to its port
 by an ``assign`` in the netlist) and read the SPEF back with no STA-1652 warning.
+
+The final stage was then changed to name each output bus port's net apart from its port. Made on
+r09's ECO database in a scratch folder (``r09z``), the final views wrote 315 such nets, and
+sign-off's parasitics, power, ir, equiv and gatesim checks on that database (``r09y``, a partial
+run, not recorded) passed them all: power 125.3 mW (clock 56.8 mW, SRAMs 7.2 mW) and a static
+drop of 0.38% (4.6 mV) with one SRAM via stack in four. A first probe that also renamed the 464
+input bus ports' nets failed equiv on 820 registers and the final netlist's bench runs: the
+netlist's assigns then ran from the net to the input port.

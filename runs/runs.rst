@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r10 <r10-edge-bound.rst>`_
+     - 24f92b2
+     - ECO round stopped (router in a guides-tiles iteration); no sign-off
+     - -0.923 (extracted, before the ECO round)
+     -
+     - -0.007 (same)
+     - wire overflow 279 at global route
+     - 21 after detailed routing
+     - 61%
    * - `r09 <r09-open-metal5.rst>`_
      - e509ae9
      - ``make signoff`` to its end, recorded: flow, ECO round, views, own checks, sign-off (SIGNOFF FAIL, 19 pass)

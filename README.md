@@ -15,11 +15,20 @@ and purple, other core logic blue, buffer control cyan, memory side brown, clock
 grey.*
 
 **Status: not signed off.** The RTL is frozen (see below). `make signoff` has run once to its end
-from the flow's own stages (run r09, commit e509ae9, folder `build/r09`, recorded in
-runs/signoff.csv): SIGNOFF FAIL, 19 checks pass. Routing, DRC and LVS are clean. Setup misses by
-1.31 ns in func at the slow corner, hold by 0.017 ns on one SRAM pin, and slew, capacitance,
-antenna, clock-pin slew and the port-net parasitics are open (signoff/pending). The listed rows of
-routing, DRC, LVS and record passed in that run; their pending rows were removed after it.
+(run r09, commit e509ae9, folder `build/r09`, recorded in runs/signoff.csv): SIGNOFF FAIL, 19
+checks pass. Every stage of that folder was made by the scripts of e509ae9 (its stages are keyed by
+content, and synthesis came from an earlier folder with the same key), so the run stands for that
+commit. Routing, DRC and LVS are clean. Setup misses by 1.31 ns in func at the slow corner and hold
+by 0.017 ns on one SRAM pin; slew, capacitance, input port buffers, antenna, clock-pin slew and the
+output-port nets' parasitics (and so power and drop) are open (signoff/pending). Routing, DRC, LVS
+and record passed all their items in that run and failed only on their pending rows from r08,
+which are gone now.
+
+The flow has changed since e509ae9, and no complete run shows the changes yet: every edge bounded
+at 1.0 ns for repair (r10 before its ECO round: setup -0.92 ns extracted, against r09's -2.90 ns),
+antenna repair in the ECO stage, a buffer after every input port, and output bus port nets named
+apart from their ports (a partial sign-off on r09's database then passed parasitics, power and
+drop: 125.3 mW, 0.38%). The ECO stage's detailed routing stopped on r10 (see Open).
 
 ## Targets and results
 
@@ -42,7 +51,7 @@ mutant figures are from the same run.
 | Routing without shorts or spacing faults | 0 router violations, no open or short | r09 |
 | DRC and LVS clean | DRC 0; LVS passes | r09 |
 | Antenna rules | 8 nets of the ECO round's routing over the ratio | r09 |
-| Static IR drop at most 3% per rail | not measured: power stops on 253 port nets whose parasitics do not attach | r09 |
+| Static IR drop at most 3% per rail | not measured in the recorded run: power stops on 253 port nets whose parasitics do not attach; 0.38% (4.6 mV) at 125.3 mW in a partial run with those nets renamed | r09; r09y (partial) |
 | Sign-off in func, safe and shift | SIGNOFF FAIL, 19 checks pass; failed: antenna, clocks, and the pending rows of routing, drc, lvs and record that had nothing left to fail; open: slack, electrical, parasitics, power, ir | r09 |
 
 ## What is closed and what is open
@@ -81,19 +90,27 @@ Open (each stands in signoff/pending):
 - Setup in func at the slow corner, -1.31 ns on 102 endpoints, from the port request masks to the
   arbiter's command entry, and hold -0.017 ns on one SRAM address pin (r09). On the routed
   estimates the same gates met; extracted, their nets carry about half as much capacitance again,
-  on gates of drive 1 with edges of 1.4 to 3.6 ns. Run r10 bounds every edge at 1.0 ns in the
-  flow's repair (see below).
+  on gates of drive 1 with edges of 1.4 to 3.6 ns. Run r10 bounded every edge at 1.0 ns in the
+  flow's repair: setup on the routed estimates went from -0.41 to -0.09 ns, and on the extracted
+  detailed routes, before the ECO round, from -2.90 to -0.92 ns. r10 has no ECO result and no
+  sign-off (see the ECO item), so the flow keeps that bound on the strength of those figures.
 - Slew and capacitance at the slow corner (77 and 49 pins), the SRAM data outputs' 64 fF limit,
   and 77 input ports with no buffer between port and logic (r09).
-- Antennas: the ECO round of r09 routed 500 nets again without repairing antennas, and 8 break the
-  ratio. The stage now repairs them (commit on branch r10, merged); no whole run shows it yet.
+- Antennas: the ECO round of r09 routed 691 nets again without repairing antennas, and 8 break the
+  ratio. The stage now repairs them (r10: 4 nets, 10 diodes); no whole run shows it yet.
+- The ECO round's routing: on r10 the router stopped inside its own code in its first
+  guides-tiles iteration (the stage now keeps what it routed before), and after the antenna repair
+  it stayed in such an iteration at 31 GB without progress and was stopped. The guides that the
+  stage makes over each changed net's pins are the likely trigger; no run has tested that.
 - Clock-pin slew at the typical corner: 482 ps on 4 register clock pins, over 150 ps, on clock nets
   that the ECO round routed again (r09).
 - Parasitics, power and drop: 253 output-port nets have no or partial parasitics, because a
   coupling capacitance to an inner node of a bus port's net (for example `phy_wdata[30]:10`) is
-  not found when the SPEF is read back (STA-1652), with OpenROAD's own SPEF as well. Renaming the
-  nets of bus ports in the final stage removes every such warning on r09's database (see runs);
-  the flow does not do that yet.
+  not found when the SPEF is read back (STA-1652), with OpenROAD's own SPEF as well. The final
+  stage now names each output bus port's net apart from its port. On r09's database, sign-off's
+  parasitics, power, ir, equiv and gatesim checks then passed (partial run r09y: 125.3 mW, drop
+  0.38%); no recorded run shows it yet. The repair stage also buffers every input port now, which
+  no run has shown beyond CI's placement.
 - After two memory resets close together, a complete write still gets an error if an earlier write
   failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
 - Four mutants survive inside the check's bar: the read-pair arbiter's odd-port priority, an SRAM
