@@ -89,8 +89,10 @@ asynchronous reset group that R6 had introduced, and its row says what it change
        ``sg13g2_buf_16`` trunk, memory logic within 400 um of the south centre, and a budget of
        0.5 + 0.55 + 1.5 ns.
      - Clock script on the trial placement (estimate) and on routed runs. At the clock-tree stage
-       (r06, placement parasitics) func is inside 2.7 ns and safe reads 2.78 ns core and 2.90 ns
-       memory, so this finding is still open; no routed run exists yet.
+       (r06, placement parasitics) safe read 2.78 ns core and 2.90 ns memory. On the routed,
+       extracted design the script, run by ``make signoff``, reads at the slow corner func
+       2.240 ns core and 2.179 ns memory, safe 2.376 ns core and 2.541 ns memory, and finds
+       every mode and corner within its limits (r08, r09).
    * - R10
      - Two reads of one bank at CL 3 precharged at clock 13 where 10 is legal, losing three clocks
        per bank conflict.
