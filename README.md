@@ -28,7 +28,9 @@ The flow has changed since e509ae9, and no complete run shows the changes yet: e
 at 1.0 ns for repair (r10 before its ECO round: setup -0.92 ns extracted, against r09's -2.90 ns),
 antenna repair in the ECO stage, a buffer after every input port, and output bus port nets named
 apart from their ports (a partial sign-off on r09's database then passed parasitics, power and
-drop: 125.3 mW, 0.38%). The ECO stage's detailed routing stopped on r10 (see Open).
+drop: 125.3 mW, 0.38%). The ECO stage's detailed routing stopped on r10 (see Open). CI (`make
+test`, through detailed placement and the early sign-off) passes on commit 0575d1d, which has all
+of these changes: 8 of 8 steps in 20 minutes.
 
 ## Targets and results
 
@@ -153,7 +155,7 @@ sign-off on the placed database and the floorplan check, and ends with a line `N
 | `make clock-report` | insertion and skew per domain in every mode and corner of the routed design; fails over 2.7 ns or 0.6 ns |
 | `make scan-shift`, `make scan-shift-broken` | shift through every scan chain of the final netlist, and its failure on two broken copies |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC for func, safe and shift |
-| `make signoff` | the views, the project's own checks and `signoff run signoff/dmc.toml --record`; run it from a clean checkout |
+| `make signoff` | the views, the project's own checks and `signoff run signoff/dmc.toml --record`; run it from a clean checkout. `FLOW_OUT=build/NAME` picks the flow folder, whose sign-off goes to `build/signoff/dmc-NAME`, and `SIGNOFF_ARGS` passes more arguments, such as `-j 8` |
 | `make picture` | layout picture of the placed database |
 
 ## Repository
