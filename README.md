@@ -104,8 +104,10 @@ Open (each stands in signoff/pending):
   guides-tiles iteration (the stage now keeps what it routed before), and after the antenna repair
   it stayed in such an iteration at 31 GB without progress and was stopped. The guides that the
   stage makes over each changed net's pins are the likely trigger; no run has tested that.
-- Clock-pin slew at the typical corner: 482 ps on 4 register clock pins, over 150 ps, on clock nets
-  that the ECO round routed again (r09).
+- Clock-pin slew at the typical corner: 482 ps on 4 register clock pins, over 150 ps (r09). At
+  least one of them, `u_wbuf.queue_mask[82]`, hangs on a branch net of the memory tree
+  (`clknet_5_24__leaf_clk_mem_regs`, which also feeds four leaf buffers), not on a leaf; the ECO
+  round did not route that net again. r08 passed this check.
 - Parasitics, power and drop: 253 output-port nets have no or partial parasitics, because a
   coupling capacitance to an inner node of a bus port's net (for example `phy_wdata[30]:10`) is
   not found when the SPEF is read back (STA-1652), with OpenROAD's own SPEF as well. The final
