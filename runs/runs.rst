@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - r11 (running at landing, no record yet)
+     - 82c2bd8 (flow of 0575d1d)
+     - ECO round; ``make signoff`` to follow in the same folder
+     - -0.693 (extracted, before the ECO round; -0.182 on the fresh global route)
+     -
+     - +0.004 (same)
+     - wire overflow 291 at global route
+     - 17 after detailed routing, 20 after the antenna round (109 diodes)
+     - 61%, 487 input and 341 output buffers
    * - `r10 <r10-edge-bound.rst>`_
      - 24f92b2
      - ECO round stopped (router in a guides-tiles iteration); no sign-off

@@ -30,7 +30,11 @@ antenna repair in the ECO stage, a buffer after every input port, and output bus
 apart from their ports (a partial sign-off on r09's database then passed parasitics, power and
 drop: 125.3 mW, 0.38%). The ECO stage's detailed routing stopped on r10 (see Open). CI (`make
 test`, through detailed placement and the early sign-off) passes on commit 0575d1d, which has all
-of these changes: 8 of 8 steps in 20 minutes.
+of these changes: 8 of 8 steps in 20 minutes. Run r11, the whole flow of that commit from
+synthesis in `build/r11`, read setup -0.69 ns and hold +0.004 ns on its extracted detailed routes
+before the ECO round (r09: -2.90 and -0.105; flow constraints), with 20 routing violations left to
+that round. Its ECO round and `make signoff` were still running at this commit, so it has no
+sign-off figure and no record.
 
 ## Targets and results
 
