@@ -94,3 +94,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_read64_interval_clocks"
 max = 18.0
+
+# Outline, fixed at RTL freeze: 2262.24 x 1508.22 um, the 1.5:1 rectangle that the starting
+# utilization of 53% gives.
+[[goal]]
+figure = "die_area_um2"
+max = 3412000

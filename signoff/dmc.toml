@@ -41,11 +41,6 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Outline fixed at RTL freeze: 2262.24 by 1508.22 um
-[[goal]]
-figure = "die_area_um2"
-max = 3412000
-
 # Clock-domain crossings and asynchronous inputs, as the specification's crossing section lists them
 [[crossing]]
 scheme = "reset"
