@@ -96,6 +96,41 @@ proc net_pin_box {net} {
     return [list $x0 $y0 $x1 $y1]
 }
 
+# Guides of a net as a sorted list of layer, via layer and box
+proc net_guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via [$guide getViaLayer]
+        lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $guides]
+}
+
+proc net_guides {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set found [$net getName] [net_guide_list $net]
+        }
+    }
+    return $found
+}
+
+proc set_net_guides {net guides} {
+    set tech [ord::get_db_tech]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+        lassign $guide layer via x0 y0 x1 y1
+        set layer [$tech findLayer $layer]
+        set via [expr {$via eq "" ? $layer : [$tech findLayer $via]}]
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
+
 # Guides of a net on every routing layer over the box of its pins, one global routing cell wider on
 # each side. A net of one pin, such as an unused register output, needs no route and gets no guide,
 # as from the global router: with one, the detailed router stopped on the pin (DRT-0222, r09).
@@ -145,6 +180,15 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     }
     set pins_before [net_pins $block]
 
+    # The global router follows the edits from here and routes again the nets that they touch. On a
+    # database that is read back it starts with no routes and follows no edit, so it first reads
+    # the routing stage's guides. Its incremental end then writes the guides of every net anew, and
+    # a quarter of the untouched nets came out with other guides, so theirs are put back after.
+    set guides_before [net_guides $block]
+    write_guides $flow_out/eco.guide
+    read_guides $flow_out/eco.guide
+    global_route -start_incremental
+
     # Nets that the router detoured past the SRAM columns are the slew and capacitance misses, and
     # most of the setup misses: repeaters first, then sizing and buffering on the failing paths.
     repair_design
@@ -169,11 +213,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
         $inst setPlacementStatus PLACED
     }
 
-    # Every net of a new, resized or moved cell loses its wires and its guides. Each gets a guide of
-    # its own on every routing layer over the box of its pins, one global routing cell wider on
-    # each side, and the detailed router routes it there among the wires that stay. The first
-    # global router is not run again: its incremental mode rerouted every net and wrote new guides
-    # for them all, and the detailed router then counted over 900,000 violations (runs r08).
+    # Every net of a new, resized or moved cell loses its wires, and the incremental global route
+    # gives it new guides. Guides over the box of each net's pins on every layer served on r09, but
+    # on the long nets they covered much of the die, and the detailed router stopped or grew to
+    # 31 GB in its first iteration over them (r10).
     set new 0
     set resized 0
     set moved 0
@@ -213,11 +256,31 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        guide_over_pins $net
     }
+    global_route -end_incremental -allow_congestion -verbose
+    set restored 0
+    dict for {name guides} $guides_before {
+        if {[dict exists $nets $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [net_guide_list $net] ne $guides} {
+            set_net_guides $net $guides
+            incr restored
+        }
+    }
+    puts "eco: [dict size $nets] nets routed again globally, $restored untouched nets given back their guides"
+
+    # A net that the global router did not take, such as a register output that the repair took
+    # into use, gets guides over its pins.
+    set unrouted 0
+    dict for {name net} $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+            guide_over_pins $net
+            incr unrouted
+        }
+    }
+    puts "eco: $unrouted nets without global route guides get guides over their pins"
     filler_placement $fill_masters
     global_connect
 }

@@ -19,6 +19,38 @@ buffer_ports -outputs -buffer_cell sg13g2_buf_2
 # directly (r09).
 buffer_ports -inputs -buffer_cell sg13g2_buf_2
 
+# SRAM output buffers
+# Each SRAM output gets a buffer in the pin channel, just past the keep-out and level with its pin.
+# Without it the SRAM drove up to 360 um of wire to the first repeater, and its read data pins
+# carried up to 168 fF against the macro's 64 fF once extracted (runs r09, r11). The buffers are
+# kept through repair, whose unbuffering would put the long wire back on the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set offset [expr {($halo_pin + 2.0) * $dbu}]
+        set x [expr {$pin_x > $middle_x ? [$box xMax] + $offset : [$box xMin] - $offset - 2.0 * $dbu}]
+        set name [string map {. _} [$inst getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_buffer
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {$x / $dbu}] [expr {double($pin_y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        set_dont_touch [get_cells $name]
+        incr sram_buffers
+    }
+}
+puts "repair: $sram_buffers SRAM output buffers"
+
 # Electrical repair
 # Buffers the high-fanout nets (resets, scan enable, the scan chains' long hops) and the long wires,
 # and fixes slew and capacitance to the kit's limits. Clock nets are left to the tree.
