@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] route_lib.tcl]
 
 load_stage droute
 source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/flow.sdc
 set_propagated_clock [all_clocks]

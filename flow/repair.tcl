@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] chains.tcl]
 
 load_stage stitch
 source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 read_sdc $project_dir/constraints/flow.sdc
 set_dont_use [get_lib_cells $repair_dont_use]
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(MODE)
 load_stage detail
 source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 estimate_parasitics -placement
 
 utl::teeStringBegin
