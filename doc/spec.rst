@@ -701,9 +701,50 @@ A few properties make this safe, and the protocol model checks them (see the pro
 * A short reset of one side can come and go while the other side's root is stopped for a switch.
   The synchronized reset pin makes sure the other side still sees it.
 
-The core side does not yet wait for its own copies of the memory side's pointers to read zero. The
-memory side clears them at least one memory clock before it shows RUN, and the core waits for that
-RUN through a synchronizer of the same depth, but no model or test checks this margin.
+The core side does not wait for its own copies of the memory side's pointers (the FIFO read
+pointer and each port's write-buffer and read-buffer pointers) to read zero, because the order of
+events on the memory side already makes sure of it. The memory side clears its pointers on the edge
+that enters CLR and shows RUN one memory clock later at the earliest. The core's run flags rise two
+core clocks after the first stage of its link synchronizer has taken RUN, and every pointer copy is
+read through those flags. So the first pointer value that the core reads was taken by the first
+stage of the pointer synchronizer one core clock after the link's first stage took RUN, and at
+least one memory period and one core period lie between the clear and that capture.
+
+Within that window, a cleared pointer bit must arrive no later than a state bit launched with it.
+Both paths are bounded at 5 ns from flop to flop without clock latency, skew is at most 0.6 ns in
+each domain, and the first stage's setup and hold window at the slow corner is under 1 ns. A
+pointer bit can therefore arrive at most 7.2 ns after a state bit launched on the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Roots during the restart
+     - Window
+     - Margin over 7.2 ns
+   * - Both fast sources
+     - 10 + 7.14 = 17.1 ns
+     - 9.9 ns
+   * - Memory on ``clk_safe``, as after a memory reset
+     - 20 + 7.14 = 27.1 ns
+     - 19.9 ns
+   * - Core on ``clk_safe``, as after a core reset
+     - 10 + 20 = 30 ns
+     - 22.8 ns
+   * - Both on ``clk_safe``
+     - 20 + 20 = 40 ns
+     - 32.8 ns
+   * - Both on ``clk_scan`` (``test_mode``)
+     - 40 + 40 = 80 ns
+     - 72.8 ns
+
+A restart normally follows a reset, and that domain starts on ``clk_safe``, but the first row bounds
+every case. A switch only stretches the window, because a root never gives two rising edges closer
+than its fast source's period. The window does not depend on the length of either reset. The clear
+and RUN both come from the memory side's link after its own reset has been released, and no reset
+moves a pointer. A reset of either side inside the window sends that side's link to RST at once,
+and the other side sees it through the synchronized reset pin, so the core stays in CLR or goes from
+RUN to DRN while every pointer still reads zero. A core reset also sets the core's copies to zero.
 
 Core reset alone
 ----------------
@@ -726,6 +767,17 @@ complete once the write-buffer pointer has passed all its slots, and a read is n
 before its last beat has been accepted. The exact beats are given in the interface document,
 section Resets. The ports stay closed until the link runs again and the configuration has been
 replayed. Requests accepted after that wait in the FIFO until initialization ends.
+
+Each port counts the completed slots of its failed writes and gives them to those writes in order.
+A write that finds fewer completed slots than it has bursts is answered with an error, and so is
+every later write failed by the same reset. A master can hold its response channel, so a second
+memory reset can come while requests failed by the first are still waiting, and the writes taken in
+between may have completed by then. If every write failed by the first reset was complete, the two
+counts are added. Otherwise the port keeps the newer count apart and uses it once the last request
+failed by the first reset has been answered. At a third reset while both counts are in use, the
+completed slots are added to the newer count if every write in it was complete, and are otherwise
+dropped, so those writes get an error. That takes a master holding a response through two DRAM
+initializations, more than 200 us.
 
 Both resets
 -----------

@@ -728,11 +728,20 @@ module dmc_port
   // Completed write slots are released one clock after the response loads, before the next load.
   // A second clear keeps the completed slots of the writes still failing from the first. The slots
   // completed since are added only when every one of those writes was complete, because a count
-  // behind an incomplete write would be given to the wrong writes.
-  logic [5:0] released;
-  logic [5:0] fail_remaining;
-  logic [5:0] fail_carried;
-  logic       fail_whole;
+  // behind an incomplete write would be given to the wrong writes. Otherwise they wait as a newer
+  // count, which replaces the older one as the last older failed request loads, so that load
+  // releases nothing. A third clear can add to the newer count only as the second clear adds to the
+  // older one, and drops its slots otherwise.
+  logic [5:0]             released;
+  logic [5:0]             fail_remaining;
+  logic [5:0]             fail_carried;
+  logic                   fail_whole;
+  logic [COUNT_WIDTH-1:0] older_left;
+  logic [5:0]             newer_completed;
+  logic                   newer_whole;
+  logic                   older_done;
+
+  assign older_done = response_load && older_left == COUNT_WIDTH'(1);
 
   assign released = release_write ? {3'd0, release_bursts} : 6'd0;
 
@@ -763,6 +772,9 @@ module dmc_port
       fail_keep <= 1'b0;
       fail_whole <= 1'b0;
       fail_setting_done <= 1'b0;
+      older_left <= '0;
+      newer_completed <= 6'd0;
+      newer_whole <= 1'b0;
     end else begin
       release_bursts <= response_bursts;
       if (link_clear_core) begin
@@ -772,12 +784,30 @@ module dmc_port
         fail_release <= 1'b0;
         fail_whole <= (fail_left == '0 || fail_whole) && write_used == 6'd0;
         fail_setting_done <= cfg_done;
+        if (older_left != '0) begin
+          if (newer_whole) begin
+            newer_completed <= newer_completed + write_completed - released;
+          end
+          newer_whole <= newer_whole && write_used == 6'd0;
+        end else if (fail_left != '0 && !fail_whole) begin
+          older_left <= fail_left;
+          newer_completed <= write_completed - released;
+          newer_whole <= write_used == 6'd0;
+        end
       end else begin
         write_completed <= write_completed + done_step - released;
         release_write <= write_response;
-        fail_release <= failed_write_response;
+        fail_release <= failed_write_response && !older_done;
         fail_keep <= failed_write_ok;
-        fail_completed <= fail_remaining;
+        if (older_done) begin
+          fail_completed <= newer_completed;
+          fail_whole <= newer_whole;
+        end else begin
+          fail_completed <= fail_remaining;
+        end
+        if (response_load && older_left != '0) begin
+          older_left <= older_left - 1'b1;
+        end
       end
     end
   end
