@@ -65,7 +65,8 @@
       "tb/sdram_model.sv",
       "tb/phy_model.sv",
       "tb/port_agent.sv",
-      "tb/dmc_tb.sv"
+      "tb/dmc_tb.sv",
+      "tb/crossing_assertions.sv"
     ],
     "inc": [],
     "data": [

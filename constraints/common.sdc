@@ -66,34 +66,56 @@ set_false_path -hold -to [get_ports {safe_active_core safe_active_mem}]
 
 # Crossings
 # The synchronizer bounds are 5 ns, under the shortest source period of 7.14 ns, so the bits of a
-# Gray pointer or of the link state can never arrive more than one step apart. Hold is cut
-# because the first stage of a synchronizer may go metastable anyway.
-# In safe and shift modes both ends of most of these paths run from one source, so the cuts below
-# also remove hold checks inside one clock. They stay in those modes on purpose. A hold miss at a
-# first stage only lets it take the new value one edge early, which is one of the outcomes of a
-# metastable first stage, and every reader of these bits allows for it. A Gray pointer, a link
-# state or a mux enable changes one bit a step, and the data that a pointer step covers was
-# written on the edge that moved the pointer, so it is still at least one clock old when the
-# second stage passes the step on.
+# Gray pointer or of the link state can never arrive more than one step apart. Hold is cut where
+# the launching and capturing clocks differ in the mode, because the first stage of a synchronizer
+# may go metastable anyway. Where both ends run from one clock, as the two roots do in safe mode,
+# hold is timed like any path of that clock, except where noted below.
 
 # Gray pointers of the command FIFO and of the buffer slots
+# In shift the two roots share clk_scan too, but scan_en holds every scan register on SCD, so a
+# first stage captures nothing from D there, and the cut stays.
 set gray_pointers [get_pins {u_cmd_fifo.*_sync.first_stage*/D u_wbuf.*.done_sync.first_stage*/D u_rbuf.*.fill_sync.first_stage*/D}]
 set_max_delay 5.0 -ignore_clock_latency -to $gray_pointers
-set_false_path -hold -to $gray_pointers
+if {$core_clock ne $memory_clock || $dmc_mode eq "shift"} {
+    # Roots on different clocks, or scan registers held on SCD
+    set_false_path -hold -to $gray_pointers
+}
 
 # Link state, two bits each way, decoded one bit at a time
+# Cut in the same modes as the Gray pointers, for the same reasons.
 set link_states [get_pins {u_core_link.peer_sync.first_stage*/D u_mem_link.peer_sync.first_stage*/D}]
 set_max_delay 5.0 -ignore_clock_latency -to $link_states
-set_false_path -hold -to $link_states
+if {$core_clock ne $memory_clock || $dmc_mode eq "shift"} {
+    # Roots on different clocks, or scan registers held on SCD
+    set_false_path -hold -to $link_states
+}
 
 # Root mux request and enables
 # Each side's enable chain samples the root's request and the other side's gate latch, and the
-# root samples both enables back as the mux status.
-set mux_controls [get_pins {u_*_clock.fast_chain.first_stage/D u_*_clock.safe_chain.first_stage/D u_*_clock.status_sync.first_stage*/D}]
-set_max_delay 5.0 -ignore_clock_latency -to $mux_controls
-set_false_path -hold -to $mux_controls
+# root samples both enables back as the mux status. The safe chain runs on clk_safe, so it is
+# asynchronous to the root except in safe mode, where hold into it is timed.
+set fast_chains [get_pins {u_*_clock.fast_chain.first_stage/D}]
+set safe_chains [get_pins {u_*_clock.safe_chain.first_stage/D}]
+set mux_status [get_pins {u_*_clock.status_sync.first_stage*/D}]
+set_max_delay 5.0 -ignore_clock_latency -to [concat $fast_chains $safe_chains $mux_status]
+# Hold into the safe chain is cut only from a root on another clock.
+set_false_path -hold -from [get_clocks {clk_core_src clk_mem_src clk_scan}] -to $safe_chains
 
-# The clear of the fast gate latch comes from a synchronizer on clk_safe. It acts only once the
+# The fast chain and the status synchronizer keep their hold cut in every mode, inside one clock
+# too. At full rate the root and the fast chain both run from the fast source, and in safe mode the
+# root and the safe chain from clk_safe. The chains sit on the source pins and the root registers
+# at the end of the tree, so the two ends are clocked up to 0.7 ns apart at the fast corner, and
+# hold would miss by up to that much (r09: 0.17 ns into the core fast chain at full rate, 0.68 ns
+# into the status synchronizer in safe mode). A first stage then takes a new request or enable
+# one edge early, which is also what a metastable first stage may do. The request and each enable
+# hold a new value for at least two edges of the sampling clock, so the early sample is the value
+# of the next edge, and the switch state machine waits 32 root clocks after the status matches.
+# The testbench assertions of the crossings check that they hold so.
+set_false_path -hold -to $fast_chains
+set_false_path -hold -to $mux_status
+
+# The clear of the fast gate latch comes from a synchronizer on clk_safe, and the latch opens on
+# its fast source pin, so the two are asynchronous in every mode. The clear acts only once the
 # reset has been low for two clk_safe edges, by which time a running fast source has closed the
 # latch, so it matters only for a source that has stopped.
 set latch_clears [get_pins {u_*_clock.fast_gate.enable_latch/RESET_B}]

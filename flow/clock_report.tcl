@@ -21,6 +21,7 @@ read_liberty $sram_kit/lib/${sram_master}_$sram_corner.lib
 if {[info exists ::env(CLOCK_STAGE)]} {
     read_db $flow_out/$::env(CLOCK_STAGE).odb
     source $platform/setRC.tcl
+    source $flow_dir/layer_rc.tcl
     set parasitics "placement estimates"
 } else {
     read_db $flow_out/final/dmc_top.odb
@@ -79,6 +80,42 @@ foreach domain {core memory} {
         lappend failures [format "%s skew %.3f ns over 0.6 ns" $domain $skew]
     }
 }
+
+# Registers on branch nets
+# A register clock pin must sit on a leaf net. One on a net that also drives tree buffers sees
+# that net's whole wire and the buffers' inputs, and read 482 ps of slew at the typical corner
+# (r09). A tree buffer here is a buffer or inverter whose output drives a load, so the builder's
+# dummy loads do not count.
+set register_nets {}
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+        dict lappend register_nets $net [get_full_name $pin]
+    }
+}
+set branch_pins 0
+dict for {net pins} $register_nets {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+                lappend buffers [$inst getName]
+            }
+        }
+    }
+    if {[llength $buffers]} {
+        foreach pin $pins {
+            lappend failures "register clock pin $pin on net [$net getName], which drives [llength $buffers] tree buffers"
+            incr branch_pins
+        }
+    }
+}
+puts $report "registers on nets that drive tree buffers: $branch_pins"
 close $report
 report_clock_skew -digits 3 > $report_dir/clock_skew_${mode}_$corner.rpt
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] chains.tcl]
 
 load_stage detail
 source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 read_sdc $project_dir/constraints/flow.sdc
 set_dont_use [get_lib_cells $repair_dont_use]
 
@@ -107,6 +108,40 @@ foreach index {0 1 2} {
         -location [list $trunk_x $y] -buffer_name clkbuf_safe_trunk_$index -net_name clk_safe_trunk_$index
     set trunk_net [get_full_name [get_nets -of_objects [lindex $memory_loads 0]]]
 }
+
+# Single-register clusters
+# The tree builder gives a cluster of one register no leaf buffer and hangs the register on the
+# branch net above it, beside that net's leaf buffers and its few hundred um of wire. Such clock
+# pins read 482 ps of slew at the typical corner against 150 ps (r09). Each of these registers
+# gets a leaf buffer of its own, of the master of the leaves beside it, so that it also sits at
+# the depth of the other registers.
+set register_nets {}
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+        dict lappend register_nets $net $pin
+    }
+}
+set single_count 0
+dict for {net pins} $register_nets {
+    set leaf_master ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            set leaf_master [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {$leaf_master eq ""} {
+        continue
+    }
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell $leaf_master \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkbuf_single_$single_count -net_name clknet_single_$single_count
+        incr single_count
+    }
+}
+puts "cts: $single_count registers on branch nets take a leaf buffer of their own"
 detailed_placement
 
 # Constraints with the tree
