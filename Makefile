@@ -23,7 +23,9 @@ help:
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make modeswitch  mode-switch testbench"
 	@echo "make signoff     from a clean checkout: the flow to GDS, the hand-off views, the project's own checks and the whole sign-off"
-	@echo "make views       hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode"
+	@echo "make views       hand-off views: GDS, LEF, netlist, SPEF, SDC per mode and Liberty per mode and corner;"
+	@echo "                 each SDC is then read back with the views alone and fails on any warning"
+	@echo "make clock-report  clock trees in every mode and corner, gathered into the views"
 
 test:
 	bash tests/ci_steps.sh

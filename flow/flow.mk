@@ -45,13 +45,13 @@ $(eval $(call openroad_stage,scan,floorplan.odb))
 $(eval $(call openroad_stage,pdn,scan.odb))
 $(eval $(call openroad_stage,place,pdn.odb))
 $(eval $(call openroad_stage,stitch,place.odb))
-$(eval $(call openroad_stage,repair,stitch.odb,flow/chains.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,repair,stitch.odb,flow/layer_rc.tcl flow/chains.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,detail,repair.odb))
-$(eval $(call openroad_stage,cts,detail.odb,flow/chains.tcl $(wildcard constraints/*.sdc)))
-$(eval $(call openroad_stage,groute,cts.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
-$(eval $(call openroad_stage,route,groute.odb,flow/route_lib.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,cts,detail.odb,flow/layer_rc.tcl flow/chains.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,groute,cts.odb,flow/layer_rc.tcl flow/route_lib.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,route,groute.odb,flow/layer_rc.tcl flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,droute,route.odb))
-$(eval $(call openroad_stage,eco,droute.odb,flow/route_lib.tcl flow/extract.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,eco,droute.odb,flow/layer_rc.tcl flow/route_lib.tcl flow/extract.tcl $(wildcard constraints/*.sdc)))
 
 # Checks of the placed database, one mode at a time
 $(FLOW_OUT)/check_%.key: $(FLOW_OUT)/detail.odb FORCE
@@ -64,7 +64,7 @@ $(FLOW_OUT)/check_%.log: $(FLOW_OUT)/check_%.key
 
 # Placed timing and pin access
 $(FLOW_OUT)/timing_%.key: $(FLOW_OUT)/detail.odb FORCE
-	@$(STAMP) $@ --value $* flow/setup.tcl flow/timing.tcl flow/clock.tcl $(FLOW_OUT)/detail.odb $(wildcard constraints/*.sdc)
+	@$(STAMP) $@ --value $* flow/setup.tcl flow/layer_rc.tcl flow/timing.tcl flow/clock.tcl $(FLOW_OUT)/detail.odb $(wildcard constraints/*.sdc)
 
 $(FLOW_OUT)/timing_%.rpt: $(FLOW_OUT)/timing_%.key
 	$(FLOW_ENV) MODE=$* $(OPENROAD) -no_init -exit flow/timing.tcl > $(FLOW_OUT)/timing_$*.log 2>&1 \
@@ -137,30 +137,78 @@ gds: $(FINAL)/dmc_top.gds
 
 # Clock reports of the routed design, every mode at every corner, one session each. They run
 # every time, so that a failed limit is never hidden behind a report left from an earlier run.
+# All nine are gathered into one file of the views, which is written only when none is missing.
+CORNERS := slow typ fast
+VIEWS := $(FLOW_OUT)/views
+CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_OUT)/clock/clock_$(mode)_$(corner).rpt))
+
 .PHONY: clock-report
 clock-report: $(FINAL)/dmc_top.odb
-	@mkdir -p $(FLOW_OUT)/clock
-	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,slow typ fast,$(mode):$(corner))) | \
+	@mkdir -p $(FLOW_OUT)/clock $(VIEWS)
+	@rm -f $(CLOCK_REPORTS) $(VIEWS)/dmc_top_clock.rpt
+	@status=0; \
+	printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode):$(corner))) | \
 	  xargs -P 3 -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
 	    $(FLOW_ENV) MODE=$$mode CORNER=$$corner $(OPENROAD) -no_init -exit flow/clock_report.tcl \
 	      > $(FLOW_OUT)/clock/clock_$${mode}_$$corner.log 2>&1; status=$$?; \
 	    grep "^clock:" $(FLOW_OUT)/clock/clock_$${mode}_$$corner.log || echo "clock: $$mode $$corner: no result"; \
-	    exit $$status' sh {}
+	    exit $$status' sh {} || status=1; \
+	echo "# Clock trees of dmc in every mode and corner, gathered by make clock-report from flow/clock_report.tcl" \
+	  > $(VIEWS)/dmc_top_clock.rpt.tmp; \
+	for report in $(CLOCK_REPORTS); do \
+	  if [ -s $$report ]; then echo >> $(VIEWS)/dmc_top_clock.rpt.tmp; cat $$report >> $(VIEWS)/dmc_top_clock.rpt.tmp; \
+	  else echo "clock: $$report is missing"; status=2; fi; \
+	done; \
+	if [ $$status -ne 2 ]; then mv $(VIEWS)/dmc_top_clock.rpt.tmp $(VIEWS)/dmc_top_clock.rpt; \
+	  echo "clock: reports gathered in $(VIEWS)/dmc_top_clock.rpt"; \
+	else rm -f $(VIEWS)/dmc_top_clock.rpt.tmp; fi; \
+	exit $$status
 
-# Hand-off views, each Liberty corner in a session of its own
-VIEWS := $(FLOW_OUT)/views
+# Hand-off views
+# Each timing model and each SDC is written in a session of its own. Every SDC is then read back
+# in OpenSTA with the netlist, the SPEF and the kit's Liberty alone (flow/sdc_alone.tcl), and any
+# warning or error there fails the views.
+STA ?= sta
+VIEW_SCRIPTS := flow/setup.tcl flow/views.tcl
+VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/dmc_top_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS)/dmc_top_$(mode).sdc)
+VIEW_COPIES := $(addprefix $(VIEWS)/dmc_top,.gds .v .spef)
+VIEW_CHECKS := $(foreach mode,$(MODES),$(VIEWS)/sdc_alone_$(mode).log)
+
+$(VIEWS):
+	mkdir -p $@
+
+$(VIEWS)/dmc_top.lef: $(FINAL)/dmc_top.odb $(VIEW_SCRIPTS) | $(VIEWS)
+	rm -f $@
+	$(FLOW_ENV) VIEW=lef $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lef.log 2>&1 \
+	  || { tail $(VIEWS)/lef.log; exit 1; }
+
+# Timing models, named by mode and corner (dmc_top_func_slow.lib)
+$(VIEWS)/dmc_top_%.lib: $(FINAL)/dmc_top.odb $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc) | $(VIEWS)
+	rm -f $@
+	view=$*; $(FLOW_ENV) VIEW=lib MODE=$${view%_*} CORNER=$${view##*_} \
+	  $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lib_$*.log 2>&1 \
+	  || { tail $(VIEWS)/lib_$*.log; exit 1; }
+
+$(VIEWS)/dmc_top_%.sdc: $(FINAL)/dmc_top.odb $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc) | $(VIEWS)
+	rm -f $@
+	$(FLOW_ENV) VIEW=sdc MODE=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 \
+	  || { tail $(VIEWS)/sdc_$*.log; exit 1; }
+
+# The final stage writes the netlist and the SPEF along with its database.
+$(VIEWS)/dmc_top.v $(VIEWS)/dmc_top.spef: $(VIEWS)/%: $(FINAL)/dmc_top.odb | $(VIEWS)
+	cp $(FINAL)/$* $@
+
+$(VIEWS)/dmc_top.gds: $(FINAL)/dmc_top.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sdc_alone_%.log: $(VIEWS)/dmc_top_%.sdc $(VIEWS)/dmc_top.v $(VIEWS)/dmc_top.spef flow/sdc_alone.tcl
+	rm -f $@
+	VIEWS=$(VIEWS) SDC=$< $(STA) -no_init -no_splash -threads 4 -exit flow/sdc_alone.tcl > $@.tmp 2>&1 \
+	  || { grep -m 20 "^Warning\|^Error" $@.tmp; tail -1 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -1 $@
 
 .PHONY: views
-views: $(FINAL)/dmc_top.gds
-	@mkdir -p $(VIEWS)
-	$(FLOW_ENV) VIEW=lef $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail $(VIEWS)/lef.log; exit 1; }
-	for corner in slow typ fast; do \
-	  $(FLOW_ENV) VIEW=lib CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lib_$$corner.log 2>&1 \
-	    || { tail $(VIEWS)/lib_$$corner.log; exit 1; }; \
-	done
-	for mode in $(MODES); do \
-	  $(FLOW_ENV) VIEW=sdc MODE=$$mode $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
-	    || { tail $(VIEWS)/sdc_$$mode.log; exit 1; }; \
-	done
-	cp $(FINAL)/dmc_top.gds $(FINAL)/dmc_top.v $(FINAL)/dmc_top.spef $(VIEWS)/
-	@ls $(VIEWS)
+views: $(VIEWS)/dmc_top.lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_CHECKS)
+	@ls -l $(VIEWS)
