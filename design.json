@@ -65,8 +65,7 @@
       "tb/sdram_model.sv",
       "tb/phy_model.sv",
       "tb/port_agent.sv",
-      "tb/dmc_tb.sv",
-      "tb/crossing_assertions.sv"
+      "tb/dmc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import math
 import random
 import re
 import sys
@@ -340,6 +341,56 @@ def read64_interval(timing=None, interval=REFRESH_INTERVAL_DEFAULT, limit=POSTPO
     return period / requests
 
 
+# Root periods in ns (core, memory) while the link restarts: full rate, either domain on clk_safe,
+# both on clk_safe and both on clk_scan
+LINK_CLOCKS = {
+    "func": (7.1429, 10.0),
+    "memory on clk_safe": (7.1429, 20.0),
+    "core on clk_safe": (20.0, 10.0),
+    "safe": (20.0, 20.0),
+    "scan": (40.0, 40.0),
+}
+
+
+def link_restarts(core_period, memory_period, spread, trials, lead=1, aperture=1.0, seed=1):
+    """Restarts in which the core reads a slot pointer copy that is not yet zero.
+
+    The memory side clears a six-bit Gray pointer from a nonzero value at one edge and shows RUN one
+    memory clock later. A pointer bit reaches the core's first synchronizer stage up to spread ns
+    later than a state bit launched with it, and a first stage that samples within the aperture of a
+    change takes the old or the new value at random. The core reads the pointer value that its
+    first stage took lead core clocks after the link's first stage took RUN, and later values.
+    """
+    rng = random.Random(seed)
+    stale = 0
+    for _ in range(trials):
+        clear_at = rng.uniform(0.0, memory_period)
+        core_phase = rng.uniform(0.0, core_period)
+        pointer = rng.randrange(1, 64)
+        gray = pointer ^ (pointer >> 1)
+        changes = [clear_at + rng.uniform(0.0, spread) for bit in range(6) if gray >> bit & 1]
+
+        def first_stage_edge(change):
+            edge = max(0, math.floor((change - core_phase) / core_period) + 1)
+            if core_phase + edge * core_period - change < aperture and rng.random() < 0.5:
+                edge += 1
+            return edge
+
+        run_edge = first_stage_edge(clear_at + memory_period)
+        if max(first_stage_edge(change) for change in changes) > run_edge + lead:
+            stale += 1
+    return stale
+
+
+def least_failing_spread(core_period, memory_period, lead, trials=4000, step=0.1):
+    spread = 0.0
+    while spread < 2 * (core_period + memory_period):
+        if link_restarts(core_period, memory_period, spread, trials, lead):
+            return spread
+        spread += step
+    return None
+
+
 def figure_from_log(path):
     found = re.findall(r"^FIGURE read64_interval_clocks ([\d.]+)", Path(path).read_text(errors="replace"), re.M)
     if not found:
@@ -357,6 +408,10 @@ def main():
     interval.add_argument("--figure", type=float, help="the bench's read64_interval_clocks")
     interval.add_argument("--log", type=Path, help="a workload run's log holding the figure")
     interval.add_argument("--tolerance", type=float, default=0.3, help="allowed difference in clocks")
+    margin = commands.add_parser("link-margin", help="stale slot pointers at the core when the link restarts")
+    margin.add_argument("--spread", type=float, default=7.2, help="latest arrival of a pointer bit after a state bit, ns")
+    margin.add_argument("--lead", type=int, default=1, help="core clocks from RUN's capture to the first pointer value read")
+    margin.add_argument("--trials", type=int, default=50000, help="random restarts per mode")
     arguments = parser.parse_args()
 
     if arguments.command == "vectors":
@@ -376,6 +431,21 @@ def main():
         ok = not (differ or missing or stale)
         print(f"{len(match)} vector files match" if ok else "vectors are out of date: run model/dmc_model.py vectors")
         return 0 if ok else 1
+
+    if arguments.command == "link-margin":
+        stale_total = 0
+        print(f"{'roots':20s} {'stale restarts':>16s} {'least failing spread, ns':>26s}")
+        for mode, (core_period, memory_period) in LINK_CLOCKS.items():
+            stale = link_restarts(core_period, memory_period, arguments.spread, arguments.trials, arguments.lead)
+            least = least_failing_spread(core_period, memory_period, arguments.lead)
+            stale_total += stale
+            least_text = f"{least:.1f}" if least is not None else "none"
+            print(f"{mode:20s} {stale:>9d} of {arguments.trials} {least_text:>26s}")
+        if stale_total:
+            print(f"FAIL: a pointer bit up to {arguments.spread} ns behind the link state leaves the core a stale slot pointer")
+            return 1
+        print(f"no stale slot pointer with pointer bits up to {arguments.spread} ns behind the link state")
+        return 0
 
     expected = read64_interval()
     print(f"read64_interval_clocks {expected:.2f} (model)")

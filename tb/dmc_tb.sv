@@ -733,21 +733,21 @@ module dmc_tb;
   int      grant_ports [$];
   realtime grant_times [$];
 
-  function automatic void collect_grants();
+  function automatic void collect_grants(int grouped = 1);
     int run = 0;
     grant_ports.delete();
     grant_times.delete();
     foreach (burst_ports[index]) begin
-      if (burst_ports[index] != 1) begin
+      if (burst_ports[index] != grouped) begin
         if (run % 4 != 0)
-          fail($sformatf("a grant of port 1 ended after %0d bursts at %.0f ns, its requests take 4", run % 4,
+          fail($sformatf("a grant of port %0d ended after %0d bursts at %.0f ns, its requests take 4", grouped, run % 4,
                          burst_times[index]));
         run = 0;
         grant_ports.push_back(burst_ports[index]);
         grant_times.push_back(burst_times[index]);
       end else begin
         if (run % 4 == 0) begin
-          grant_ports.push_back(1);
+          grant_ports.push_back(grouped);
           grant_times.push_back(burst_times[index]);
         end
         run++;
@@ -1646,6 +1646,326 @@ module dmc_tb;
     finish_run(200_000);
   endtask
 
+  // Ports by number
+  function automatic void hold_port(int port, bit hold);
+    case (port)
+      0: u_port0.hold_response = hold;
+      1: u_port1.hold_response = hold;
+      2: u_port2.hold_response = hold;
+      default: u_port3.hold_response = hold;
+    endcase
+  endfunction
+
+  function automatic void log_port_beats(int port, bit on);
+    case (port)
+      0: begin u_port0.log_beats = on; u_port0.beat_clocks.delete(); end
+      1: begin u_port1.log_beats = on; u_port1.beat_clocks.delete(); end
+      2: begin u_port2.log_beats = on; u_port2.beat_clocks.delete(); end
+      default: begin u_port3.log_beats = on; u_port3.beat_clocks.delete(); end
+    endcase
+  endfunction
+
+  function automatic int beat_clock(int port, int index);
+    case (port)
+      0: return index < u_port0.beat_clocks.size() ? int'(u_port0.beat_clocks[index]) : -1;
+      1: return index < u_port1.beat_clocks.size() ? int'(u_port1.beat_clocks[index]) : -1;
+      2: return index < u_port2.beat_clocks.size() ? int'(u_port2.beat_clocks[index]) : -1;
+      default: return index < u_port3.beat_clocks.size() ? int'(u_port3.beat_clocks[index]) : -1;
+    endcase
+  endfunction
+
+  function automatic void push_read_on(int port, logic [31:0] addr, logic [1:0] size, int gap = 0);
+    case (port)
+      0: u_port0.push_read(addr, size, gap);
+      1: u_port1.push_read(addr, size, gap);
+      2: u_port2.push_read(addr, size, gap);
+      default: u_port3.push_read(addr, size, gap);
+    endcase
+  endfunction
+
+  // The two ports of a pair take turns at the pair's read port, so when both want a row in the
+  // same clock, the port that did not read last goes first. Both responses are held until each
+  // port has its first beats waiting, the later on last_port, and then released in one clock.
+  // The two ports are alike, so both want their third row in the same clock.
+  task automatic read_pair_turn(int last_port);
+    int     first_port = last_port ^ 1;
+    longint reads = u_phy.u_sdram.read_count;
+    int     first_clock;
+    int     last_clock;
+    hold_port(first_port, 1'b1);
+    hold_port(last_port, 1'b1);
+    push_read_on(first_port, 32'(first_port) << 24 | 32'h0006_0000, 2'd3);
+    expect_within("the read data of the first port of the pair", 20_000);
+    while (u_phy.u_sdram.read_count < reads + 4)
+      #10;
+    #1_000;
+    push_read_on(last_port, 32'(last_port) << 24 | 32'h0006_0000, 2'd3);
+    expect_within("the read data of the second port of the pair", 20_000);
+    while (u_phy.u_sdram.read_count < reads + 8)
+      #10;
+    #1_000;
+    done_waiting();
+
+    log_port_beats(first_port, 1'b1);
+    log_port_beats(last_port, 1'b1);
+    hold_port(first_port, 1'b0);
+    hold_port(last_port, 1'b0);
+    drain("the reads of the pair", 20_000);
+    first_clock = beat_clock(first_port, 2);
+    last_clock = beat_clock(last_port, 2);
+    $display("[%0t] pair turn: port %0d read last, third beats of ports %0d and %0d at clocks %0d and %0d", $time,
+             last_port, first_port, last_port, first_clock, last_clock);
+    if (first_clock < 0 || last_clock < 0 || first_clock >= last_clock)
+      fail($sformatf("port %0d read the pair's buffer last, but port %0d did not go first when both wanted a row (third beats at clocks %0d and %0d)",
+                     last_port, first_port, first_clock, last_clock));
+    log_port_beats(first_port, 1'b0);
+    log_port_beats(last_port, 1'b0);
+  endtask
+
+  // A packet that writes only CFG3 is answered once granted
+  function automatic void push_budget_packet(logic [31:0] budgets);
+    logic [63:0] words [4];
+    logic [7:0]  strobes [4];
+    words = '{64'h0, {32'h0, budgets}, 64'h0, 64'h0};
+    strobes = '{8'h00, 8'h0F, 8'h00, 8'h00};
+    push_config(32'h8000_0010, 2'd0, words, strobes);
+  endfunction
+
+  task automatic wait_config_response(int responses, string what);
+    expect_within({"the response to ", what}, 20_000);
+    while (u_port0.config_responses == responses)
+      #10;
+    done_waiting();
+  endtask
+
+  // With no port holding credit, one request is granted every core clock while requests wait.
+  // A budget packet on port 0 and reads on the other three ports are framed in the same clock,
+  // so at most three grants come ahead of the packet and its response is at most three clocks
+  // later than when it is alone. A read alone on one port first moves the round-robin pointer,
+  // so that the packet takes every place in the order.
+  task automatic check_grant_rate();
+    int unsigned alone;
+    int unsigned latency;
+    int          responses;
+    `EACH_PORT(ready_percent = 100)
+    responses = u_port0.config_responses;
+    push_budget_packet(32'h0);
+    wait_config_response(responses, "budgets of zero");
+    #(1100 * core_period);
+
+    responses = u_port0.config_responses;
+    push_budget_packet(32'h0);
+    wait_config_response(responses, "a budget packet alone");
+    alone = u_port0.config_latency;
+    $display("[%0t] budget packet alone answered %0d clocks after its last beat", $time, alone);
+    for (int trial = 0; trial < 8; trial++) begin
+      push_read_on(trial % 4, 32'(trial % 4) << 24 | 32'h0007_0000 | 32'(trial) << 5, 2'd1);
+      drain("a read to move the round-robin pointer", 20_000);
+      responses = u_port0.config_responses;
+      push_budget_packet(32'h0);
+      push_read_on(1, 32'h0107_0100 | 32'(trial) << 5, 2'd1, 1);
+      push_read_on(2, 32'h0207_0100 | 32'(trial) << 5, 2'd1, 1);
+      push_read_on(3, 32'h0307_0100 | 32'(trial) << 5, 2'd1, 1);
+      wait_config_response(responses, "a budget packet among three reads");
+      latency = u_port0.config_latency;
+      $display("[%0t] budget packet behind a read on port %0d answered %0d clocks after its last beat", $time,
+               trial % 4, latency);
+      if (latency > alone + 3)
+        fail($sformatf("a budget packet framed with three reads was answered %0d clocks after its last beat, alone %0d, so the arbiter idled while requests waited",
+                       latency, alone));
+      drain("the reads beside the budget packet", 20_000);
+    end
+  endtask
+
+  // Port 2 gets a budget of 20 bursts, five grants of 128-byte reads, and ports 1 and 3 stream
+  // 32-byte reads without credit. A port holds credit until its counter reaches zero, so after
+  // each boundary port 2 is granted five times in a row (six if the turn before was its own).
+  task automatic check_budget_of_twenty();
+    logic [63:0] words [4];
+    logic [7:0]  strobes [4];
+    int          run = 0;
+    int          full_runs = 0;
+    int          longest = 0;
+    realtime     period_ns = 2048 * core_period;
+    words = '{64'h0800, 64'h0014_0000, 64'h0, 64'h0};
+    strobes = '{8'h03, 8'h0F, 8'h00, 8'h00};
+    write_config(32'h8000_0010, 2'd0, words, strobes, "a budget of 20 bursts on port 2");
+    #(1100 * core_period);
+
+    burst_ports.delete();
+    burst_times.delete();
+    burst_logging = 1'b1;
+    start_streams();
+    u_port2.stream_size = 2'd3;
+    #(2.5 * period_ns);
+    burst_logging = 1'b0;
+    stop_streams();
+    u_port2.stream_size = 2'd1;
+    collect_grants(2);
+    foreach (grant_ports[index]) begin
+      run = grant_ports[index] == 2 ? run + 1 : 0;
+      if (run == 5)
+        full_runs++;
+      longest = run > longest ? run : longest;
+    end
+    $display("[%0t] budget of 20 bursts: %0d grants, %0d runs of five grants to port 2, longest %0d", $time,
+             grant_ports.size(), full_runs, longest);
+    if (full_runs < 2)
+      fail($sformatf("port 2 held a budget of 20 bursts for two boundaries in %.1f us, but was granted five times in a row only %0d times (longest run %0d)",
+                     2.5 * period_ns / 1000.0, full_runs, longest));
+    if (longest > 6)
+      fail($sformatf("port 2 was granted %0d times in a row on a budget of 20 bursts", longest));
+    drain("the budget streams", 50_000);
+  endtask
+
+  task automatic run_arbitration();
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 100)
+    read_pair_turn(1);
+    read_pair_turn(0);
+    read_pair_turn(3);
+    read_pair_turn(2);
+    check_grant_rate();
+    check_budget_of_twenty();
+    finish_run();
+  endtask
+
+  // Two memory resets close together. At the first, every port holds the first beat of a 32-byte
+  // read response and has just framed a write that cannot be complete yet, which must fail. A write taken after the ports
+  // reopen is complete in the DRAM before the second reset, while the read response is still held,
+  // so the interface asks for OK there.
+  task automatic run_memory_resets_close();
+    longint writes;
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 100)
+    `EACH_PORT(hold_next_offer = 1'b1)
+    u_port0.push_read(32'h0002_0000, 2'd1);
+    u_port1.push_read(32'h0102_0000, 2'd1);
+    u_port2.push_read(32'h0202_0000, 2'd1);
+    u_port3.push_read(32'h0302_0000, 2'd1);
+    expect_within("a read response to hold on every port", 50_000);
+    while (!u_port0.offer_held || !u_port1.offer_held || !u_port2.offer_held || !u_port3.offer_held)
+      #10;
+    done_waiting();
+
+    u_port0.push_write(32'h0002_0400, 2'd2);
+    u_port1.push_write(32'h0102_0400, 2'd2);
+    u_port2.push_write(32'h0202_0400, 2'd2);
+    u_port3.push_write(32'h0302_0400, 2'd2);
+    expect_within("every write to be framed", 50_000);
+    while (u_port0.frame_state != u_port0.IDLE || u_port0.send_queue.size() != 0 || u_port0.loaded ||
+           u_port1.frame_state != u_port1.IDLE || u_port1.send_queue.size() != 0 || u_port1.loaded ||
+           u_port2.frame_state != u_port2.IDLE || u_port2.send_queue.size() != 0 || u_port2.loaded ||
+           u_port3.frame_state != u_port3.IDLE || u_port3.send_queue.size() != 0 || u_port3.loaded)
+      #0.5;
+    done_waiting();
+    #(2 * core_period);
+    $display("[%0t] first memory reset, writes just framed behind held read responses", $time);
+    pulse_memory_reset();
+
+    expect_within("the ports to reopen after the first memory reset", 20_000);
+    while (!p0_req_ready || !p1_req_ready || !p2_req_ready || !p3_req_ready)
+      #0.5;
+    done_waiting();
+    u_port0.push_write(32'h0002_0800, 2'd1);
+    u_port1.push_write(32'h0102_0800, 2'd1);
+    u_port2.push_write(32'h0202_0800, 2'd1);
+    u_port3.push_write(32'h0302_0800, 2'd1);
+    writes = u_phy.u_sdram.write_count;
+    wait_initialized("DRAM initialization after the first memory reset", 150_000);
+    expect_within("the writes taken after the first memory reset to reach the DRAM", 20_000);
+    while (u_phy.u_sdram.write_count < writes + 4)
+      #10;
+    #1_000;
+    done_waiting();
+    $display("[%0t] second memory reset, writes complete in the DRAM behind held read responses and failed writes", $time);
+    pulse_memory_reset();
+    #2_000;
+    `EACH_PORT(hold_response = 1'b0)
+    `EACH_PORT(offer_held = 1'b0)
+    drain("the responses after the second memory reset", 50_000);
+    finish_run();
+  endtask
+
+  // Read words from the PHY since the last memory reset, so that the last word of a burst is known
+  longint phy_read_words = 0;
+
+  always @(posedge clk_phy or negedge rst_mem_n)
+    if (!rst_mem_n)
+      phy_read_words = 0;
+    else if (phy_rvalid)
+      phy_read_words++;
+
+  task automatic wait_read_burst_end(string what);
+    longint words = phy_read_words;
+    expect_within(what, 50_000);
+    while (phy_read_words == words || phy_read_words % 8 != 0)
+      #0.5;
+    done_waiting();
+  endtask
+
+  // A memory reset with a write and a read of the same bytes offered on every port while it is
+  // low, so that they are taken in the first clock in which the ports reopen
+  task automatic pulse_memory_reset_with(logic [31:0] offset);
+    rst_mem_n = 1'b0;
+    #1;
+    u_port0.push_write(32'h0000_0000 | offset, 2'd2, 0, 1'b1);
+    u_port0.push_read(32'h0000_0000 | offset, 2'd2);
+    u_port1.push_write(32'h0100_0000 | offset, 2'd3);
+    u_port1.push_read(32'h0100_0000 | offset, 2'd3);
+    u_port2.push_write(32'h0200_0000 | offset, 2'd1, 0, 1'b1);
+    u_port2.push_read(32'h0200_0000 | offset, 2'd1);
+    u_port3.push_write(32'h0300_0000 | offset, 2'd0);
+    u_port3.push_read(32'h0300_0000 | offset, 2'd0);
+    #(RESET_NS - 1.0);
+    rst_mem_n = 1'b1;
+  endtask
+
+  // The memory side clears its slot pointers when it enters CLR and shows RUN at least one memory
+  // clock later, and the core takes RUN through a synchronizer as deep as the pointers'. Resets
+  // land in each phase of a pointer update, from the last word of a read burst or of a write burst
+  // (with tWR) through the SRAM write, the pointer edge and its synchronizer, and requests are
+  // offered while the reset is low. A stale pointer at the core would answer them early, with old
+  // data or with a write not yet in the DRAM.
+  function automatic real margin_offset(int step);
+    return (step / 2) * 5.7 + 0.6;
+  endfunction
+
+  task automatic run_link_margin();
+    power_on();
+    wait_initialized("DRAM initialization", 150_000);
+    `EACH_PORT(ready_percent = 90)
+    write_reference_data();
+    for (int step = 0; step < 16; step++) begin
+      run_traffic(1_500 + random_below(1_500));
+      if (step % 2 == 0) begin
+        wait_read_burst_end("the last word of a read burst");
+      end else begin
+        wait_phy_command(4'b0100, "a WR to time a core reset from", 50_000);
+        wait_phy_falls(7 + TIMING_DEFAULT.wr);
+      end
+      #(margin_offset(step));
+      $display("[%0t] core reset %.1f ns after the last %s word of a burst", $time, margin_offset(step),
+               step % 2 == 0 ? "read" : "write");
+      core_reset_with_first_access();
+    end
+
+    for (int step = 0; step < 2; step++) begin
+      run_traffic(2_000);
+      wait_read_burst_end("the last word of a read burst");
+      `EACH_PORT(auto_traffic = 1'b0)
+      #(1.7 + 10.0 * step);
+      $display("[%0t] memory reset %.1f ns after the last read word of a burst", $time, 1.7 + 10.0 * step);
+      pulse_memory_reset_with(32'h0003_0000 + 32'(step) * 128);
+      wait_initialized("DRAM initialization after a memory reset", 150_000);
+      drain("the first accesses after the memory reset", 50_000);
+    end
+    read_reference_data();
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1668,6 +1988,9 @@ module dmc_tb;
       "safe":        run_safe();
       "switch":      run_switch();
       "capture":     run_capture();
+      "arbitration": run_arbitration();
+      "mem_resets_close": run_memory_resets_close();
+      "link_margin": run_link_margin();
       default:       fail({"unknown run ", test});
     endcase
   end

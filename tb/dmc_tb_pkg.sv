@@ -41,6 +41,7 @@ package dmc_tb_pkg;
     logic            complete_at_reset;
     logic            err_seen;
     longint unsigned accepted_ns;
+    int unsigned     framed_clock;
     logic [15:0][63:0] wdata;
     logic [15:0][7:0]  wstrb;
   } request_t;

@@ -84,6 +84,12 @@ module port_agent #(
   int              reset_error_beats = 0;
   int              response_beats = 0;
 
+  // Clock numbers of response beats and of the last framed request, for cycle counts across ports
+  int unsigned     clock_count = 0;
+  bit              log_beats = 1'b0;
+  int unsigned     beat_clocks [$];
+  int unsigned     config_latency = 0;
+
   initial begin
     req_valid = 1'b0;
     req_addr = '0;
@@ -203,6 +209,7 @@ module port_agent #(
         if (!rst_mem_n && memory_grace_left == 0)
           fail($sformatf("%s: request 0x%h accepted while the memory reset is asserted", where(), beat.addr));
         request.may_fail = !rst_mem_n || memory_grace_left > 0;
+        request.framed_clock = clock_count;
         if (!beat.write) begin
           request.framed = 1'b1;
           request.framing_ok = beat.last;
@@ -233,6 +240,7 @@ module port_agent #(
           request.beats_in++;
         if (beat.last) begin
           request.framed = 1'b1;
+          request.framed_clock = clock_count;
           request.framing_ok = request.beats_in == request_bytes(request.size) / 8;
           request.kind = request.framing_ok ? classify(PORT, request.addr, 1'b1, request.size) : REQUEST_ERROR;
           frame_state = IDLE;
@@ -274,6 +282,8 @@ module port_agent #(
                      where(), beat.last, beat.write, beat.err, beat.rdata));
     request = outstanding[0];
     response_beats++;
+    if (log_beats)
+      beat_clocks.push_back(clock_count);
     compare_reference = use_vectors && !request.may_fail;
     if (use_vectors) begin
       if (expected.size() == 0)
@@ -338,7 +348,8 @@ module port_agent #(
     if (request.kind != REQUEST_ERROR && !request.may_fail && beat.err)
       fail($sformatf("%s: unexpected error response", describe(request)));
     if (request.complete_at_reset && beat.err)
-      fail($sformatf("%s: answered with an error although complete in the DRAM before the memory reset", describe(request)));
+      fail($sformatf("%s: answered {last %b write %b err %b} in interconnect clock %0d, an error although complete in the DRAM before the memory reset",
+                     describe(request), beat.last, beat.write, beat.err, clock_count));
     if (compare_reference && beat != reference)
       fail($sformatf("%s: response {err %b} differs from the reference model's {err %b}", describe(request), beat.err, reference.err));
 
@@ -360,8 +371,10 @@ module port_agent #(
       if (beat.err)
         reset_error_beats++;
     end
-    if (request.kind == REQUEST_CONFIG && !beat.err)
+    if (request.kind == REQUEST_CONFIG && !beat.err) begin
       config_responses++;
+      config_latency = clock_count - request.framed_clock;
+    end
     if (beat.err)
       error_responses++;
     void'(outstanding.pop_front());
@@ -449,6 +462,7 @@ module port_agent #(
     response_t sampled;
     bit        valid_now;
 
+    clock_count++;
     if (ready_fall_time > fall_time && ready_fall_time < rise_time)
       ready_seen = 1'b0;
     fall_time = $realtime;
