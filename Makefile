@@ -26,6 +26,7 @@ help:
 	@echo "make views       hand-off views: GDS, LEF, netlist, SPEF, SDC per mode and Liberty per mode and corner;"
 	@echo "                 each SDC is then read back with the views alone and fails on any warning"
 	@echo "make clock-report  clock trees in every mode and corner, gathered into the views"
+	@echo "make crossing-assertions  sign-off bench with the clock mux crossing assertions bound in, on the switching runs"
 
 test:
 	bash tests/ci_steps.sh
@@ -49,6 +50,7 @@ signoff: views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_OUT)/final/dmc_top.v || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) crossing-assertions || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) --record || status=1; \
 	exit $$status
 

@@ -84,8 +84,10 @@ set memory_y [expr {[lindex [[$block findInst u_mem_clock.root_mux] getLocation]
 set split_y [expr {($core_y + $memory_y) / 2.0}]
 set core_loads {}
 set memory_loads {}
+# The builder's dummy loads stay on clk_safe: moved with the core loads, one made the core buffer's
+# ninth load, over the kit's fanout limit of eight (r11).
 foreach pin [get_pins -of_objects [get_nets clk_safe]] {
-    if {[get_property $pin direction] ne "input"} {
+    if {[get_property $pin direction] ne "input" || [string match clkload* [get_full_name [$pin instance]]]} {
         continue
     }
     set y [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 1]

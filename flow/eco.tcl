@@ -363,14 +363,18 @@ set_thread_count 12
 route_detail eco_drc.rpt
 
 # Antennas of the nets routed again, as in the detailed routing stage
-if {[check_antennas] > 0} {
+# A net rerouted around a diode can break the rule again (r11: one net at a ratio of 204 after
+# one round), so the repair runs up to three rounds.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     remove_fillers
     repair_antennas $diode_master -iterations 5 -ratio_margin 20
     filler_placement $fill_masters
     global_connect
-    route_detail eco_drc_antenna.rpt
+    route_detail eco_drc_antenna_$round.rpt
 }
-check_antennas
+if {[check_antennas] > 0} {
+    puts "eco: antenna violations remain after three rounds of repair"
+}
 save_stage eco
 
 # Timing of the saved result

@@ -18,11 +18,12 @@ report_slack first
 # Repair on routed estimates
 # Slew, capacitance and fanout are repaired on the routed wires, then setup and hold. Where the
 # SRAM columns leave little vertical room the router detours some nets by a millimetre or more, and
-# a route without this repair read -3.2 ns at the slow corner (runs r08). Setup is repaired to the
-# constraints only, since routed estimates read worse than extracted parasitics.
+# a route without this repair read -3.2 ns at the slow corner (runs r08). With the fitted wire
+# values the routed estimates read within 0.05 ns of the extraction (r11), so setup is repaired to
+# 0.1 ns beyond the constraints, for the fresh route and the detailed routing that follow.
 set_placement_padding -global -left 1 -right 1
 repair_design
-repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

@@ -84,8 +84,15 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 # Synthesis leaves one tie cell of each kind. Its loads are split by location into groups within
 # the kit's fanout limit of eight, and each group gets a tie cell of its own at its centre.
 # OpenROAD's repair_tie_fanout would give every load its own cell, over 9,000 of them.
+# Groups are formed within one column between SRAMs. Groups taken across the whole width tied the
+# BIST pins of neighbouring SRAMs together, and some 330 tie nets crossed an SRAM on Metal5, the
+# only layer over it, where global routing overflowed (runs r11).
 proc split_ties {master_name} {
-    global block dbu
+    global block dbu srams
+    set sram_centres {}
+    dict for {name box} $srams {
+        lappend sram_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
     set master [[ord::get_db] findMaster $master_name]
     set band [expr {round(20.0 * $dbu)}]
     set count 0
@@ -100,21 +107,32 @@ proc split_ties {master_name} {
             }
         }
         set net [$output getNet]
-        set loads {}
+        set columns [dict create]
         foreach iterm [$net getITerms] {
             if {$iterm eq $output} {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
+            set column 0
+            foreach centre $sram_centres {
+                if {$x > $centre} {
+                    incr column
+                }
+            }
             set row [expr {$y / $band}]
-            lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
+            dict lappend columns $column [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
         }
-        set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $net
 
-        for {set first 0} {$first < [llength $loads]} {incr first 8} {
-            set group [lrange $loads $first [expr {$first + 7}]]
+        set groups {}
+        dict for {column loads} $columns {
+            set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+            for {set first 0} {$first < [llength $loads]} {incr first 8} {
+                lappend groups [lrange $loads $first [expr {$first + 7}]]
+            }
+        }
+        foreach group $groups {
             set sum_x 0
             set sum_y 0
             foreach load $group {

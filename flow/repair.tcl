@@ -20,14 +20,16 @@ buffer_ports -outputs -buffer_cell sg13g2_buf_2
 # directly (r09).
 buffer_ports -inputs -buffer_cell sg13g2_buf_2
 
-# SRAM output buffers
-# Each SRAM output gets a buffer in the pin channel, just past the keep-out and level with its pin.
-# Without it the SRAM drove up to 360 um of wire to the first repeater, and its read data pins
-# carried up to 168 fF against the macro's 64 fF once extracted (runs r09, r11). The buffers are
-# kept through repair, whose unbuffering would put the long wire back on the pin.
+# SRAM pin buffers
+# Each SRAM signal pin gets a buffer in the pin channel, just past the keep-out and level with the
+# pin. Without them the read data pins drove up to 360 um of wire to the first repeater and
+# carried up to 195 fF against the macro's 64 fF once extracted, and write data pins saw 0.69 ns
+# edges against the macro's 0.60 ns (runs r09, r11). The buffers are kept through repair, whose
+# unbuffering would put the long wires back on the pins. Clock pins are left to the tree, and pins
+# on a tie cell or on no net need no buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffers 0
+set sram_buffers {output 0 input 0}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue
@@ -36,21 +38,38 @@ foreach inst [$block getInsts] {
     set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set direction output
+        } elseif {[$iterm isInputSignal] && ![string match *CLK $pin]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set direction input
+        } else {
             continue
         }
         lassign [$iterm getAvgXY] found pin_x pin_y
         set offset [expr {($halo_pin + 2.0) * $dbu}]
         set x [expr {$pin_x > $middle_x ? [$box xMax] + $offset : [$box xMin] - $offset - 2.0 * $dbu}]
-        set name [string map {. _} [$inst getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_buffer
-        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-            -location [list [expr {$x / $dbu}] [expr {double($pin_y) / $dbu}]] \
-            -buffer_name $name -net_name ${name}_net
+        set name [string map {. _} [$inst getName]]_[string map {[ _ ] {}} $pin]_buffer
+        set location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        if {$direction eq "output"} {
+            insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location $location \
+                -buffer_name $name -net_name ${name}_net
+        } else {
+            insert_buffer -net [$net getName] -load_pins [list [$inst getName]/$pin] -buffer_cell sg13g2_buf_2 \
+                -location $location -buffer_name $name -net_name ${name}_net
+        }
         set_dont_touch [get_cells $name]
-        incr sram_buffers
+        dict incr sram_buffers $direction
     }
 }
-puts "repair: $sram_buffers SRAM output buffers"
+puts "repair: [dict get $sram_buffers output] SRAM output and [dict get $sram_buffers input] SRAM input buffers"
 
 # Electrical repair
 # Buffers the high-fanout nets (resets, scan enable, the scan chains' long hops) and the long wires,

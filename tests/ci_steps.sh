@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(bench-models mutants clock-mux-test four-state modeswitch ci-flow early floorplan-check)
+steps=(bench-models mutants clock-mux-test four-state modeswitch crossing-assertions ci-flow early floorplan-check)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
