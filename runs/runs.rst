@@ -17,14 +17,50 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
-   * - r11 (running at landing, no record yet)
-     - 82c2bd8 (flow of 0575d1d)
-     - ECO round; ``make signoff`` to follow in the same folder
-     - -0.693 (extracted, before the ECO round; -0.182 on the fresh global route)
+   * - r13 (running at landing)
+     - 2fda28e
+     - ``make signoff`` from a clean checkout
      -
-     - +0.004 (same)
+     -
+     -
+     -
+     -
+     -
+   * - r12 (no record; stopped in detailed routing for r13)
+     - 3664beb
+     - fresh global route; fitted wire values, SRAM output buffers
+     - -0.11 after repair, -0.187 on the fresh global route (fitted estimates)
+     -
+     - +0.020 (fresh global route)
+     - wire overflow 322 at global route
+     -
+     - 61%
+   * - `e1 to e3 <e1-e3-fences.rst>`_
+     - r11's netlist, trial scripts
+     - global route (e3 stopped in repair)
+     - -0.957 (e1), -0.591 (e2) on the fresh global route, kit wire values
+     - -10.0 (e1), -51.9 (e2)
+     - +0.027 (e1), -0.038 (e2)
+     - wire overflow 208 (e1), 182 (e2)
+     -
+     - 61%
+   * - `rc-fit <rc-fit.rst>`_
+     - r11's databases
+     - fit of the estimates' wire values to r11's extraction
+     - -0.651 estimated against -0.693 extracted (kit values -0.182)
+     - -46.87 against -44.80
+     -
+     -
+     -
+     -
+   * - `r11 <r11-signoff.rst>`_
+     - 0575d1d flow, ECO and sign-off at f853ca3
+     - ``make signoff`` to its end, recorded in its own folder; ECO routing trial r11i
+     - -0.406 (sign-off, func slow; -0.693 extracted before the ECO round)
+     - 39 endpoints, 2.57 ns in all (func slow)
+     - met in every mode and corner
      - wire overflow 291 at global route
-     - 17 after detailed routing, 20 after the antenna round (109 diodes)
+     - 0 after the ECO round; LVS pass
      - 61%, 487 input and 341 output buffers
    * - `r10 <r10-edge-bound.rst>`_
      - 24f92b2
