@@ -204,3 +204,78 @@ asynchronous reset group that R6 had introduced, and its row says what it change
        beat is offered. The integration notes say that the stall adds to the switch time.
      - Mode-switch testbench with a check that valid and data hold until accepted, and a switch
        while ready is held low. ``switch``.
+
+Findings after the freeze
+-------------------------
+
+These came from the sign-off runs, the bench and the layout after the RTL freeze. Each changed the
+design or the flow, and the row names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two memory resets while a held response keeps failed requests waiting. A write failed
+       incomplete by the first reset made a write that completed before the second one get an
+       error response.
+     - Medium
+     - The port keeps the write slots completed since the first reset in a newer count, used
+       once the older failed requests are answered. A third reset with an incomplete write in
+       the newer count still answers with an error, as the specification states.
+     - ``mem_resets_close``
+   * - F2
+     - Four mutants survived: the read-pair arbiter's odd-port priority, the SRAM read enable held
+       high, one bit of a port's next credit count, and the credit-hold flag held high.
+     - Low
+     - The bench gained checks of the read-pair turn, the grant rate and the credit budget. The
+       design was not changed.
+     - ``arbitration``; mutants 30 of 30
+   * - F3
+     - The placement and global-route estimates read 0.5 ns better than the extraction (r11:
+       -0.182 against -0.693), so every repair before routing aimed at the wrong target.
+     - Serious
+     - Wire values per layer fitted to r11's extraction, generated and sourced after the kit's
+       values in every estimating stage.
+     - rc-fit record; r13
+   * - F4
+     - SRAM read data pins drove up to 360 um of wire to the first repeater (195 fF against the
+       macro's 64 fF) and write data pins saw 0.69 ns edges against 0.60 ns.
+     - Serious
+     - Every SRAM signal pin gets a buffer in its pin channel, level with the pin, kept through
+       repair.
+     - r11 record; r13 electrical
+   * - F5
+     - The tree builder hung a register alone on a branch net beside leaf buffers (482 ps of
+       clock-pin slew in r09, 156 ps in r11), and a dummy load made the core's safe trunk
+       buffer drive nine loads.
+     - Medium
+     - A register left alone on a branch net gets a leaf buffer, the clock script fails on such a
+       pin, and dummy loads stay on ``clk_safe``.
+     - ``make clock-report``; r13 clocks and electrical
+   * - F6
+     - In safe mode both roots run from ``clk_safe``, and the crossing hold cuts removed hold
+       checks inside one clock.
+     - Medium
+     - Hold is timed on the Gray pointers, link states and safe chain in safe mode. The fast chain
+       and status synchronizer keep their cut, with assertions that each input holds for two
+       sampling edges.
+     - ``make crossing-assertions``; r13 slack in safe mode
+   * - F7
+     - The ECO round's guides over each net's pins covered much of the die on long nets, and the
+       router stopped or grew to 31 GB (r10).
+     - Medium
+     - The round routes its nets by the incremental global route from the routing stage's guides
+       and gives untouched nets their own guides back.
+     - r11i (2,296 to 0 violations in five iterations)
+   * - F8
+     - 331 tie nets crossed an SRAM on Metal5, the only layer over it, where global routing
+       overflows.
+     - Low
+     - Tie loads are grouped within one column between SRAMs.
+     - e2; r13 overflow
