@@ -128,7 +128,56 @@ Each check was seen to fail once (``make modeswitch-self-test``, seed 2, two swi
 Final netlist of r09
 --------------------
 
-NETLIST_RESULTS
+The netlist ``build/r09/final/dmc_top.v`` was run at both corners with
+``MODESWITCH_SDF_CELLS=clock`` (delays on the clock tree, root muxes, registers, gate latches and
+SRAMs, none on the data path) and ``+short_init +gap_ns=300``. Neither run passes. Both were
+stopped after the failures below, before their end, so the per-switch table was not printed. What
+the logs show:
+
+.. list-table:: r09 final netlist, steady root pulses from an ideal 50% source (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Core low pulse
+     - Memory low pulse
+     - Source to root mux, ``clk_safe``
+   * - slow
+     - 3.479
+     - 4.901
+     - 0.87
+   * - fast
+     - 3.535
+     - 4.976
+     - 0.37
+
+* Every fast-source pulse at both roots fails ``PULSE``, because the root mux path (pin, gate
+  AND, OR, mux) rises later than it falls. The core root's low pulse is 92 ps short of 3.571 ns at
+  the slow corner. This is duty-cycle distortion of the cells, not a switching pulse, but the
+  check as the requirement states it fails on it. Whether the limit is meant to allow for the
+  cells' distortion needs a decision.
+* The switches ran. Core status followed its select in 70 to 100 ns and memory status in 260 to
+  850 ns, and both roots moved between their sources.
+* About 0.4 to 0.8 us after the second memory switch back to ``clk_mem_src`` the memory side went
+  unknown: the DRAM model saw an unknown command at the slow corner (10.43 us) and port 1 got read
+  data with unknown bits at the fast corner (10.55 us), after which both runs failed ``TRAFFIC``,
+  ``SWITCH``, ``HELD``, ``LOCK`` and ``REFRESH``. The cause is not known. The data path had no
+  delays against a clock tree with them, so a hold race in the simulation is the first suspect,
+  and a run with every cell annotated is needed to tell it from a fault of the netlist.
+* One ``WHOLE`` and one ``LOCK`` failure in each run came from the monitor, which took a fast
+  edge for a ``clk_safe`` edge 0.3 ns away. The monitor now keeps separate rising and falling lags
+  per source. A second pair of runs with it (``NETLIST_RUN=r09-rerun``, same settings) no longer
+  shows them, and reaches the same unknown command at 10.43 us (slow) and the same unknown read
+  data at 10.55 us (fast), so that event repeats exactly. Its fast run still took two ``clk_safe``
+  pulses for fast ones at 0.35 us, before any lag was known. The monitor now takes ``clk_safe`` in
+  that case, which the RTL run and self-test pass, but which has not been run on the netlist.
+
+``make modeswitch-netlist-self-test`` (root muxes without their interlock, slow corner, clock
+cells) shows a core low pulse of 1.933 ns and a merged memory pulse of 12.4 ns (``PULSE``,
+``WHOLE``) at the first move from ``clk_safe`` to the fast sources, 1 us into the run, so the
+checks also fail on a bad netlist. That run was stopped there.
+
+No netlist run with every cell annotated has finished: the annotation alone takes about 40
+minutes.
 
 How the netlist is simulated
 ----------------------------
@@ -162,7 +211,7 @@ the root muxes, the registers, the gate latches and the SRAMs, which takes about
 leaves the data path without delay. The cell models keep a precision of 10 ps, so netlist pulse
 widths are good to about 10 ps. Icarus simulates about 0.01 us of this netlist a second, so a
 netlist run loads the power-up counter of the scheduler with 32 once the memory root runs from
-``clk_mem_src`` (and the DRAM model skips its 100 us wait), and leaves 1.5 to 3 us of traffic
+``clk_mem_src`` (and the DRAM model skips its 100 us wait), and leaves 0.3 to 0.6 us of traffic
 between switches instead of 6 to 18 us.
 
 The masters drive their outputs 2.9 ns after the interconnect clock and the DRAM model its read

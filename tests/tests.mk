@@ -136,7 +136,7 @@ NETLIST_SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 # The monitors look for the source edge behind a root edge up to 2 ns back. From either source pin
 # to the root mux is 0.7 to 1.1 ns at the slow corner.
 NETLIST_DEFINES := -DNETLIST -DFAST_DELAY=2.0 -DSAFE_DELAY=2.0
-# About 0.007 us of netlist is simulated a second, so the run shortens the power-up wait and the
+# About 0.01 us of netlist is simulated a second, so the run shortens the power-up wait and the
 # traffic between switches.
 MODESWITCH_NETLIST_ARGS ?= +short_init +gap_ns=300
 

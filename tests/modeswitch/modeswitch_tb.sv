@@ -7,6 +7,12 @@
 `ifndef MEM_ROOT
 `define MEM_ROOT dut.clk_mem
 `endif
+`ifndef FAST_DELAY
+`define FAST_DELAY 0.0
+`endif
+`ifndef SAFE_DELAY
+`define SAFE_DELAY 0.0
+`endif
 
 module modeswitch_tb;
 
@@ -22,24 +28,45 @@ module modeswitch_tb;
   integer seed;
   integer first_seed;
   integer switches;
+  integer gap;
+  logic   short_init;
   string  fault;
   logic   fault_early_interconnect;
   logic   fault_early_phy;
-  logic   fault_lost_response;
-  logic   fault_root_glitch;
+  logic   fault_withdrawn_beat;
+  logic   fault_dropped_request;
 
   // Faults for the self-test of the checks: the chip muxes follow the select instead of our
-  // status, a response beat is hidden from its master, or a runt pulse is forced onto a root.
+  // status, a held response beat disappears for one clock, or a read request that its master
+  // counts as accepted never reaches the block. A root mux without its interlock is a build of
+  // its own.
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("switches=%d", switches)) switches = 4;
     if (!$value$plusargs("fault=%s", fault)) fault = "none";
+    if (!$value$plusargs("gap_ns=%d", gap)) gap = 0;
+    short_init = $test$plusargs("short_init");
     first_seed = seed;
     fault_early_interconnect = fault == "early_interconnect";
     fault_early_phy = fault == "early_phy";
-    fault_lost_response = fault == "lost_response";
-    fault_root_glitch = fault == "root_glitch";
+    fault_withdrawn_beat = fault == "withdrawn_beat";
+    fault_dropped_request = fault == "dropped_request";
   end
+
+`ifdef NETLIST
+`include "netlist_init.svh"
+
+  // Cell and wire delays of the netlist, from an SDF of one corner
+  initial begin
+    string sdf;
+    if ($value$plusargs("sdf=%s", sdf)) begin
+      $display("INFO netlist timing from %0s", sdf);
+      $sdf_annotate(sdf, dut);
+    end else begin
+      $display("INFO netlist without timing, zero delay");
+    end
+  end
+`endif
 
   function automatic integer random_range(input integer low, input integer high);
     integer value;
@@ -74,7 +101,6 @@ module modeswitch_tb;
   // Resets and selects
   logic rst_core_n = 1'b1;
   logic rst_mem_n = 1'b1;
-  logic chip_rst_n = 1'b1;
   logic safe_sel_core = 1'b0;
   logic safe_sel_mem = 1'b0;
   logic safe_active_core;
@@ -86,19 +112,21 @@ module modeswitch_tb;
   logic clk_phy;
 
   chip_clock_mux interconnect_mux (
-    .clk_fast (clk_core_src),
-    .clk_safe (clk_safe),
-    .rst_n    (chip_rst_n),
-    .select   (fault_early_interconnect ? safe_sel_core : safe_active_core),
-    .clk_out  (clk_interconnect)
+    .fast        (clk_core_src),
+    .safe        (clk_safe),
+    .scan        (clk_scan),
+    .test_mode   (1'b0),
+    .select_safe (fault_early_interconnect ? safe_sel_core : safe_active_core),
+    .clk         (clk_interconnect)
   );
 
   chip_clock_mux phy_mux (
-    .clk_fast (clk_mem_src),
-    .clk_safe (clk_safe),
-    .rst_n    (chip_rst_n),
-    .select   (fault_early_phy ? safe_sel_mem : safe_active_mem),
-    .clk_out  (clk_phy)
+    .fast        (clk_mem_src),
+    .safe        (clk_safe),
+    .scan        (clk_scan),
+    .test_mode   (1'b0),
+    .select_safe (fault_early_phy ? safe_sel_mem : safe_active_mem),
+    .clk         (clk_phy)
   );
 
   // Port masters on the interconnect clock
@@ -115,7 +143,9 @@ module modeswitch_tb;
   logic        req_last [0:3];
   logic        rsp_valid [0:3];
   logic        rsp_valid_seen [0:3];
+  logic        req_valid_seen [0:3];
   logic        hide_response = 1'b0;
+  logic        drop_request = 1'b0;
   logic        rsp_ready [0:3];
   logic [63:0] rsp_rdata [0:3];
   logic        rsp_last [0:3];
@@ -130,7 +160,10 @@ module modeswitch_tb;
   end
 
   always @* begin
-    for (int port = 0; port < 4; port++) rsp_valid_seen[port] = rsp_valid[port] && !(hide_response && port == 2);
+    for (int port = 0; port < 4; port++) begin
+      rsp_valid_seen[port] = rsp_valid[port] && !(hide_response && port == 2);
+      req_valid_seen[port] = req_valid[port] && !(drop_request && port == 1);
+    end
   end
 
   for (genvar port = 0; port < 4; port++) begin : ports
@@ -211,7 +244,7 @@ module modeswitch_tb;
     .scan_en          (1'b0),
     .scan_in          (8'd0),
     .scan_out         (scan_out),
-    .p0_req_valid     (req_valid[0]),
+    .p0_req_valid     (req_valid_seen[0]),
     .p0_req_ready     (req_ready[0]),
     .p0_req_addr      (req_addr[0]),
     .p0_req_write     (req_write[0]),
@@ -225,7 +258,7 @@ module modeswitch_tb;
     .p0_rsp_last      (rsp_last[0]),
     .p0_rsp_write     (rsp_write[0]),
     .p0_rsp_err       (rsp_err[0]),
-    .p1_req_valid     (req_valid[1]),
+    .p1_req_valid     (req_valid_seen[1]),
     .p1_req_ready     (req_ready[1]),
     .p1_req_addr      (req_addr[1]),
     .p1_req_write     (req_write[1]),
@@ -239,7 +272,7 @@ module modeswitch_tb;
     .p1_rsp_last      (rsp_last[1]),
     .p1_rsp_write     (rsp_write[1]),
     .p1_rsp_err       (rsp_err[1]),
-    .p2_req_valid     (req_valid[2]),
+    .p2_req_valid     (req_valid_seen[2]),
     .p2_req_ready     (req_ready[2]),
     .p2_req_addr      (req_addr[2]),
     .p2_req_write     (req_write[2]),
@@ -253,7 +286,7 @@ module modeswitch_tb;
     .p2_rsp_last      (rsp_last[2]),
     .p2_rsp_write     (rsp_write[2]),
     .p2_rsp_err       (rsp_err[2]),
-    .p3_req_valid     (req_valid[3]),
+    .p3_req_valid     (req_valid_seen[3]),
     .p3_req_ready     (req_ready[3]),
     .p3_req_addr      (req_addr[3]),
     .p3_req_write     (req_write[3]),
@@ -284,7 +317,9 @@ module modeswitch_tb;
   // Pulses at both of our roots
   root_monitor #(
     .NAME  ("core"),
-    .LIMIT (CORE_HALF - 0.001)
+    .LIMIT (CORE_HALF - 0.0005),
+    .FAST_DELAY (`FAST_DELAY),
+    .SAFE_DELAY (`SAFE_DELAY)
   ) core_monitor (
     .root   (`CORE_ROOT),
     .fast   (clk_core_src),
@@ -294,7 +329,9 @@ module modeswitch_tb;
 
   root_monitor #(
     .NAME  ("memory"),
-    .LIMIT (MEM_HALF - 0.001)
+    .LIMIT (MEM_HALF - 0.0005),
+    .FAST_DELAY (`FAST_DELAY),
+    .SAFE_DELAY (`SAFE_DELAY)
   ) mem_monitor (
     .root   (`MEM_ROOT),
     .fast   (clk_mem_src),
@@ -302,12 +339,15 @@ module modeswitch_tb;
     .enable (checking)
   );
 
-  // Boundary lockstep. A root edge that the chip's clock does not share must find the boundary
-  // quiet, and so must a chip edge that our root does not share. Each edge is judged 1 ps after
-  // the following falling edge, when both clocks' latest rising edges are known.
+  // Boundary lockstep. An edge that only one side sees, our root or the chip's clock, must find
+  // the boundary quiet. Edges are compared by the source edge behind them, and each is judged 1 ps
+  // after the following falling edge, when both sides' latest rising edges are known. Port
+  // handshakes are taken as they stand at the edge. PHY commands are taken where the PHY samples
+  // them, half a clock after our edge.
   realtime interconnect_rise = -1.0;
   realtime phy_rise = -1.0;
   logic    interconnect_saw [0:3];
+  logic    root_saw [0:3];
   logic    mem_saw_rvalid = 1'b0;
   integer  core_unlocked_edges = 0;
   integer  mem_unlocked_edges = 0;
@@ -317,16 +357,20 @@ module modeswitch_tb;
     for (int port = 0; port < 4; port++) interconnect_saw[port] = req_ready[port] || rsp_valid[port];
   end
 
+  always @(posedge `CORE_ROOT) begin
+    for (int port = 0; port < 4; port++) root_saw[port] = req_ready[port] || rsp_valid[port];
+  end
+
   always @(posedge clk_phy) phy_rise = $realtime;
 
   always @(posedge `MEM_ROOT) mem_saw_rvalid = phy_rvalid;
 
   always @(negedge `CORE_ROOT) begin
     #0.001;
-    if (checking && core_monitor.rise_time != interconnect_rise) begin
+    if (checking && core_monitor.source_rise != interconnect_rise) begin
       core_unlocked_edges = core_unlocked_edges + 1;
       for (int port = 0; port < 4; port++) begin
-        if (req_ready[port] !== 1'b0 || rsp_valid[port] !== 1'b0) begin
+        if (root_saw[port] !== 1'b0) begin
           fail("LOCK", $sformatf("port %0d open on a core root edge the interconnect clock did not share",
                                  port));
         end
@@ -336,7 +380,7 @@ module modeswitch_tb;
 
   always @(negedge clk_interconnect) begin
     #0.001;
-    if (checking && interconnect_rise != core_monitor.rise_time) begin
+    if (checking && interconnect_rise != core_monitor.source_rise) begin
       for (int port = 0; port < 4; port++) begin
         if (interconnect_saw[port] !== 1'b0) begin
           fail("LOCK", $sformatf("port %0d open on an interconnect edge the core root did not share",
@@ -348,7 +392,7 @@ module modeswitch_tb;
 
   always @(negedge `MEM_ROOT) begin
     #0.001;
-    if (checking && mem_monitor.rise_time != phy_rise) begin
+    if (checking && mem_monitor.source_rise != phy_rise) begin
       mem_unlocked_edges = mem_unlocked_edges + 1;
       if ({phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} !== 4'b0111 || phy_wvalid !== 1'b0) begin
         fail("LOCK", "PHY command or write word on a memory root edge the PHY clock did not share");
@@ -361,7 +405,7 @@ module modeswitch_tb;
 
   always @(negedge clk_phy) begin
     #0.001;
-    if (checking && phy_rise != mem_monitor.rise_time) begin
+    if (checking && phy_rise != mem_monitor.source_rise) begin
       if (dram.sampled_command !== 4'b0111 || dram.sampled_wvalid !== 1'b0) begin
         fail("LOCK", "PHY took a command or write word on an edge the memory root did not share");
       end
@@ -371,15 +415,31 @@ module modeswitch_tb;
     end
   end
 
-  // Switch of the core, with a response beat offered and held at the moment the select changes
+  // Narrowest pulses of each switch, from the select change until 1 us after the status followed
+  localparam realtime WINDOW_TAIL = 1000.0;
+
   integer  core_switch_count = 0;
   integer  mem_switch_count = 0;
   integer  held_beats = 0;
   integer  switch_start [0:3];
+  integer  core_root_switches;
+  integer  mem_root_switches;
+  realtime core_high [0:7];
+  realtime core_low [0:7];
+  realtime mem_high [0:7];
+  realtime mem_low [0:7];
+  logic    core_to_safe [0:7];
+  logic    mem_to_safe [0:7];
 
   function automatic string domain_name(input logic core);
     if (core) return "core";
     return "memory";
+  endfunction
+
+  function automatic string source_name(input logic core, input logic safe);
+    if (safe) return "clk_safe";
+    if (core) return "clk_core_src";
+    return "clk_mem_src";
   endfunction
 
   // Every port must have requests outstanding when a select changes
@@ -409,6 +469,7 @@ module modeswitch_tb;
     end
   endtask
 
+  // Switch of the core, with a response beat offered and held at the moment the select changes
   task automatic switch_core(input logic value);
     integer  port;
     realtime start;
@@ -430,6 +491,7 @@ module modeswitch_tb;
 
     @(negedge clk_interconnect);
     source = core_monitor.source;
+    core_monitor.restart_window();
     safe_sel_core = value;
     $display("INFO %0.3f ns: core select %0d with a beat held on port %0d", $realtime, value, port);
     #(random_range(200, 800));
@@ -438,16 +500,51 @@ module modeswitch_tb;
     end
     stall_response[port] = 1'b0;
     wait_status(1'b1, value);
+    #(WINDOW_TAIL);
+    core_high[core_switch_count] = core_monitor.window_high;
+    core_low[core_switch_count] = core_monitor.window_low;
+    core_to_safe[core_switch_count] = value;
     core_switch_count = core_switch_count + 1;
   endtask
 
   task automatic switch_mem(input logic value);
     check_traffic(1'b0);
     #(random_range(0, 20000) / 1000.0);
+    mem_monitor.restart_window();
     safe_sel_mem = value;
     $display("INFO %0.3f ns: memory select %0d", $realtime, value);
     wait_status(1'b0, value);
+    #(WINDOW_TAIL);
+    mem_high[mem_switch_count] = mem_monitor.window_high;
+    mem_low[mem_switch_count] = mem_monitor.window_low;
+    mem_to_safe[mem_switch_count] = value;
     mem_switch_count = mem_switch_count + 1;
+  endtask
+
+  // Faults on the port wires
+  task automatic withdraw_beat();
+    @(negedge clk_interconnect);
+    while (ports[2].master.held !== 1'b1) @(negedge clk_interconnect);
+    hide_response = 1'b1;
+    @(negedge clk_interconnect);
+    hide_response = 1'b0;
+    $display("INFO %0.3f ns: fault, a held response beat of port 2 withdrawn for one clock", $realtime);
+  endtask
+
+  task automatic drop_read_request();
+    logic taken;
+    taken = 1'b0;
+    while (!taken) begin
+      @(negedge clk_interconnect);
+      if (req_valid[1] === 1'b1 && req_write[1] === 1'b0) begin
+        drop_request = 1'b1;
+        @(posedge clk_interconnect);
+        taken = req_ready[1] === 1'b1;
+        @(negedge clk_interconnect);
+        drop_request = 1'b0;
+      end
+    end
+    $display("INFO %0.3f ns: fault, a read request of port 1 kept from the block", $realtime);
   endtask
 
   // Test sequence
@@ -457,45 +554,45 @@ module modeswitch_tb;
     #0.5;
     rst_core_n = 1'b0;
     rst_mem_n = 1'b0;
-    chip_rst_n = 1'b0;
     #60;
     checking = 1'b1;
     #(40 + random_range(0, 200));
-    chip_rst_n = 1'b1;
     rst_core_n = 1'b1;
     #(random_range(0, 200));
     rst_mem_n = 1'b1;
     traffic = 1'b1;
 
+`ifdef NETLIST
+    // The netlist simulates about 0.01 us a second, so a short run loads the power-up counter
+    // with 32 once the memory root runs from clk_mem_src, and the DRAM model waits as long.
+    if (short_init) begin
+      dram.init_wait = 0.0;
+      wait (mem_monitor.source == 1);
+      #100;
+      load_init_count(14'd32, 100.0);
+      $display("INFO %0.3f ns: power-up counter loaded with 32", $realtime);
+    end
+`endif
     wait (dram.initialized);
-    #(random_range(3000, 6000));
-    if (fault_lost_response) begin
-      @(negedge clk_interconnect);
-      while (!(rsp_valid[2] && rsp_ready[2])) @(negedge clk_interconnect);
-      hide_response = 1'b1;
-      @(posedge clk_interconnect);
-      #0.001;
-      hide_response = 1'b0;
-    end
-    if (fault_root_glitch) begin
-      @(negedge `MEM_ROOT);
-      #1;
-      force `MEM_ROOT = 1'b1;
-      #1;
-      release `MEM_ROOT;
-    end
+    #(gap > 0 ? random_range(gap, 2 * gap) : random_range(3000, 6000));
+    if (fault_withdrawn_beat) withdraw_beat();
+    if (fault_dropped_request) drop_read_request();
     for (int port = 0; port < 4; port++) switch_start[port] = completed[port];
+    core_root_switches = core_monitor.switches;
+    mem_root_switches = mem_monitor.switches;
 
     fork
       begin
         for (int step = 0; step < switches; step++) begin
-          #(random_range(6000, 16000));
+          if (gap > 0) #(random_range(gap, 2 * gap));
+          else #(random_range(6000, 16000));
           switch_core(!safe_sel_core);
         end
       end
       begin
         for (int step = 0; step < switches; step++) begin
-          #(random_range(8000, 18000));
+          if (gap > 0) #(random_range(gap, 2 * gap));
+          else #(random_range(8000, 18000));
           switch_mem(!safe_sel_mem);
         end
       end
@@ -507,7 +604,7 @@ module modeswitch_tb;
         fail("TRAFFIC", $sformatf("port %0d answered nothing while the switches ran", port));
       end
     end
-    #(random_range(3000, 6000));
+    #(gap > 0 ? random_range(gap, 2 * gap) : random_range(3000, 6000));
 
     // Stop traffic and read every port's region back
     traffic = 1'b0;
@@ -530,6 +627,24 @@ module modeswitch_tb;
     finish();
   end
 
+  task automatic print_pulses();
+    $display("PULSES narrowest root pulses per switch (ns), limit %0.3f core and %0.3f memory",
+             CORE_HALF, MEM_HALF);
+    $display("PULSES %-6s  %-7s  %-12s  %7s  %7s", "switch", "root", "to", "high", "low");
+    for (int step = 0; step < core_switch_count; step++) begin
+      $display("PULSES %-6d  %-7s  %-12s  %7.3f  %7.3f", step + 1, "core", source_name(1'b1, core_to_safe[step]),
+               core_high[step], core_low[step]);
+    end
+    for (int step = 0; step < mem_switch_count; step++) begin
+      $display("PULSES %-6d  %-7s  %-12s  %7.3f  %7.3f", step + 1, "memory", source_name(1'b0, mem_to_safe[step]),
+               mem_high[step], mem_low[step]);
+    end
+    $display("PULSES %-6s  %-7s  %-12s  %7.3f  %7.3f", "run", "core", "", core_monitor.shortest_high,
+             core_monitor.shortest_low);
+    $display("PULSES %-6s  %-7s  %-12s  %7.3f  %7.3f", "run", "memory", "", mem_monitor.shortest_high,
+             mem_monitor.shortest_low);
+  endtask
+
   task automatic finish();
     for (int port = 0; port < 4; port++) begin
       $display("INFO port %0d: %0d requests accepted, %0d answered", port, accepted[port], completed[port]);
@@ -538,14 +653,16 @@ module modeswitch_tb;
       end
     end
     $display("INFO DRAM: %0d reads, %0d writes, %0d refreshes", dram.reads, dram.writes, dram.total_refreshes);
-    $display("INFO core root: %0d switches, shortest high %0.3f ns, shortest low %0.3f ns",
-             core_monitor.switches, core_monitor.shortest_high, core_monitor.shortest_low);
-    $display("INFO memory root: %0d switches, shortest high %0.3f ns, shortest low %0.3f ns",
-             mem_monitor.switches, mem_monitor.shortest_high, mem_monitor.shortest_low);
     $display("INFO unlocked root edges: %0d core, %0d memory; response beats held at a select: %0d",
              core_unlocked_edges, mem_unlocked_edges, held_beats);
-    if (core_switch_count != switches || mem_switch_count != switches || held_beats != switches) begin
-      fail("COVERAGE", "not every switch ran as planned");
+    print_pulses();
+    core_root_switches = core_monitor.switches - core_root_switches;
+    mem_root_switches = mem_monitor.switches - mem_root_switches;
+    if (core_switch_count != switches || mem_switch_count != switches || held_beats != switches
+        || core_root_switches != switches || mem_root_switches != switches) begin
+      fail("COVERAGE", $sformatf("switches planned %0d, run %0d core and %0d memory, seen at the roots %0d and %0d",
+                                 switches, core_switch_count, mem_switch_count, core_root_switches,
+                                 mem_root_switches));
     end
     if (errors == 0) begin
       $display("PASS modeswitch seed=%0d at %0.1f us", first_seed, $realtime / 1000.0);

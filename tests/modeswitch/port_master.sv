@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 
 module port_master #(
-  parameter int PORT = 0
+  parameter int  PORT = 0,
+  parameter real OUTPUT_DELAY = 2.9
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -197,20 +198,20 @@ module port_master #(
       if (rsp_valid === 1'b1 && rsp_ready) check_response();
       held = rsp_valid === 1'b1 && !rsp_ready;
       held_beat = {rsp_rdata, rsp_last, rsp_write, rsp_err};
-      rsp_ready <= !stall_response && random_range(0, 7) != 0;
+      rsp_ready <= #(OUTPUT_DELAY) !stall_response && random_range(0, 7) != 0;
     end
   end
 
   // Requests
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      req_addr <= 32'd0;
-      req_write <= 1'b0;
-      req_size <= 2'd0;
-      req_wdata <= 64'd0;
-      req_wstrb <= 8'd0;
-      req_last <= 1'b0;
+      req_valid <= #(OUTPUT_DELAY) 1'b0;
+      req_addr <= #(OUTPUT_DELAY) 32'd0;
+      req_write <= #(OUTPUT_DELAY) 1'b0;
+      req_size <= #(OUTPUT_DELAY) 2'd0;
+      req_wdata <= #(OUTPUT_DELAY) 64'd0;
+      req_wstrb <= #(OUTPUT_DELAY) 8'd0;
+      req_last <= #(OUTPUT_DELAY) 1'b0;
     end else begin
       if (req_valid && req_ready === 1'b1) begin
         if (beat == 0) record_request();
@@ -234,17 +235,17 @@ module port_master #(
 
       if (active && stall > 0) begin
         stall = stall - 1;
-        req_valid <= 1'b0;
+        req_valid <= #(OUTPUT_DELAY) 1'b0;
       end else if (active) begin
-        req_valid <= 1'b1;
-        req_addr <= request_address;
-        req_write <= request_write;
-        req_size <= request_size;
-        req_wdata <= request_write ? beat_data[beat] : 64'd0;
-        req_wstrb <= request_write ? beat_strobe[beat] : 8'd0;
-        req_last <= beat == request_beats - 1;
+        req_valid <= #(OUTPUT_DELAY) 1'b1;
+        req_addr <= #(OUTPUT_DELAY) request_address;
+        req_write <= #(OUTPUT_DELAY) request_write;
+        req_size <= #(OUTPUT_DELAY) request_size;
+        req_wdata <= #(OUTPUT_DELAY) request_write ? beat_data[beat] : 64'd0;
+        req_wstrb <= #(OUTPUT_DELAY) request_write ? beat_strobe[beat] : 8'd0;
+        req_last <= #(OUTPUT_DELAY) beat == request_beats - 1;
       end else begin
-        req_valid <= 1'b0;
+        req_valid <= #(OUTPUT_DELAY) 1'b0;
       end
     end
   end

@@ -1,7 +1,9 @@
 // PHY and SDR SDRAM stand-in with the command, timing and refresh checks the switch can break
 `timescale 1ns/1ps
 
-module sdram_model (
+module sdram_model #(
+  parameter real OUTPUT_DELAY = 5.0
+) (
   input  logic        clk,
   input  logic        rst_mem_n,
   input  logic        enable,
@@ -31,6 +33,9 @@ module sdram_model (
   localparam realtime T_RFC = 66.0;
   localparam realtime T_REFI = 7800.0;
   localparam realtime T_INIT = 100000.0;
+
+  // A netlist run shortens the controller's power-up wait and sets this to match
+  realtime init_wait = T_INIT;
   localparam int MRD_CLOCKS = 2;
   localparam int INIT_REFRESHES = 9;
   localparam int POSTPONE_LIMIT = 8;
@@ -194,8 +199,9 @@ module sdram_model (
     sampled_wvalid = phy_wvalid;
     if (phy_cs_n) command = CMD_NOP;
 
-    phy_rvalid <= pipe_valid[edge_count % 64];
-    phy_rdata <= pipe_valid[edge_count % 64] ? pipe_data[edge_count % 64] : 32'd0;
+    // Read data leaves the PHY 5 ns after its clock edge, the input delay of the PHY interface
+    phy_rvalid <= #(OUTPUT_DELAY) pipe_valid[edge_count % 64];
+    phy_rdata <= #(OUTPUT_DELAY) pipe_valid[edge_count % 64] ? pipe_data[edge_count % 64] : 32'd0;
     pipe_valid[edge_count % 64] = 1'b0;
 
     if (enable) begin
@@ -203,7 +209,7 @@ module sdram_model (
       if ($isunknown(command)) fail("DRAM", "unknown command");
 
       if (command != CMD_NOP) begin
-        if (release_time < 0.0 || now - release_time < T_INIT) begin
+        if (release_time < 0.0 || now - release_time < init_wait) begin
           fail("INIT", "command other than NOP within 100 us of the memory reset release");
         end
         if (now - last_ref < T_RFC) fail("DRAM", "command within tRFC of a REF");
