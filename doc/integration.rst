@@ -187,6 +187,81 @@ Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns 
 and PHY clocks against ours.
 
 
+Pins
+====
+
+Signal pins stand on the die edge, five tracks apart, on Metal2 along the north and south edges
+and on Metal3 along the west edge. The supplies come in on TopMetal2 straps over the whole block.
+The die is 2262.24 by 1508.22 um, with x counted from the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``p0_*``
+     - north
+     - Metal2
+     - 30.08 to 550.60
+   * - ``p1_*``
+     - north
+     - Metal2
+     - 550.60 to 1071.12
+   * - ``clk_core_src``, ``clk_safe``, ``clk_scan``, ``rst_core_n``, ``safe_sel_core``,
+       ``safe_active_core``, ``test_mode``
+     - north
+     - Metal2
+     - 1071.12 to 1191.12
+   * - ``p2_*``
+     - north
+     - Metal2
+     - 1191.12 to 1711.64
+   * - ``p3_*``
+     - north
+     - Metal2
+     - 1711.64 to 2232.16
+   * - PHY command, address and write data (``phy_cke`` to ``phy_wvalid``)
+     - south
+     - Metal2
+     - 791.12 to 1091.12
+   * - ``clk_mem_src``, ``rst_mem_n``, ``safe_sel_mem``, ``safe_active_mem``
+     - south
+     - Metal2
+     - 1091.12 to 1171.12
+   * - ``phy_rdata``, ``phy_rvalid``
+     - south
+     - Metal2
+     - 1171.12 to 1471.12
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - Metal3
+     - 694.11 to 814.11 (from the south edge)
+
+The exact place of every pin is in the LEF view.
+
+
+Timing abstracts
+================
+
+Each abstract is a Liberty model of the block for one mode at one corner, written from the
+routed block with its extracted parasitics, in a timer session that holds only that corner. They
+are named ``dmc_top_MODE_CORNER.lib`` for ``func``, ``safe`` and ``shift`` at ``slow`` (1.08 V,
+125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C). They are written from the mode's
+constraints without driving cells, so that no arc counts an outside driver.
+
+A model gives, for every port, the setup and hold of inputs and the clock-to-output of outputs
+against the clock pin that the mode uses, with the clock tree's insertion inside the arcs, and the
+pin capacitances. It leaves out what happens inside the block (its own paths are closed at
+sign-off), on-chip variation beyond the corner, the crossings between our domains, and the
+asynchronous pins (resets, selects and status), which are constrained only by a maximum delay.
+In ``safe`` and ``shift`` the clock arcs of ``clk_core_src`` end at the source-clocked enable
+chains of the root muxes, about 2.6 ns from the pin at the slow corner, and are not data arcs.
+One extraction serves every corner, since the kit's extraction rules have one corner.
+
+
 Hand-off views
 ==============
 
@@ -208,15 +283,16 @@ the SPEF's inner nodes of that net do not read as pins of the port.
    * - LEF
      - Outline, pins by side, obstructions, supply pins on TopMetal2
    * - Liberty
-     - Timing abstract of the block at the slow, typical and fast corners, each written in a
-       session of its own
+     - Timing abstracts, one for each mode at each corner (see Timing abstracts)
    * - Netlist
      - Verilog of the final netlist, scan chains included
    * - SPEF
      - Extracted parasitics of the routed block
    * - SDC
-     - One set per mode: ``func``, ``safe`` and ``shift``
+     - One file per mode: ``func``, ``safe`` and ``shift``. Each is read back by ``make views``
+       in a timer session with only the views and the kit, and the build fails on any warning.
    * - Clock reports
-     - Insertion and skew per domain and mode
+     - ``dmc_top_clock.rpt``: insertion from each clock pin through the mux, skew per domain and
+       clock-pin slew, in every mode at the slow, typical and fast corners
    * - Mode-switch simulation
      - The mode-switch testbench and its result

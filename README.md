@@ -14,124 +14,87 @@ a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three m
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
-**Status: not signed off.** The RTL is frozen (see below). `make signoff` has run once to its end
-(run r09, commit e509ae9, folder `build/r09`, recorded in runs/signoff.csv): SIGNOFF FAIL, 19
-checks pass. Every stage of that folder was made by the scripts of e509ae9 (its stages are keyed by
-content, and synthesis came from an earlier folder with the same key), so the run stands for that
-commit. Routing, DRC and LVS are clean. Setup misses by 1.31 ns in func at the slow corner and hold
-by 0.017 ns on one SRAM pin; slew, capacitance, input port buffers, antenna, clock-pin slew and the
-output-port nets' parasitics (and so power and drop) are open (signoff/pending). Routing, DRC, LVS
-and record passed all their items in that run and failed only on their pending rows from r08,
-which are gone now.
+**Status: not signed off.** The last `make signoff` that ran to its end is r11 (flow of commit
+0575d1d, its ECO round and sign-off run at f853ca3 with the same flow files, folder `build/r11`,
+record runs/r11-signoff.rst). It gave SIGNOFF FAIL: setup misses by 0.406 ns in func at the slow
+corner on 39 endpoints, SRAM read data pins carry up to 195 fF against the macro's 64 fF, three
+register clock pins read 156 ps against 150 ps, and one net breaks the antenna ratio at 204. Hold
+is met in every mode and corner, and parasitics, power (125 mW) and drop (0.36%) pass. The
+fixes for each of these are in the flow since (SRAM pin buffers, wire values fitted to the
+extraction, leaf buffers for lone registers, three antenna rounds), and run r13 is the whole flow
+and sign-off of commit 2fda28e from a clean checkout, which was still running at this commit.
 
-The flow has changed since e509ae9, and no complete run shows the changes yet: every edge bounded
-at 1.0 ns for repair (r10 before its ECO round: setup -0.92 ns extracted, against r09's -2.90 ns),
-antenna repair in the ECO stage, a buffer after every input port, and output bus port nets named
-apart from their ports (a partial sign-off on r09's database then passed parasitics, power and
-drop: 125.3 mW, 0.38%). The ECO stage's detailed routing stopped on r10 (see Open). CI (`make
-test`, through detailed placement and the early sign-off) passes on commit 0575d1d, which has all
-of these changes: 8 of 8 steps in 20 minutes. Run r11, the whole flow of that commit from
-synthesis in `build/r11`, read setup -0.69 ns and hold +0.004 ns on its extracted detailed routes
-before the ECO round (r09: -2.90 and -0.105; flow constraints), with 20 routing violations left to
-that round. Its ECO round and `make signoff` were still running at this commit, so it has no
-sign-off figure and no record.
+Since r11 the RTL changed once, for a function miss: after two memory resets close together, a
+complete write got an error response (bench run `mem_resets_close`). The bench now kills every
+mutant (30 of 30), and the crossing cuts inside one clock are checked by assertions on the clock
+muxes (`make crossing-assertions`).
 
 ## Targets and results
 
-Figures come from sign-off's report of r09 (`make signoff FLOW_OUT=build/r09`, commit e509ae9)
-unless the row names another run; runs/runs.rst gives every run's commit. Bench, coverage and
-mutant figures are from the same run.
+Figures come from r11's sign-off (`make signoff FLOW_OUT=build/r11`, report in
+`build/signoff/dmc-r11`) unless the row names another run or test; runs/runs.rst gives every
+run's commit.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r09 (bench `workload`) |
+| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r11 (bench `workload`) |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
-| Bench, coverage and mutants | bench passes, lines 98.8%, branches 98.6%, mutants 90% (control 95%); gate-level runs of the synthesized and final netlists pass | r09 |
-| Final netlist equal to the synthesized one and to the RTL | equiv and rtl pass | r09 |
-| Setup slack at the slow corner, every mode | func -1.307 ns (102 endpoints, core arbiter paths); safe +2.792 ns; shift +3.058 ns | r09 |
-| Hold slack, every mode and corner | -0.017 ns at the fast corner on one SRAM address pin, every mode; all else met | r09 |
-| Clock insertion at most 2.7 ns, func and safe (flow's clock script, slow corner) | func 2.240 ns core, 2.179 ns memory; safe 2.376 ns core, 2.541 ns memory | r09 |
-| Skew within each domain at most 0.6 ns | core 0.303 ns, memory 0.495 ns | r09 |
-| Starting utilization 53%, 1.5:1 outline | 53.1%, 2262.24 x 1508.22 um die (3,411,956 um²); 60.7% placed with repair buffers | r03, r09 |
-| Cells, at most 60,000 (planned about 30,000) | 42,935 synthesized, 57,922 placed | r09 |
-| Routing without shorts or spacing faults | 0 router violations, no open or short | r09 |
-| DRC and LVS clean | DRC 0; LVS passes | r09 |
-| Antenna rules | 8 nets of the ECO round's routing over the ratio | r09 |
-| Static IR drop at most 3% per rail | not measured in the recorded run: power stops on 253 port nets whose parasitics do not attach; 0.38% (4.6 mV) at 125.3 mW in a partial run with those nets renamed | r09; r09y (partial) |
-| Sign-off in func, safe and shift | SIGNOFF FAIL, 19 checks pass; failed: antenna, clocks, and the pending rows of routing, drc, lvs and record that had nothing left to fail; open: slack, electrical, parasitics, power, ir | r09 |
+| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20 | bench at eaf0453 |
+| Final netlist equal to the synthesized one and to the RTL | equiv and rtl pass | r11 |
+| Setup slack at the slow corner, every mode | func -0.406 ns (39 endpoints, 2.57 ns in all); safe and shift met | r11 |
+| Hold slack, every mode and corner | met everywhere | r11 |
+| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.216 ns core, 1.952 ns memory; safe 2.366 ns core, 2.311 ns memory | r11 |
+| Skew within each domain at most 0.6 ns | core 0.289 ns, memory 0.261 ns | r11 |
+| Clock-pin slew (sign-off, typical corner) at most 150 ps | 156 ps on 3 of 9,902 pins | r11 |
+| Slew, capacitance and fanout | 4 SRAM write data pins over 0.60 ns, 52 SRAM read data pins over 64 fF, one trunk buffer at fanout 9 | r11 |
+| Starting utilization 53%, 1.5:1 outline | 53.2% at r13's floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 floorplan |
+| Cells, at most 60,000 (planned about 30,000) | 43,214 synthesized with the RTL fix (42,935 in r11) | r13 synthesis |
+| Routing, DRC and LVS clean | routing check and LVS pass | r11 |
+| Antenna rules | one net at a ratio of 204 (limit 200) | r11 |
+| Static IR drop at most 3% per rail | 0.36% VDD, 0.34% VSS at 125 mW | r11 |
+| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); final netlist fails on duty-cycle distortion of the root mux path (3.479 ns) | runs/modeswitch.rst |
+| Sign-off in func, safe and shift | SIGNOFF FAIL (see above) | r11 |
 
 ## What is closed and what is open
 
-Closed in this state:
-- The full-size RTL of every unit, with QUEUE_DEPTH 8 (r01).
-- The specification, interface, integration notes and the review table (doc/).
-- The Murphi models pass (`make model`), and each of their four counterexamples is repeated by a
-  bench run (doc/models.rst).
-- The bench passes, coverage reaches 98.8% of lines and 98.6% of branches, and the mutant check
-  passes. CI runs all three.
-- The clock mux unit test, the mode-switch test (two switches each way under traffic, every pulse
-  at least half the faster period) and the four-state test pass.
+Closed:
+- The full-size RTL of every unit, with QUEUE_DEPTH 8, the specification, interface, integration
+  notes and the review table (doc/). The Murphi models pass (`make model`).
+- The bench, coverage and mutant checks pass, with every mutant killed. The clock mux unit test,
+  the mode-switch test on the RTL, the crossing assertions and the four-state test pass.
 - The flow runs from synthesis to GDS in make stages keyed by content, and `make signoff` runs to
-  its end: the views, the clock script in every mode and corner, the scan shift of the final
-  netlist, the four-state test and the whole sign-off, recorded (r09).
-- Routing, DRC and LVS are clean (r09). A 4.8 um halo along the SRAMs' pin edges ended the LVS
-  rail faults and the NWell and pSD faults, and keeping one SRAM via stack in four, lined up
-  across the straps, opened Metal5 over the SRAMs: detailed routing ends at 54 violations instead
-  of 1,095 and the ECO round's routing at none (runs/r09-open-metal5.rst).
-- Safe and shift meet setup at every corner, and func meets it at the typical and fast corners
-  (r09). Setup in func at the slow corner went from -7.13 ns (r08) to -1.31 ns.
-- The ECO stage finishes on the routed database: it repairs on extracted parasitics read from a
-  session of its own, routes only the changed nets, and took setup on its own extraction from
-  -2.90 to -0.75 ns with routing clean (r09).
-- Clock trees: insertion and skew meet 2.7 ns and 0.6 ns in func and safe on the routed,
-  extracted design, and the clock script's reports are within limits in every mode at the slow,
-  typical and fast corners (r09).
-- The scan-shift simulation passes on the final netlist of r09 (8 chains over 1,525 cycles) and
-  fails on a cut chain and on a held scan enable (`make scan-shift`, `make scan-shift-broken`).
-- In r09 these sign-off checks pass: lock, design, size, structure, placement, grid, equiv,
-  crossings, macros, corners, coverage, bench, routing, drc, lvs, constrained, exceptions, sdc,
-  gatesim, mutants, rtl and goals.
+  its end, with the views, the clock script in every mode and corner, the scan shift of the final
+  netlist, the four-state test, the crossing assertions and the whole sign-off.
+- Hold in every mode and corner, clock insertion and skew, parasitics, power and drop, routing
+  and LVS (r11).
+- The placement and global-route estimates agree with the extraction within 0.05 ns on r11
+  (runs/rc-fit.rst), so repair before routing aims at the real target.
+- The ECO round routes its nets from the incremental global route (r11i: 2,296 violations to none
+  in five iterations, against 8,576 in thirteen with the former guides).
 
-Open (each stands in signoff/pending):
-- Setup in func at the slow corner, -1.31 ns on 102 endpoints, from the port request masks to the
-  arbiter's command entry, and hold -0.017 ns on one SRAM address pin (r09). On the routed
-  estimates the same gates met; extracted, their nets carry about half as much capacitance again,
-  on gates of drive 1 with edges of 1.4 to 3.6 ns. Run r10 bounded every edge at 1.0 ns in the
-  flow's repair: setup on the routed estimates went from -0.41 to -0.09 ns, and on the extracted
-  detailed routes, before the ECO round, from -2.90 to -0.92 ns. r10 has no ECO result and no
-  sign-off (see the ECO item), so the flow keeps that bound on the strength of those figures.
-- Slew and capacitance at the slow corner (77 and 49 pins), the SRAM data outputs' 64 fF limit,
-  and 77 input ports with no buffer between port and logic (r09).
-- Antennas: the ECO round of r09 routed 691 nets again without repairing antennas, and 8 break the
-  ratio. The stage now repairs them (r10: 4 nets, 10 diodes); no whole run shows it yet.
-- The ECO round's routing: on r10 the router stopped inside its own code in its first
-  guides-tiles iteration (the stage now keeps what it routed before), and after the antenna repair
-  it stayed in such an iteration at 31 GB without progress and was stopped. The guides that the
-  stage makes over each changed net's pins are the likely trigger; no run has tested that.
-- Clock-pin slew at the typical corner: 482 ps on 4 register clock pins, over 150 ps (r09). At
-  least one of them, `u_wbuf.queue_mask[82]`, hangs on a branch net of the memory tree
-  (`clknet_5_24__leaf_clk_mem_regs`, which also feeds four leaf buffers), not on a leaf; the ECO
-  round did not route that net again. r08 passed this check.
-- Parasitics, power and drop: 253 output-port nets have no or partial parasitics, because a
-  coupling capacitance to an inner node of a bus port's net (for example `phy_wdata[30]:10`) is
-  not found when the SPEF is read back (STA-1652), with OpenROAD's own SPEF as well. The final
-  stage now names each output bus port's net apart from its port. On r09's database, sign-off's
-  parasitics, power, ir, equiv and gatesim checks then passed (partial run r09y: 125.3 mW, drop
-  0.38%); no recorded run shows it yet. The repair stage also buffers every input port now, which
-  no run has shown beyond CI's placement.
-- After two memory resets close together, a complete write still gets an error if an earlier write
-  failed by the first reset was incomplete. The interface asks for OK there; no run shows it yet.
-- Four mutants survive inside the check's bar: the read-pair arbiter's odd-port priority, an SRAM
-  read enable held high (which can change no output), one bit of a port's next credit count, and
-  the arbiter's credit-hold flag held high in its one-clock extension. They need better tests.
-- The core side of the link does not wait for its own copies of the memory pointers to read zero
-  (doc/spec.rst, Crossing handshake); no model or test checks that margin.
+Open (each stands in signoff/pending or below):
+- Setup in func at the slow corner, -0.406 ns (r11), from SRAM read data pins slowed by their
+  load and from the command FIFO's full flag into the ports' mask selection.
+- SRAM pin slew and capacitance, the trunk buffer's fanout, three clock pins at 156 ps and one
+  antenna net (r11). Each has a fix in the flow that r13 shows or not.
+- Global-route overflow is not zero: 291 in r11, 182 at best with fenced ports (e2, not taken),
+  and the detailed router and ECO round settle it. Its hot spot is Metal4 at the north mouth of
+  the spine (runs/e1-e3-fences.rst).
+- The mode-switch run on the final netlist fails its pulse check on every pulse, switching or not:
+  the root mux path stretches the high phase, so low pulses are 3.479 ns at the slow corner against
+  3.571 ns. The memory side also went unknown after the second switch back in that run, cause not
+  yet found (runs/modeswitch.rst). The test keeps its own SDRAM model, since the bench's does not
+  compile in Icarus.
+- A third memory reset while both failed-write counts are in use still answers a complete write
+  with an error (specification, Memory reset alone); it needs a master that holds a response
+  through two DRAM initializations.
 
 ## RTL freeze
 
-The RTL is frozen from this commit. The outline is fixed at 2262.24 by 1508.22 um, derived in
-the specification (Floorplan), and stands as the goal `die_area_um2` in signoff/dmc.toml. From here
-an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen. The outline is fixed at 2262.24 by 1508.22 um, derived in the specification
+(Floorplan), and stands as the goal `die_area_um2` among the locked limits. An RTL change needs a
+reason from a report, a review or a failing test. One change since the freeze answers the failing
+bench run `mem_resets_close` (design review F1).
 
 ## Using the repository
 
@@ -145,7 +108,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the bench models' self-test, the sign-off bench with coverage and mutants, the clock mux,
-four-state and mode-switch tests, the flow through detailed placement with its checks in every mode, the early
+four-state, mode-switch and crossing-assertion tests, the flow through detailed placement with its checks in every mode, the early
 sign-off on the placed database and the floorplan check, and ends with a line `N passed, N failed`.
 
 | Target | What it does |
@@ -158,9 +121,11 @@ sign-off on the placed database and the floorplan check, and ends with a line `N
 | `make synth`, `make place` | flow to the netlist, or to the placed database with timing reports |
 | `make early` | early sign-off on the placed database |
 | `make route`, `make final`, `make gds` | clock trees, routing and the ECO stage, the final database, netlist and SPEF, the GDS |
-| `make clock-report` | insertion and skew per domain in every mode and corner of the routed design; fails over 2.7 ns or 0.6 ns |
+| `make clock-report` | insertion, skew and clock-pin slew per domain in every mode and corner of the routed design, gathered into the views; fails over 2.7 ns or 0.6 ns, or on a register clock pin on a net that also drives tree buffers |
 | `make scan-shift`, `make scan-shift-broken` | shift through every scan chain of the final netlist, and its failure on two broken copies |
-| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC for func, safe and shift |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, SPEF, SDC for func, safe and shift, and a timing model for each mode at the slow, typical and fast corners; each SDC is read back with the views alone |
+| `make crossing-assertions` | the bench's clock-switching runs with the assertions on the clock mux crossings |
+| `make modeswitch-netlist NETLIST=...` | the mode-switch test on a final netlist with SDF from its routed database |
 | `make signoff` | the views, the project's own checks and `signoff run signoff/dmc.toml --record`; run it from a clean checkout. `FLOW_OUT=build/NAME` picks the flow folder, whose sign-off goes to `build/signoff/dmc-NAME`, and `SIGNOFF_ARGS` passes more arguments, such as `-j 8` |
 | `make picture` | layout picture of the placed database |
 
