@@ -124,5 +124,7 @@ antennas for up to three rounds and routes by the incremental global route. The 
 parasitics of the estimates are fitted to this run's extraction (see the rc-fit record). All of
 these go into r13.
 
-Not checked here: the deck's DRC result of this run was still being computed when this record
-was written.
+The run ended with SIGNOFF FAIL, 21 checks passed. Failed were parasitics, power and ir, each
+only on its stale pending row, and open were slack, electrical, clocks and antenna. The deck DRC
+passed (3 of 3 items, 8,328 s on a machine shared with two other runs), as did LVS, routing,
+equiv, gatesim, bench, coverage and mutants. The run wrote runs/signoff.csv.

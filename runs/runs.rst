@@ -60,7 +60,7 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - 39 endpoints, 2.57 ns in all (func slow)
      - met in every mode and corner
      - wire overflow 291 at global route
-     - 0 after the ECO round; LVS pass
+     - 0 after the ECO round; deck DRC 0, LVS pass; SIGNOFF FAIL, 21 pass
      - 61%, 487 input and 341 output buffers
    * - `r10 <r10-edge-bound.rst>`_
      - 24f92b2

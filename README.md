@@ -16,7 +16,8 @@ grey.*
 
 **Status: not signed off.** The last `make signoff` that ran to its end is r11 (flow of commit
 0575d1d, its ECO round and sign-off run at f853ca3 with the same flow files, folder `build/r11`,
-record runs/r11-signoff.rst). It gave SIGNOFF FAIL: setup misses by 0.406 ns in func at the slow
+record runs/r11-signoff.rst, figures in runs/signoff.csv). It gave SIGNOFF FAIL with 21 checks
+passing: setup misses by 0.406 ns in func at the slow
 corner on 39 endpoints, SRAM read data pins carry up to 195 fF against the macro's 64 fF, three
 register clock pins read 156 ps against 150 ps, and one net breaks the antenna ratio at 204. Hold
 is met in every mode and corner, and parasitics, power (125 mW) and drop (0.36%) pass. The
@@ -49,7 +50,7 @@ run's commit.
 | Slew, capacitance and fanout | 4 SRAM write data pins over 0.60 ns, 52 SRAM read data pins over 64 fF, one trunk buffer at fanout 9 | r11 |
 | Starting utilization 53%, 1.5:1 outline | 53.2% at r13's floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 floorplan |
 | Cells, at most 60,000 (planned about 30,000) | 43,214 synthesized with the RTL fix (42,935 in r11) | r13 synthesis |
-| Routing, DRC and LVS clean | routing check and LVS pass | r11 |
+| Routing, DRC and LVS clean | routing check, deck DRC and LVS pass | r11 |
 | Antenna rules | one net at a ratio of 204 (limit 200) | r11 |
 | Static IR drop at most 3% per rail | 0.36% VDD, 0.34% VSS at 125 mW | r11 |
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); final netlist fails on duty-cycle distortion of the root mux path (3.479 ns) | runs/modeswitch.rst |
