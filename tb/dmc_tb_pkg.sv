@@ -1,5 +1,8 @@
-// Testbench types, failure reporting and the shared memory images
+// Testbench types, request classification and the expected memory image
 package dmc_tb_pkg;
+
+  import dmc_memory_pkg::*;
+  export dmc_memory_pkg::*;
 
   // request kinds after classification at the port
   localparam logic [1:0] REQUEST_DRAM   = 2'd0;
@@ -46,21 +49,6 @@ package dmc_tb_pkg;
     logic [15:0][7:0]  wstrb;
   } request_t;
 
-  // memory timing as the controller is configured, in memory clocks
-  typedef struct packed {
-    int rcd;
-    int rp;
-    int ras;
-    int rc;
-    int rrd;
-    int wr;
-    int rfc;
-    int mrd;
-    int cl;
-  } timing_t;
-
-  localparam timing_t TIMING_DEFAULT = '{rcd: 2, rp: 2, ras: 5, rc: 7, rrd: 2, wr: 2, rfc: 7, mrd: 2, cl: 3};
-
   function automatic int request_bytes(logic [1:0] size);
     return 16 << size;
   endfunction
@@ -80,33 +68,41 @@ package dmc_tb_pkg;
     return REQUEST_DRAM;
   endfunction
 
-  // Failure reporting
-  bit          stop_on_error = 1;
-  int          error_count = 0;
-  string       last_rule = "";
-  int          rule_counts [string];
+  // The models' rule counts and DRAM image, read with the methods of associative arrays
+  class rule_record;
+    function void delete();
+      forget_rules();
+    endfunction
 
-  // $finish ends the run only at the end of the time step, so the verdict line checks this flag
-  bit          failed = 1'b0;
+    function bit exists(string rule);
+      return rule_count(rule) != 0;
+    endfunction
+  endclass
 
-  function automatic void fail(string message);
-    $display("[%0t] BENCH FAIL: %s", $time, message);
-    failed = 1'b1;
-    $finish;
-  endfunction
+  class word_record;
+    function int size();
+      return words_written;
+    endfunction
 
-  function automatic void report_error(string rule, string message);
-    error_count++;
-    last_rule = rule;
-    if (rule_counts.exists(rule))
-      rule_counts[rule]++;
-    else
-      rule_counts[rule] = 1;
-    if (stop_on_error)
-      fail({rule, ": ", message});
-    else
-      $display("[%0t] model check %s: %s", $time, rule, message);
-  endfunction
+    function bit first(output int unsigned key);
+      longint found = next_written_word(-1);
+      if (found < 0)
+        return 1'b0;
+      key = found;
+      return 1'b1;
+    endfunction
+
+    function bit next(inout int unsigned key);
+      longint found = next_written_word(key);
+      if (found < 0)
+        return 1'b0;
+      key = found;
+      return 1'b1;
+    endfunction
+  endclass
+
+  rule_record rule_counts = new;
+  word_record dram_words = new;
 
   // Watchdog of the step in progress
   string           waiting_for = "the start of the run";
@@ -120,33 +116,6 @@ package dmc_tb_pkg;
   function automatic void done_waiting();
     waiting_for = "nothing in particular";
     deadline_ns = '1;
-  endfunction
-
-  // DRAM contents, one 32-bit word per address bit [25:2]. A word never written reads as
-  // initial_word, so the testbench and the reference model agree without storing anything.
-  logic [31:0] dram_words [int unsigned];
-
-  function automatic logic [31:0] initial_word(int unsigned word_index);
-    logic [31:0] value = word_index * 32'h9E37_79B1 + 32'h5A5A_5A5A;
-    return value;
-  endfunction
-
-  function automatic logic [31:0] dram_read_word(int unsigned word_index);
-    if (dram_words.exists(word_index))
-      return dram_words[word_index];
-    return initial_word(word_index);
-  endfunction
-
-  // Time of the last write word that reached the DRAM
-  realtime dram_write_ns = 0;
-
-  function automatic void dram_write_word(int unsigned word_index, logic [31:0] data, logic [3:0] mask);
-    logic [31:0] word = dram_read_word(word_index);
-    for (int lane = 0; lane < 4; lane++)
-      if (!mask[lane])
-        word[8*lane +: 8] = data[8*lane +: 8];
-    dram_words[word_index] = word;
-    dram_write_ns = $realtime;
   endfunction
 
   function automatic logic [7:0] dram_read_byte(int unsigned address);

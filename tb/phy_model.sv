@@ -22,7 +22,7 @@ module phy_model #(
   output logic [31:0] phy_rdata,
   output logic        phy_rvalid
 );
-  import dmc_tb_pkg::*;
+  import dmc_memory_pkg::*;
 
   localparam int QUIET_CLOCKS = 28;
   localparam logic [3:0] NOP = 4'b0111;

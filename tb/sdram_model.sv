@@ -1,3 +1,145 @@
+// Memory timing, failure reporting and the DRAM image, in a form that Icarus also compiles
+package dmc_memory_pkg;
+
+  // memory timing as the controller is configured, in memory clocks
+  typedef struct packed {
+    int rcd;
+    int rp;
+    int ras;
+    int rc;
+    int rrd;
+    int wr;
+    int rfc;
+    int mrd;
+    int cl;
+  } timing_t;
+
+  // rcd, rp, ras, rc, rrd, wr, rfc, mrd, cl
+  localparam timing_t TIMING_DEFAULT = '{2, 2, 5, 7, 2, 2, 7, 2, 3};
+
+  // Failure reporting
+  bit    stop_on_error = 1;
+  int    error_count = 0;
+  string last_rule = "";
+
+  // rules that fired, and how often
+  string fired_rules [$];
+  int    fired_counts [$];
+
+  // $finish ends the run only at the end of the time step, so the verdict line checks this flag
+  bit    failed = 1'b0;
+
+  function automatic void fail(string message);
+    $display("[%0t] BENCH FAIL: %s", $time, message);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic int rule_count(string rule);
+    foreach (fired_rules[index])
+      if (fired_rules[index] == rule)
+        return fired_counts[index];
+    return 0;
+  endfunction
+
+  function automatic void forget_rules();
+    fired_rules.delete();
+    fired_counts.delete();
+  endfunction
+
+  function automatic void count_rule(string rule);
+    foreach (fired_rules[index])
+      if (fired_rules[index] == rule) begin
+        fired_counts[index]++;
+        return;
+      end
+    fired_rules.push_back(rule);
+    fired_counts.push_back(1);
+  endfunction
+
+  function automatic void report_error(string rule, string message);
+    error_count++;
+    last_rule = rule;
+    count_rule(rule);
+    if (stop_on_error)
+      fail({rule, ": ", message});
+    else
+      $display("[%0t] model check %s: %s", $time, rule, message);
+  endfunction
+
+  // DRAM contents, one 32-bit word per address bit [25:2]. A word never written reads as
+  // initial_word, so the testbench and the reference model agree without storing anything.
+  // Written words are kept in pages of 256, placed in image_words in the order of their first
+  // write, and page_place holds each page's place plus one.
+  localparam int PAGE_WORDS = 256;
+
+  int unsigned page_place [65536];
+  logic [31:0] image_words [];
+  bit          image_written [];
+  int unsigned image_pages = 0;
+  int unsigned words_written = 0;
+
+  function automatic logic [31:0] initial_word(int unsigned word_index);
+    logic [31:0] value = word_index * 32'h9E37_79B1 + 32'h5A5A_5A5A;
+    return value;
+  endfunction
+
+  // Place of a word in image_words, or -1 while its page holds no write
+  function automatic longint word_place(int unsigned word_index);
+    if (word_index >= 1 << 24)
+      fail($sformatf("DRAM word index 0x%h beyond the 64 MB of the part", word_index));
+    if (page_place[word_index / PAGE_WORDS] == 0)
+      return -1;
+    return longint'(page_place[word_index / PAGE_WORDS] - 1) * PAGE_WORDS + word_index % PAGE_WORDS;
+  endfunction
+
+  function automatic logic [31:0] dram_read_word(int unsigned word_index);
+    longint place = word_place(word_index);
+    if (place >= 0 && image_written[place])
+      return image_words[place];
+    return initial_word(word_index);
+  endfunction
+
+  // Time of the last write word that reached the DRAM. The model sets it, since Icarus takes no
+  // time from inside a package function.
+  realtime dram_write_ns = 0;
+
+  function automatic void dram_write_word(int unsigned word_index, logic [31:0] data, logic [3:0] mask);
+    logic [31:0] word = dram_read_word(word_index);
+    longint place;
+    for (int lane = 0; lane < 4; lane++)
+      if (!mask[lane])
+        word[8*lane +: 8] = data[8*lane +: 8];
+
+    // new page, with room doubled when the image is full
+    if (page_place[word_index / PAGE_WORDS] == 0) begin
+      if (image_pages * PAGE_WORDS == image_words.size()) begin
+        image_words = new[image_words.size() * 2 + PAGE_WORDS](image_words);
+        image_written = new[image_written.size() * 2 + PAGE_WORDS](image_written);
+      end
+      image_pages++;
+      page_place[word_index / PAGE_WORDS] = image_pages;
+    end
+
+    place = word_place(word_index);
+    if (!image_written[place])
+      words_written++;
+    image_words[place] = word;
+    image_written[place] = 1'b1;
+  endfunction
+
+  // Lowest written word above the given index, or -1 when there is none
+  function automatic longint next_written_word(longint after);
+    for (longint page = (after + 1) / PAGE_WORDS; page < 65536; page++)
+      if (page_place[page] != 0)
+        for (longint word_index = page * PAGE_WORDS; word_index < (page + 1) * PAGE_WORDS; word_index++)
+          if (word_index > after && image_written[word_place(word_index)])
+            return word_index;
+    return -1;
+  endfunction
+
+endpackage
+
 // SDR SDRAM, four banks of 8192 rows by 512 columns of 32 bits, BL8, with datasheet timing checks.
 // Commands are taken at the rising edge. Times are checked in ns against a PC100-class part, bus
 // and burst rules in clocks, and the controller's own configured timing in clocks as a second set.
@@ -17,7 +159,7 @@ module sdram_model #(
   output logic [31:0] dq_out,
   output logic        dq_out_valid
 );
-  import dmc_tb_pkg::*;
+  import dmc_memory_pkg::*;
 
   // datasheet values
   localparam real T_RCD = 20.0;
@@ -106,7 +248,11 @@ module sdram_model #(
   int          contract_debt = 0;
   bit          contract_reported = 1'b0;
 
-  logic [31:0] read_words [longint];
+  // Read words wait in a ring for the clock that drives them, at most CL + 7 clocks ahead. Each
+  // slot also holds that clock, so a word that is left over, as from a RD before the MRS, is
+  // never driven later.
+  logic [31:0] read_words [64];
+  longint      read_due [64];
   logic [3:0]  history [64];
 
   // Counters for the testbench
@@ -154,9 +300,10 @@ module sdram_model #(
     refresh_debt_peak = 0;
     debt_reported = 1'b0;
     restart_contract_refresh(7500.0, 8);
-    read_words.delete();
-    for (int clock = 0; clock < 64; clock++)
+    for (int clock = 0; clock < 64; clock++) begin
+      read_due[clock] = -1;
       history[clock] = CMD_NOP;
+    end
   endtask
 
   function automatic bit initialized();
@@ -280,6 +427,11 @@ module sdram_model #(
     pre_cycle[bank] = now_cycle;
   endfunction
 
+  // RD, WR and PRE, which may hold back a PRE or an ACT
+  function automatic logic access_or_precharge(logic [3:0] code);
+    return code == CMD_RD || code == CMD_WR || code == CMD_PRE;
+  endfunction
+
   // A burst is precharged at the first clock that its timing allows, unless each clock from then
   // on went to a command that ranks above PRE or to an older PRE
   function automatic void check_precharge_time(int bank, longint now_cycle);
@@ -291,7 +443,7 @@ module sdram_model #(
     if (bank_written[bank] && write_end_cycle[bank] + contract.wr > earliest)
       earliest = write_end_cycle[bank] + contract.wr;
     for (longint clock = earliest; clock < now_cycle; clock++)
-      if (now_cycle - clock > 63 || !(history[clock % 64] inside {CMD_RD, CMD_WR, CMD_PRE})) begin
+      if (now_cycle - clock > 63 || !access_or_precharge(history[clock % 64])) begin
         report_error("late precharge", $sformatf("PRE of bank %0d %0d clocks after the first legal clock, which went unused",
                                                  bank, now_cycle - earliest));
         break;
@@ -318,7 +470,7 @@ module sdram_model #(
     earliest = later(earliest, last_ref_cycle + contract.rfc);
     earliest = later(earliest, mrs_cycle + contract.mrd);
     for (longint clock = earliest; clock < now_cycle; clock++)
-      if (now_cycle - clock > 63 || !(history[clock % 64] inside {CMD_RD, CMD_WR, CMD_PRE})) begin
+      if (now_cycle - clock > 63 || !access_or_precharge(history[clock % 64])) begin
         report_error("late activate", $sformatf("ACT of queued bank %0d %0d clocks after the first legal clock, which went unused",
                                                 bank, now_cycle - earliest));
         break;
@@ -397,8 +549,10 @@ module sdram_model #(
     bus_read = is_read;
 
     if (is_read) begin
-      for (int beat = 0; beat < BURST; beat++)
-        read_words[now_cycle + cas_latency + beat] = dram_read_word({bank_row[bank], column[8:3], 2'(bank), 3'(beat)});
+      for (int beat = 0; beat < BURST; beat++) begin
+        read_words[(now_cycle + cas_latency + beat) % 64] = dram_read_word({bank_row[bank], column[8:3], 2'(bank), 3'(beat)});
+        read_due[(now_cycle + cas_latency + beat) % 64] = now_cycle + cas_latency + beat;
+      end
       read_cycle[bank] = now_cycle;
       bus_cas_latency = cas_latency;
       read_count++;
@@ -461,9 +615,10 @@ module sdram_model #(
         report_error("write data", "phy_wvalid high outside a write burst");
       return;
     end
-    if (dq_driven)
+    if (dq_driven) begin
       dram_write_word({write_row, write_column[8:3], 2'(write_bank), 3'(beat)}, dq_in, dqm);
-    else if (dqm != 4'hF)
+      dram_write_ns = now;
+    end else if (dqm != 4'hF)
       report_error("write data", $sformatf("beat %0d of a write burst has unmasked lanes (mask %b) but phy_wvalid low", beat, dqm));
     if (beat == BURST - 1) begin
       write_active = 1'b0;
@@ -482,10 +637,10 @@ module sdram_model #(
     now_cycle = cycle;
     code = command[3] ? CMD_NOP : command;
 
-    if (read_words.exists(now_cycle)) begin
-      dq_out <= read_words[now_cycle];
+    if (read_due[now_cycle % 64] == now_cycle) begin
+      dq_out <= read_words[now_cycle % 64];
       dq_out_valid <= 1'b1;
-      read_words.delete(now_cycle);
+      read_due[now_cycle % 64] = -1;
     end else begin
       dq_out_valid <= 1'b0;
     end

@@ -84,7 +84,8 @@ clock-mux-test: $(CLOCK_MUX_BUILD)/clock_mux.vvp $(CLOCK_MUX_BUILD)/no_latch.vvp
 MODESWITCH_BUILD := $(TESTS_BUILD)/modeswitch
 MODESWITCH_DIR := $(TESTS_ROOT)/tests/modeswitch
 MODESWITCH_TB := $(TESTS_ROOT)/tb/chip_clock_mux.sv $(addprefix $(MODESWITCH_DIR)/,modeswitch_pkg.sv \
-	root_monitor.sv sdram_model.sv port_master.sv modeswitch_tb.sv)
+	root_monitor.sv) $(TESTS_ROOT)/tb/sdram_model.sv $(TESTS_ROOT)/tb/phy_model.sv \
+	$(addprefix $(MODESWITCH_DIR)/,port_master.sv modeswitch_tb.sv)
 MODESWITCH_SEEDS ?= 1
 MODESWITCH_FAULTS := early_interconnect:LOCK early_phy:LOCK withdrawn_beat:HOLD dropped_request:ORDER
 

@@ -17,6 +17,10 @@
 module modeswitch_tb;
 
   import modeswitch_pkg::*;
+  import dmc_memory_pkg::stop_on_error;
+  import dmc_memory_pkg::error_count;
+  import dmc_memory_pkg::last_rule;
+  import dmc_memory_pkg::dram_write_word;
 
   localparam realtime CORE_HALF = 3.571;
   localparam realtime MEM_HALF = 5.0;
@@ -210,23 +214,54 @@ module modeswitch_tb;
   logic        phy_rvalid;
   logic        checking = 1'b0;
 
-  sdram_model dram (
-    .clk        (clk_phy),
-    .rst_mem_n  (rst_mem_n),
-    .enable     (checking),
-    .phy_cke    (phy_cke),
-    .phy_cs_n   (phy_cs_n),
-    .phy_ras_n  (phy_ras_n),
-    .phy_cas_n  (phy_cas_n),
-    .phy_we_n   (phy_we_n),
-    .phy_ba     (phy_ba),
-    .phy_addr   (phy_addr),
-    .phy_wdata  (phy_wdata),
-    .phy_wmask  (phy_wmask),
-    .phy_wvalid (phy_wvalid),
-    .phy_rdata  (phy_rdata),
-    .phy_rvalid (phy_rvalid)
+  phy_model phy (
+    .clk             (clk_phy),
+    .rst_mem_n       (rst_mem_n),
+    .safe_active_mem (safe_active_mem),
+    .phy_cke         (phy_cke),
+    .phy_cs_n        (phy_cs_n),
+    .phy_ras_n       (phy_ras_n),
+    .phy_cas_n       (phy_cas_n),
+    .phy_we_n        (phy_we_n),
+    .phy_ba          (phy_ba),
+    .phy_addr        (phy_addr),
+    .phy_wdata       (phy_wdata),
+    .phy_wmask       (phy_wmask),
+    .phy_wvalid      (phy_wvalid),
+    .phy_rdata       (phy_rdata),
+    .phy_rvalid      (phy_rvalid)
   );
+
+  // A failed model check is counted as an error of the test, and the run goes on
+  initial stop_on_error = 1'b0;
+
+  // The masters take a byte that no write has reached to hold fresh_byte's pattern, so their
+  // regions of the DRAM image are loaded with it
+  initial begin
+    logic [31:0] address;
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 2048; index++) begin
+        address = 32'd0;
+        address[25:24] = port;
+        address[14:13] = index[10:9];
+        address[10:7] = index[8:5];
+        address[6:2] = index[4:0];
+        dram_write_word(address[25:2], {fresh_byte(address + 3), fresh_byte(address + 2),
+                        fresh_byte(address + 1), fresh_byte(address)}, 4'h0);
+      end
+    end
+  end
+
+  // Unknown values at the PHY, which the bench model, written for two-state Verilator, does not
+  // look for. Icarus misjudges $isunknown of a concatenation, so the pins are gathered first.
+  always @(negedge clk_phy) begin
+    logic [5:0] pins;
+    pins = {phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n, phy_wvalid};
+    if (checking && $isunknown(pins)) begin
+      fail("DRAM", $sformatf("unknown value at the PHY: cke %b command %b wvalid %b", phy_cke,
+                             {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n}, phy_wvalid));
+    end
+  end
 
   // Design under test
   dmc_top dut (
@@ -406,7 +441,7 @@ module modeswitch_tb;
   always @(negedge clk_phy) begin
     #0.001;
     if (checking && phy_rise != mem_monitor.source_rise) begin
-      if (dram.sampled_command !== 4'b0111 || dram.sampled_wvalid !== 1'b0) begin
+      if (phy.command_q !== 4'b0111 || phy.wvalid_q !== 1'b0) begin
         fail("LOCK", "PHY took a command or write word on an edge the memory root did not share");
       end
       if (phy_rvalid !== 1'b0) begin
@@ -564,16 +599,17 @@ module modeswitch_tb;
 
 `ifdef NETLIST
     // The netlist simulates about 0.01 us a second, so a short run loads the power-up counter
-    // with 32 once the memory root runs from clk_mem_src, and the DRAM model waits as long.
+    // with 32 once the memory root runs from clk_mem_src, and the DRAM model's power-up wait is
+    // taken as over.
     if (short_init) begin
-      dram.init_wait = 0.0;
       wait (mem_monitor.source == 1);
       #100;
+      phy.u_sdram.powerup_start_ns = -1.0e9;
       load_init_count(14'd32, 100.0);
       $display("INFO %0.3f ns: power-up counter loaded with 32", $realtime);
     end
 `endif
-    wait (dram.initialized);
+    while (!phy.u_sdram.initialized()) @(posedge clk_phy);
     #(gap > 0 ? random_range(gap, 2 * gap) : random_range(3000, 6000));
     if (fault_withdrawn_beat) withdraw_beat();
     if (fault_dropped_request) drop_read_request();
@@ -646,13 +682,17 @@ module modeswitch_tb;
   endtask
 
   task automatic finish();
+    if (error_count != 0) begin
+      fail("DRAM", $sformatf("%0d SDRAM or PHY model checks failed, the last on %0s", error_count, last_rule));
+    end
     for (int port = 0; port < 4; port++) begin
       $display("INFO port %0d: %0d requests accepted, %0d answered", port, accepted[port], completed[port]);
       if (accepted[port] != completed[port] || !sweep_done[port]) begin
         fail("LOST", $sformatf("port %0d has %0d requests unanswered", port, accepted[port] - completed[port]));
       end
     end
-    $display("INFO DRAM: %0d reads, %0d writes, %0d refreshes", dram.reads, dram.writes, dram.total_refreshes);
+    $display("INFO DRAM: %0d reads, %0d writes, %0d refreshes", phy.u_sdram.read_count, phy.u_sdram.write_count,
+             phy.u_sdram.refresh_count);
     $display("INFO unlocked root edges: %0d core, %0d memory; response beats held at a select: %0d",
              core_unlocked_edges, mem_unlocked_edges, held_beats);
     print_pulses();
