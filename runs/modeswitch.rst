@@ -128,56 +128,173 @@ Each check was seen to fail once (``make modeswitch-self-test``, seed 2, two swi
 Final netlist of r09
 --------------------
 
-The netlist ``build/r09/final/dmc_top.v`` was run at both corners with
-``MODESWITCH_SDF_CELLS=clock`` (delays on the clock tree, root muxes, registers, gate latches and
-SRAMs, none on the data path) and ``+short_init +gap_ns=300``. Neither run passes. Both were
-stopped after the failures below, before their end, so the per-switch table was not printed. What
-the logs show:
+The netlist ``build/r09/final/dmc_top.v`` was run with seed 1 and ``+short_init +gap_ns=300``,
+once with only the clock cells annotated (``MODESWITCH_SDF_CELLS=clock``: clock tree, root muxes,
+registers, gate latches and SRAMs) and once with every cell annotated, at both corners. No run
+passes. With the root monitor as it stands, no run shows a ``WHOLE`` or ``LOCK`` failure.
 
-.. list-table:: r09 final netlist, steady root pulses from an ideal 50% source (ns)
+.. list-table:: r09 final netlist, seed 1
    :header-rows: 1
 
-   * - Corner
-     - Core low pulse
-     - Memory low pulse
-     - Source to root mux, ``clk_safe``
-   * - slow
+   * - Cells
+     - Corner
+     - Switches
+     - Requests
+     - Failures other than ``PULSE``
+   * - clock
+     - slow
+     - all eight before 10.4 us
+     - stopped
+     - unknown PHY command at 10.43 us, then ``TRAFFIC``, ``SWITCH``, ``HELD``, ``LOCK``
+   * - clock
+     - fast
+     - four memory, no core before 10.5 us
+     - stopped
+     - port 1 read data with unknown bits at 10.55 us, then the same
+   * - every
+     - slow
+     - all eight
+     - 141 accepted, 141 answered
+     - ``ORDER`` at 7.897 us, ``DRAM`` (ACT to bank 3 within tRP) at 32.78 us
+   * - every
+     - fast
+     - all eight
+     - 142 accepted, 142 answered
+     - ``ORDER`` at 7.925 us, ``DRAM`` (ACT to bank 1 within tRP) at 32.78 us
+
+Root pulses
+~~~~~~~~~~~
+
+Every fast-source pulse at both roots fails ``PULSE`` in every run, also in steady state, because
+the root mux path falls later than it rises, so each low pulse of the fast source loses the
+difference. The AND gate of the clock gate rises later than it falls, and the OR and the mux fall
+later by more. The delays below are those of the SDF (port wire, then each cell with the wire it
+drives). The simulated widths differ by up to 10 ps, the precision of the kit's cell models.
+
+.. list-table:: Root mux path from the fast source pin, rise / fall (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Core, slow
+     - Memory, slow
+     - Core, fast
+     - Memory, fast
+   * - Pin to clock gate
+     - 0.064 / 0.056
+     - 0.089 / 0.078
+     - 0.030 / 0.026
+     - 0.042 / 0.036
+   * - AND (``sg13g2_and2_2``)
+     - 0.175 / 0.143
+     - 0.188 / 0.156
+     - 0.071 / 0.058
+     - 0.077 / 0.063
+   * - OR (``sg13g2_or2_2``)
+     - 0.122 / 0.197
+     - 0.123 / 0.197
+     - 0.051 / 0.082
+     - 0.051 / 0.082
+   * - Mux (``sg13g2_mux2_2``)
+     - 0.345 / 0.401
+     - 0.296 / 0.356
+     - 0.140 / 0.160
+     - 0.124 / 0.146
+   * - Path, fall minus rise
+     - +0.090
+     - +0.091
+     - +0.034
+     - +0.034
+   * - Low pulse from the SDF
+     - 3.481
+     - 4.909
+     - 3.537
+     - 4.966
+   * - Low pulse simulated
      - 3.479
      - 4.901
-     - 0.87
-   * - fast
      - 3.535
      - 4.976
-     - 0.37
+   * - High pulse simulated
+     - 3.663
+     - 5.099
+     - 3.607
+     - 5.024
 
-* Every fast-source pulse at both roots fails ``PULSE``, because the root mux path (pin, gate
-  AND, OR, mux) rises later than it falls. The core root's low pulse is 92 ps short of 3.571 ns at
-  the slow corner. This is duty-cycle distortion of the cells, not a switching pulse, but the
-  check as the requirement states it fails on it. Whether the limit is meant to allow for the
-  cells' distortion needs a decision.
-* The switches ran. Core status followed its select in 70 to 100 ns and memory status in 260 to
-  850 ns, and both roots moved between their sources.
-* About 0.4 to 0.8 us after the second memory switch back to ``clk_mem_src`` the memory side went
-  unknown: the DRAM model saw an unknown command at the slow corner (10.43 us) and port 1 got read
-  data with unknown bits at the fast corner (10.55 us), after which both runs failed ``TRAFFIC``,
-  ``SWITCH``, ``HELD``, ``LOCK`` and ``REFRESH``. The cause is not known. The data path had no
-  delays against a clock tree with them, so a hold race in the simulation is the first suspect,
-  and a run with every cell annotated is needed to tell it from a fault of the netlist.
-* One ``WHOLE`` and one ``LOCK`` failure in each run came from the monitor, which took a fast
-  edge for a ``clk_safe`` edge 0.3 ns away. The monitor now keeps separate rising and falling lags
-  per source. A second pair of runs with it (``NETLIST_RUN=r09-rerun``, same settings) no longer
-  shows them, and reaches the same unknown command at 10.43 us (slow) and the same unknown read
-  data at 10.55 us (fast), so that event repeats exactly. Its fast run still took two ``clk_safe``
-  pulses for fast ones at 0.35 us, before any lag was known. The monitor now takes ``clk_safe`` in
-  that case, which the RTL run and self-test pass, but which has not been run on the netlist.
+The ``clk_safe`` pulses lose about 0.1 ns the same way (9.902 to 10.098 ns at the slow corner),
+far inside the limit. No pulse during a switch is narrower than the steady pulses of the same source. The
+per-switch table of the slow run with every cell annotated gives 3.663 / 3.479 ns (core) and
+5.099 / 4.901 ns (memory) for every switch, the steady figures, and the edge log of the
+clock-cell runs shows every root pulse as a whole pulse of one source, with only longer low pulses
+(13.9 to 56.8 ns) where a root hands over. The check's limit equals the nominal source pulse, so
+any cell path whose fall is slower than its rise fails it. The test keeps the limit as the
+specification gives it, so a decision is needed on whether that limit is meant to allow for the
+cells' duty-cycle distortion.
+
+Unknown memory side with clock cells only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unknown command and read data of the clock-cell runs are hold races of the simulation, not
+faults of the netlist. We dumped every net of the flat netlist from 0 to 10.45 us (slow) and
+10.58 us (fast) and walked the first unknown value back. In both corners the first register with
+a reset to turn unknown is ``u_rbuf.fill_bin[18]`` (bit 0 of port 3's fill pointer), at 3.176 us
+(slow) and 3.165 us (fast), 0.2 us before the first memory switch and 7 us before the failure.
+
+.. code-block:: text
+
+   slow     3175.609  u_rbuf.write_port[1]/CLK rises (clknet_5_28__leaf_clk_mem_regs)
+            3175.909  its Q_N turns unknown, it loads tag_port[0][1], an entry never written
+            3175.909  u_rbuf.fill_bin[18]/D turns unknown through six gates that take no time
+            3175.949  u_rbuf.fill_bin[18]/CLK rises (clknet_leaf_21_clk_mem_regs), 0.340 ns later
+   fast     3164.682  launch, 3164.818 D unknown, 3164.882 capture, 0.200 ns later
+
+The capturing register's clock arrives later than the launching register's clock-to-output delay,
+so with no delay on the data path it takes the value of the next cycle. In the SDF the six gates
+(``_54674_``, ``wire3926``, ``_54700_``, ``fanout2819``, ``_54723_``, ``_54724_``) add at least
+1.55 ns at the slow corner, and sign-off of r09 reports a hold slack of +0.240 ns at this pin
+(fast corner, its worst path). The unknown is harmless on its own:
+``write_port`` copies the head tag every clock and is used only with ``write_last``, whose gate
+blocks it. Only the race pairs the new ``write_port`` with the old ``write_last``. From port 3's
+fill pointer the unknown crossed into the core side, and by 9.95 us the arbiter, the credit
+counters and the command generator of the slow run were unknown. It reached the command FIFO at
+10.39 us and the PHY command at 10.43 us, after the fourth switch only by chance of timing.
+
+With every cell annotated the fourth memory switch passes cleanly at both corners: no unknown
+reaches the PHY or the command FIFO, every request is answered, and the switches take the same
+time as in the clock-cell runs. So the event reported first is an artifact of the partial
+annotation, not a glitch or race of the block at the switch.
+
+Every cell annotated
+~~~~~~~~~~~~~~~~~~~~
+
+Two failures remain, and each appears at the same point at both corners, so neither is one of
+r09's setup misses at the slow corner (sign-off: -1.307 ns in ``func``, 102 endpoints on
+``cf_entry``, ``rb_rdata`` and the ports' mask registers).
+
+* ``ORDER``, port 3, read of 0x030020c0, beat 0 entirely unknown (7.897 us slow, 7.925 us fast).
+  The beat comes from port 3's output skid buffer. At 7.518 us (slow), with the core still on
+  ``clk_safe`` after the select back to ``clk_core_src`` (6.805 us, beat held on port 3),
+  ``spare_stored`` is set and ``spare_response`` takes the pushed beat, whose data is unknown. The
+  beat's data was read from ``rb2`` at 7.459 us, and the registered SRAM read data of ports 2 and
+  3 (``rb_rdata[128]`` to ``[191]``) shows no known value in the whole dump from 2.5 us, although
+  ``rb2`` and ``rb3`` were written eight times between 7.30 and 7.37 us. So the read took a row of
+  ``rb2`` that the memory side had not written, while the memory root was on its way to
+  ``clk_safe`` (select 7.385 us, status 7.705 us). Whether that is a fault of the fill pointer
+  crossing in the block, or a difference between the netlist run and the RTL, is not resolved.
+  The RTL passes seeds 1 to 4 with ``+gap_ns=300``, but without ``+short_init`` its timing differs.
+* ``DRAM``, ACT within tRP at 32.78 us (bank 3 slow, bank 1 fast), after all switches, while the
+  masters drain. The dump did not reach it and it has not been traced.
+
+Self-test and earlier runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make modeswitch-netlist-self-test`` (root muxes without their interlock, slow corner, clock
 cells) shows a core low pulse of 1.933 ns and a merged memory pulse of 12.4 ns (``PULSE``,
 ``WHOLE``) at the first move from ``clk_safe`` to the fast sources, 1 us into the run, so the
 checks also fail on a bad netlist. That run was stopped there.
 
-No netlist run with every cell annotated has finished: the annotation alone takes about 40
-minutes.
+The first clock-cell runs also showed one ``WHOLE`` and one ``LOCK`` failure each, where the
+monitor took a fast edge for a ``clk_safe`` edge 0.3 ns away. The monitor keeps separate rising and
+falling lags per source since, and none of the four runs above shows either check.
 
 How the netlist is simulated
 ----------------------------

@@ -17,15 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
-   * - r13 (running at landing)
-     - 2fda28e
-     - ``make signoff`` from a clean checkout
+   * - `r13 <r13-release-candidate.rst>`_
+     - flow 2fda28e, views and sign-off 9460e2c
+     - ECO round; ``make signoff`` running at this commit
+     - -0.609 extracted before the ECO round, -0.410 after it (own extraction); -0.413 on the fresh global route
      -
-     -
-     -
-     -
-     -
-     -
+     - +0.109 after the ECO round (-0.094 before)
+     - wire overflow 488 at global route
+     - 31 after detailed routing and its antenna round (145 diodes), 0 after the ECO round
+     - 62%, 43,214 cells synthesized
    * - r12 (no record; stopped in detailed routing for r13)
      - 3664beb
      - fresh global route; fitted wire values, SRAM output buffers

@@ -8,9 +8,9 @@ an outside PHY. Write and read data wait in eight two-port 256x32 SRAMs. Both cl
 a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three modes: full rate
 (`func`), safe (`safe`) and scan shift (`shift`).
 
-![Routed design, run r09](runs/r09-routed.png)
+![Routed design, run r13](runs/r13-routed.png)
 
-*Cells of the routed database of r09 after the ECO round, by unit: ports 0 to 3 red, orange, green
+*Cells of the routed database of r13 after the ECO round, by unit: ports 0 to 3 red, orange, green
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
