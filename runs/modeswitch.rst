@@ -130,8 +130,12 @@ Final netlist of r09
 
 The netlist ``build/r09/final/dmc_top.v`` was run with seed 1 and ``+short_init +gap_ns=300``,
 once with only the clock cells annotated (``MODESWITCH_SDF_CELLS=clock``: clock tree, root muxes,
-registers, gate latches and SRAMs) and once with every cell annotated, at both corners. No run
-passes. With the root monitor as it stands, no run shows a ``WHOLE`` or ``LOCK`` failure.
+registers, gate latches and SRAMs) and once with every cell annotated, at both corners. The slow
+run with every cell is ``make modeswitch-netlist NETLIST=build/r09/final/dmc_top.v
+MODESWITCH_CORNERS=slow``. The fast one, and the clock-cell runs that dumped every net of the flat
+netlist for the traces below, were built by hand from the same netlist copy, SDF and testbench
+(commit 3cdc6c3), since the testbench's DRAM model was being replaced at the time. No run passes.
+With the root monitor as it stands, no run shows a ``WHOLE`` or ``LOCK`` failure.
 
 .. list-table:: r09 final netlist, seed 1
    :header-rows: 1
@@ -271,16 +275,18 @@ r09's setup misses at the slow corner (sign-off: -1.307 ns in ``func``, 102 endp
 ``cf_entry``, ``rb_rdata`` and the ports' mask registers).
 
 * ``ORDER``, port 3, read of 0x030020c0, beat 0 entirely unknown (7.897 us slow, 7.925 us fast).
-  The beat comes from port 3's output skid buffer. At 7.518 us (slow), with the core still on
-  ``clk_safe`` after the select back to ``clk_core_src`` (6.805 us, beat held on port 3),
-  ``spare_stored`` is set and ``spare_response`` takes the pushed beat, whose data is unknown. The
-  beat's data was read from ``rb2`` at 7.459 us, and the registered SRAM read data of ports 2 and
-  3 (``rb_rdata[128]`` to ``[191]``) shows no known value in the whole dump from 2.5 us, although
-  ``rb2`` and ``rb3`` were written eight times between 7.30 and 7.37 us. So the read took a row of
-  ``rb2`` that the memory side had not written, while the memory root was on its way to
-  ``clk_safe`` (select 7.385 us, status 7.705 us). Whether that is a fault of the fill pointer
-  crossing in the block, or a difference between the netlist run and the RTL, is not resolved.
-  The RTL passes seeds 1 to 4 with ``+gap_ns=300``, but without ``+short_init`` its timing differs.
+  The beat comes from port 3's output skid buffer, which took it at 7.518 us (slow) with the core
+  still on ``clk_safe`` after the select back to ``clk_core_src`` (6.805 us, beat held on port
+  3). Its data is the first read of ``rb2`` in the run (enable at 7.459 us), and the SRAM model
+  returned an unknown word because bit 6 of the read address was unknown at the sampling edge.
+  That bit is port 3's ``active_row[6]`` (``rb_rd_row[27]`` in the netlist), a register without
+  reset that stays unknown from time 0 in every run, while bits 0 to 5 load at the first idle
+  clock (338 ns). Its next-state logic meets its own output twice, and with the port idle it
+  reduces to ``!(Q | !Q)`` besides ``read_free[4] & load``. Four-state simulation cannot resolve
+  ``Q | !Q``, so the unknown is kept, where the chip loads ``read_free[4]``. This is pessimism of
+  the gate-level simulation, not a fault of the block (sign-off's equivalence check passes on
+  r09). A netlist run needs the registers without reset set to a known value at time 0 to get
+  past it.
 * ``DRAM``, ACT within tRP at 32.78 us (bank 3 slow, bank 1 fast), after all switches, while the
   masters drain. The dump did not reach it and it has not been traced.
 
@@ -318,18 +324,27 @@ the build folder.
   The 860 wires of bus port bits are left out, since Icarus places no delay on a bit of a bus port.
 * Icarus stops reading at a ``COND`` with a single ``&`` and at a bit of a bus in an ``IOPATH``.
   Conditional arcs are left out, so the plain arc of the same pins applies, and the SRAM's read
-  arcs become one vector arc with the delay of bit 0. Timing checks are not applied at all.
+  arcs become one vector arc with the delay of bit 0.
+* Timing checks are not applied at all. The copy leaves out the SDF's ``TIMINGCHECK`` entries, and
+  Icarus 13 ignores the models' ``$setuphold`` and ``$width`` and wires their delayed pins straight
+  to the pins. A setup or hold violation therefore never prints a message and shows only as a
+  wrong or unknown value further on.
+* OpenROAD leaves the typical value of the header's voltage and temperature empty, on which
+  Icarus prints an SDF error. The copy puts the minimum in its place.
 * Escaped names (``u_core_clock.root_mux``) are renamed to plain ones, because Icarus reads every
   unescaped dot in an SDF name as a level of hierarchy.
 
-Icarus also looks up every SDF cell by a linear search, so annotating all 56,500 cells takes
-about 40 minutes. ``MODESWITCH_SDF_CELLS=clock`` keeps only the 11,900 cells of the clock tree,
-the root muxes, the registers, the gate latches and the SRAMs, which takes about 8 minutes, and
-leaves the data path without delay. The cell models keep a precision of 10 ps, so netlist pulse
-widths are good to about 10 ps. Icarus simulates about 0.01 us of this netlist a second, so a
-netlist run loads the power-up counter of the scheduler with 32 once the memory root runs from
-``clk_mem_src`` (and the DRAM model skips its 100 us wait), and leaves 0.3 to 0.6 us of traffic
-between switches instead of 6 to 18 us.
+Icarus also looks up every SDF cell by a linear search. With every cell annotated (56,500 cells)
+the slow run of r09 took 43 minutes from SDF to end, most of it annotation.
+``MODESWITCH_SDF_CELLS=clock`` keeps only the 11,900 cells of the clock tree, the root muxes, the
+registers, the gate latches and the SRAMs, which Icarus annotates in about 10 minutes, and leaves
+the data path without delay. Such a run is good for the root pulse checks only: wherever a
+capturing register's clock arrives later than the launching register's clock-to-output delay, the
+zero-delay data path races, as it did in r09 (above). The cell models keep a precision of 10 ps, so
+netlist pulse widths are good to about 10 ps. After the annotation, Icarus simulated 10.5 us of
+the clock-cell netlist in about 3 minutes, yet a netlist run still loads the power-up counter of
+the scheduler with 32 once the memory root runs from ``clk_mem_src`` (and the DRAM model skips its
+100 us wait), and leaves 0.3 to 0.6 us of traffic between switches instead of 6 to 18 us.
 
 The masters drive their outputs 2.9 ns after the interconnect clock and the DRAM model its read
 data 5.0 ns after the PHY clock, the specification's port delays, in the RTL and netlist runs

@@ -128,7 +128,9 @@ NETLIST_DB ?= $(dir $(NETLIST))dmc_top.odb
 NETLIST_SPEF ?= $(dir $(NETLIST))dmc_top.spef
 MODESWITCH_CORNERS ?= slow fast
 # MODESWITCH_SDF_CELLS=clock keeps only the delays of the clock tree, root muxes, registers, latches
-# and SRAMs, which Icarus annotates in minutes instead of most of an hour.
+# and SRAMs, which Icarus annotates in minutes instead of most of an hour. Such a run is good for
+# the root pulse checks only. Its data paths take no time, so a pair of registers whose clock skew
+# exceeds the launching register's clock-to-output delay races, and its traffic checks can fail.
 MODESWITCH_SDF_CELLS ?= all
 MODESWITCH_NETLIST_BUILD := $(TESTS_BUILD)/netlist-$(NETLIST_RUN)$(if $(filter clock,$(MODESWITCH_SDF_CELLS)),-clock)
 MODESWITCH_NETLIST_SEED ?= 1
@@ -137,8 +139,8 @@ NETLIST_SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 # The monitors look for the source edge behind a root edge up to 2 ns back. From either source pin
 # to the root mux is 0.7 to 1.1 ns at the slow corner.
 NETLIST_DEFINES := -DNETLIST -DFAST_DELAY=2.0 -DSAFE_DELAY=2.0
-# About 0.01 us of netlist is simulated a second, so the run shortens the power-up wait and the
-# traffic between switches.
+# After the annotation, 0.05 to 0.1 us of netlist is simulated a second, so the run shortens the
+# power-up wait and the traffic between switches.
 MODESWITCH_NETLIST_ARGS ?= +short_init +gap_ns=300
 
 # $(1) build folder, $(2) corners, $(3) more netlist_copy.py arguments
@@ -165,6 +167,7 @@ modeswitch-netlist: $(foreach corner,$(MODESWITCH_CORNERS),$(MODESWITCH_NETLIST_
 	@echo "netlist $(NETLIST), timing from $(NETLIST_DB) and $(NETLIST_SPEF), cells $(MODESWITCH_SDF_CELLS)"
 	@echo "SDF: the kit's cell and SRAM models take the annotation in Icarus, the scan registers' clock-to-output"
 	@echo "arcs through wrappers, wire delays added to their drivers, timing checks not applied"
+	$(if $(filter clock,$(MODESWITCH_SDF_CELLS)),@echo "cells clock: the data paths take no time and traffic failures may be hold races of the simulation")
 	$(call netlist_build,$(MODESWITCH_NETLIST_BUILD),$(MODESWITCH_CORNERS),)
 	@for corner in $(MODESWITCH_CORNERS); do \
 		stdbuf -oL $(VVP) -n $(MODESWITCH_NETLIST_BUILD)/modeswitch.vvp +seed=$(MODESWITCH_NETLIST_SEED) $(MODESWITCH_NETLIST_ARGS) \

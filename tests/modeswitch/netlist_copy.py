@@ -95,7 +95,11 @@ def copy_sdf(source_path, output_path, clock_only=False):
                     output.write(")" * -skip_depth + "\n")
                     skip_depth = 0
                 continue
-            if stripped.startswith("(INTERCONNECT"):
+            # OpenROAD leaves the typical value of the header's triples empty, on which Icarus
+            # prints an SDF error, so the minimum stands in for it
+            if stripped.startswith(("(VOLTAGE", "(TEMPERATURE")):
+                line = re.sub(r"([-\d.]+)::([-\d.]+)", r"\1:\1:\2", line)
+            elif stripped.startswith("(INTERCONNECT"):
                 ends = stripped.split()[1:3]
                 if any(BUS_BIT.match(end) for end in ends):
                     dropped += 1
