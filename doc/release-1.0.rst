@@ -68,8 +68,10 @@ round on its own extraction until the sign-off report of r13 replaces them.
        channels. The detailed router and the ECO round settle the overflow to no violation.
    * - Mode switch on the final netlist
      - low pulses of 3.479 ns against 3.571 ns (r09's netlist, slow corner)
-     - The root mux path rises later than it falls, on every pulse, switching or not. A run
-       with SDF also went unknown after the second memory switch back (runs/modeswitch.rst).
+     - The root mux path falls 90 ps later than it rises, on every pulse, switching or not. With
+       every cell annotated, one read beat came back unknown from a register without reset
+       (four-state pessimism) and the SDRAM model reported an ACT within tRP in the drain, not
+       yet traced (runs/modeswitch.rst).
    * - A third memory reset with an incomplete write in the newer failed-write count
      - answers a complete write with an error
      - Needs a master that holds a response through two DRAM initializations (specification,

@@ -53,7 +53,7 @@ run's commit.
 | Routing, DRC and LVS clean | routing check, deck DRC and LVS pass | r11 |
 | Antenna rules | one net at a ratio of 204 (limit 200) | r11 |
 | Static IR drop at most 3% per rail | 0.36% VDD, 0.34% VSS at 125 mW | r11 |
-| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); final netlist fails on duty-cycle distortion of the root mux path (3.479 ns) | runs/modeswitch.rst |
+| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r09's final netlist with SDF fails on duty-cycle distortion of the root mux path (low pulses 3.479 ns at the slow corner) and on one unknown read beat and one tRP report | runs/modeswitch.rst |
 | Sign-off in func, safe and shift | SIGNOFF FAIL (see above) | r11 |
 
 ## What is closed and what is open
@@ -82,10 +82,11 @@ Open (each stands in signoff/pending or below):
   and the detailed router and ECO round settle it. Its hot spot is Metal4 at the north mouth of
   the spine (runs/e1-e3-fences.rst).
 - The mode-switch run on the final netlist fails its pulse check on every pulse, switching or not:
-  the root mux path stretches the high phase, so low pulses are 3.479 ns at the slow corner against
-  3.571 ns. The memory side also went unknown after the second switch back in that run, cause not
-  yet found (runs/modeswitch.rst). The test keeps its own SDRAM model, since the bench's does not
-  compile in Icarus.
+  the root mux path falls 90 ps later than it rises at the slow corner, so every low pulse is
+  3.479 ns against 3.571 ns. No pulse during a switch is narrower than the steady ones. With every
+  cell annotated from r09's SDF, all switches complete and every request is answered, but one read
+  beat comes back unknown from a register without reset (four-state pessimism) and the bench's
+  SDRAM model reports an ACT within tRP in the drain, not yet traced (runs/modeswitch.rst).
 - A third memory reset while both failed-write counts are in use still answers a complete write
   with an error (specification, Memory reset alone); it needs a master that holds a response
   through two DRAM initializations.
