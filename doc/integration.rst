@@ -182,9 +182,153 @@ Inputs are assumed to be driven by ``sg13g2_buf_4``. Output loads are 20 fF on `
 10 fF elsewhere. The resets, selects and status outputs are asynchronous. They are constrained by
 a maximum delay with their hold checks cut.
 
+Clock insertion
+===============
+
 Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
 ``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
-and PHY clocks against ours.
+and PHY clocks against ours. The table gives what run r13 measured on its routed, extracted
+layout (``make clock-report``, ``dmc_top_clock.rpt`` among the views). "Through the mux" is the
+delay from the pin to the root mux output, and the insertion runs from the pin to the registers'
+clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Domain
+     - Clock pin
+     - Through the mux (ns)
+     - Insertion, least, mean and most (ns)
+     - Skew (ns)
+   * - ``func``
+     - slow
+     - core
+     - ``clk_core_src``
+     - 0.703
+     - 2.046, 2.110, 2.224
+     - 0.177
+   * - ``func``
+     - slow
+     - memory
+     - ``clk_mem_src``
+     - 0.715
+     - 1.809, 1.866, 2.039
+     - 0.229
+   * - ``func``
+     - typ
+     - core
+     - ``clk_core_src``
+     - 0.441
+     - 1.317, 1.378, 1.475
+     - 0.158
+   * - ``func``
+     - typ
+     - memory
+     - ``clk_mem_src``
+     - 0.453
+     - 1.167, 1.214, 1.369
+     - 0.202
+   * - ``func``
+     - fast
+     - core
+     - ``clk_core_src``
+     - 0.293
+     - 0.908, 0.964, 1.048
+     - 0.140
+   * - ``func``
+     - fast
+     - memory
+     - ``clk_mem_src``
+     - 0.303
+     - 0.803, 0.845, 0.987
+     - 0.184
+   * - ``safe``
+     - slow
+     - core
+     - ``clk_safe``
+     - 0.901
+     - 2.245, 2.308, 2.422
+     - 0.177
+   * - ``safe``
+     - slow
+     - memory
+     - ``clk_safe``
+     - 1.115
+     - 2.209, 2.266, 2.438
+     - 0.229
+   * - ``safe``
+     - typ
+     - core
+     - ``clk_safe``
+     - 0.568
+     - 1.444, 1.505, 1.602
+     - 0.158
+   * - ``safe``
+     - typ
+     - memory
+     - ``clk_safe``
+     - 0.716
+     - 1.429, 1.477, 1.631
+     - 0.202
+   * - ``safe``
+     - fast
+     - core
+     - ``clk_safe``
+     - 0.377
+     - 0.993, 1.049, 1.133
+     - 0.140
+   * - ``safe``
+     - fast
+     - memory
+     - ``clk_safe``
+     - 0.491
+     - 0.991, 1.033, 1.175
+     - 0.184
+   * - ``shift``
+     - slow
+     - core
+     - ``clk_scan``
+     - 0.779
+     - 2.123, 2.186, 2.300
+     - 0.177
+   * - ``shift``
+     - slow
+     - memory
+     - ``clk_scan``
+     - 0.719
+     - 1.814, 1.871, 2.043
+     - 0.229
+   * - ``shift``
+     - typ
+     - core
+     - ``clk_scan``
+     - 0.498
+     - 1.374, 1.434, 1.532
+     - 0.158
+   * - ``shift``
+     - typ
+     - memory
+     - ``clk_scan``
+     - 0.461
+     - 1.174, 1.221, 1.376
+     - 0.202
+   * - ``shift``
+     - fast
+     - core
+     - ``clk_scan``
+     - 0.334
+     - 0.949, 1.005, 1.089
+     - 0.140
+   * - ``shift``
+     - fast
+     - memory
+     - ``clk_scan``
+     - 0.312
+     - 0.811, 0.854, 0.996
+     - 0.184
+
 
 
 Pins
