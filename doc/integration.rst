@@ -410,11 +410,12 @@ Hand-off views
 ==============
 
 These views are built by the Makefile (``make views``) from the final routed database into
-``build/flow/views`` (or the views folder of the flow folder given). Run r09 built all of them; the
-block is not signed off, and signoff/pending lists what is open. Every port other than the clock inputs has a
-buffer of its own between the port and the logic (r09 had them on the outputs only). In the netlist each output bus port's net is named apart from its
-port (``phy_wdata_30_port`` for ``phy_wdata[30]``) and joined to it by an ``assign``, so that
-the SPEF's inner nodes of that net do not read as pins of the port.
+``build/flow/views`` (or the views folder of the flow folder given). Run r13 built all of them for
+release 1.0. The block is not signed off, and signoff/pending lists what is open. Every port
+other than the clock inputs has a buffer of its own between the port and the logic. In the
+netlist each output bus port's net is named apart from its port (``phy_wdata_30_port`` for
+``phy_wdata[30]``) and joined to it by an ``assign``, so that the SPEF's inner nodes of that net
+do not read as pins of the port.
 
 .. list-table::
    :header-rows: 1
