@@ -1,7 +1,7 @@
 r13: the whole flow with fitted wire values and SRAM pin buffers
 =================================================================
 
-Folder ``build/r13``. The flow ran from synthesis to the ECO round from a clean checkout of
+Folder ``build/r13``, sign-off in ``build/signoff/dmc-r13``. The flow ran from synthesis to the ECO round from a clean checkout of
 2fda28e, and ``make signoff`` then ran the final stage, the views, the project's own checks and
 the sign-off from a clean checkout of 9460e2c in the same folder. The flow scripts, constraints,
 RTL and sign-off configuration of the two commits are the same (later commits changed the
@@ -108,12 +108,44 @@ What the fixes did
   sit in the same pin channels that carry the columns' wires, which is the likely cause; no run
   has separated it from the other changes.
 
+Sign-off
+--------
+
+From ``make signoff`` (views, own checks and the sign-off with ``-j 14``). The project's checks
+passed: clock report in every mode and corner (skew 0.177 ns core, 0.229 ns memory, insertion at
+most 2.438 ns in safe at the slow corner), the three SDCs read back alone, scan shift of the final
+netlist (8 chains over 1,532 cycles), four-state and crossing assertions. From the sign-off::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   28 of 29 items passed
+          fail pending/*: nothing fails under the pending row dmc:electrical: remove the row
+    OPEN  slack        62 of 63 items passed
+          fail setup/func/slow_1p08V_125C: -0.47251 ns (at least 0), rb1.macro/B_DOUT[0] to rb_rdata[32]/D; 108 of 20260 endpoints miss, by 13.96 ns in all
+    FAIL  gatesim      21 of 22 items passed
+          fail final/test=mem_reset: fails from seed2: BENCH FAIL: port 1 16-byte write at 0x01003d60 (request 250): answered {last 1 write 1 err 1} in interconnect clock 172645, an error although complete in the DRAM before the memory reset
+    PASS  clocks       18 of 18 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        5 of 5 items passed
+
+Electrical, clocks and antenna pass for the first time: the SRAM pin buffers, the leaf buffers of
+lone registers and the antenna rounds did what they were for. Setup is the one timing miss left,
+with the SRAM read path now the worst. The gate-level failure is new. The synthesized netlist
+passes the same bench run with the same seed, but the check adds its own reset at a time that
+depends on the netlist, and in the final netlist's run it came at 1,233.4 us, close to one of the
+bench's own memory resets. Whether this is the third-reset case that the specification leaves
+open (Memory reset alone) or another fault of the failure accounting is not yet known.
+
+The drop, DRC, LVS and the remaining checks were still running when this record was written, so
+the run's overall result and its runs/signoff.csv are not part of it.
+
 Not closed, and next
 --------------------
 
 Setup stays at about -0.4 ns after one ECO round. The mask path needs either the port logic
 placed near the pattern generator, which the fences of e1 to e3 could not do without losing
 more elsewhere, or the register on the port-to-command-FIFO path that the latency target leaves
-room for (5 core clocks measured against 6). The SRAM read path needs ``rb_rdata`` placed in the
-pin channels next to its SRAM, and the SRAM clocked no later than that register. Neither was
-run here.
+room for (5 core clocks measured against 6). The SRAM read path needs its capture register closer to the
+SRAM, and the SRAM clocked no later than that register. Registers moved into the pin channels
+tripled the overflow (x14), so the channels' other cells must leave first, or the SRAM's clock
+must come earlier (useful skew on its clock pin).

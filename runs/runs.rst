@@ -17,14 +17,23 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `x14 <x14-rdata-at-pins.rst>`_
+     - 9460e2c with read data registers at their SRAM pins (trial)
+     - fresh global route
+     - -0.919 (fresh global route)
+     -
+     - -0.135 (same)
+     - wire overflow 1,466 at global route
+     -
+     - 62%
    * - `r13 <r13-release-candidate.rst>`_
      - flow 2fda28e, views and sign-off 9460e2c
-     - ECO round; ``make signoff`` running at this commit
-     - -0.609 extracted before the ECO round, -0.410 after it (own extraction); -0.413 on the fresh global route
-     -
-     - +0.109 after the ECO round (-0.094 before)
+     - ``make signoff``; sign-off still running at this commit (drop, DRC, LVS)
+     - -0.473 (sign-off, func slow; -0.609 extracted before the ECO round)
+     - 108 endpoints, 13.96 ns in all (func slow)
+     - met in every mode and corner
      - wire overflow 488 at global route
-     - 31 after detailed routing and its antenna round (145 diodes), 0 after the ECO round
+     - 31 after detailed routing and its antenna round (145 diodes), 0 after the ECO round; antenna, routing and electrical pass
      - 62%, 43,214 cells synthesized
    * - r12 (no record; stopped in detailed routing for r13)
      - 3664beb
