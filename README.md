@@ -14,47 +14,46 @@ a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three m
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
-**Status: not signed off.** The last `make signoff` that ran to its end is r11 (flow of commit
-0575d1d, its ECO round and sign-off run at f853ca3 with the same flow files, folder `build/r11`,
-record runs/r11-signoff.rst, figures in runs/signoff.csv). It gave SIGNOFF FAIL with 21 checks
-passing: setup misses by 0.406 ns in func at the slow
-corner on 39 endpoints, SRAM read data pins carry up to 195 fF against the macro's 64 fF, three
-register clock pins read 156 ps against 150 ps, and one net breaks the antenna ratio at 204. Hold
-is met in every mode and corner, and parasitics, power (125 mW) and drop (0.36%) pass. The
-fixes for each of these are in the flow since (SRAM pin buffers, wire values fitted to the
-extraction, leaf buffers for lone registers, three antenna rounds), and run r13 is the whole flow
-and sign-off of commit 2fda28e from a clean checkout, which was still running at this commit.
+**Status: not signed off.** Release 1.0 is run r13: the flow of commit 2fda28e from a clean
+checkout, and `make signoff` (views, the project's own checks and the sign-off) at 9460e2c, whose
+flow, constraints, RTL and sign-off configuration are the same (folder `build/r13`, record
+runs/r13-release-candidate.rst, release note doc/release-1.0.rst). Its sign-off reports setup
+-0.473 ns in func at the slow corner on 108 endpoints, and one gate-level failure of the final
+netlist (bench run `mem_reset`, seed 2). Hold, electrical, clocks, antenna, parasitics, power,
+routing and the project's own checks pass. The drop, DRC and LVS were still running when this
+commit was made, so runs/signoff.csv still holds r11's recorded figures, the last complete run
+(SIGNOFF FAIL, 21 checks passing, record runs/r11-signoff.rst).
 
 Since r11 the RTL changed once, for a function miss: after two memory resets close together, a
 complete write got an error response (bench run `mem_resets_close`). The bench now kills every
 mutant (30 of 30), and the crossing cuts inside one clock are checked by assertions on the clock
-muxes (`make crossing-assertions`).
+muxes (`make crossing-assertions`). CI passes on 9460e2c (9 of 9 steps), in 33 minutes on a
+machine shared with the sign-off run; the placement step alone took 19 of them.
 
 ## Targets and results
 
-Figures come from r11's sign-off (`make signoff FLOW_OUT=build/r11`, report in
-`build/signoff/dmc-r11`) unless the row names another run or test; runs/runs.rst gives every
-run's commit.
+Figures come from r13's sign-off (`build/signoff/dmc-r13`) unless the row names another run or
+test; runs/runs.rst gives every run's commit.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r11 (bench `workload`) |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
-| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20 | bench at eaf0453 |
-| Final netlist equal to the synthesized one and to the RTL | equiv and rtl pass | r11 |
-| Setup slack at the slow corner, every mode | func -0.406 ns (39 endpoints, 2.57 ns in all); safe and shift met | r11 |
-| Hold slack, every mode and corner | met everywhere | r11 |
-| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.216 ns core, 1.952 ns memory; safe 2.366 ns core, 2.311 ns memory | r11 |
-| Skew within each domain at most 0.6 ns | core 0.289 ns, memory 0.261 ns | r11 |
-| Clock-pin slew (sign-off, typical corner) at most 150 ps | 156 ps on 3 of 9,902 pins | r11 |
-| Slew, capacitance and fanout | 4 SRAM write data pins over 0.60 ns, 52 SRAM read data pins over 64 fF, one trunk buffer at fanout 9 | r11 |
-| Starting utilization 53%, 1.5:1 outline | 53.2% at r13's floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 floorplan |
-| Cells, at most 60,000 (planned about 30,000) | 43,214 synthesized with the RTL fix (42,935 in r11) | r13 synthesis |
-| Routing, DRC and LVS clean | routing check, deck DRC and LVS pass | r11 |
-| Antenna rules | one net at a ratio of 204 (limit 200) | r11 |
-| Static IR drop at most 3% per rail | 0.36% VDD, 0.34% VSS at 125 mW | r11 |
+| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20; final netlist fails `mem_reset` with seed 2 | r13 |
+| Final netlist equal to the synthesized one | equiv passes | r13 |
+| Setup slack at the slow corner, every mode | func -0.473 ns (108 endpoints, 13.96 ns in all); safe and shift met | r13 |
+| Hold slack, every mode and corner | met everywhere | r13 |
+| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.224 ns core, 2.039 ns memory; safe 2.422 ns core, 2.438 ns memory | r13 |
+| Skew within each domain at most 0.6 ns | core 0.177 ns, memory 0.229 ns | r13 |
+| Clock-pin slew (sign-off) at most 150 ps | clocks check passes | r13 |
+| Slew, capacitance and fanout | electrical check passes | r13 |
+| Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 |
+| Cells, at most 60,000 (planned about 30,000) | 43,214 synthesized | r13 |
+| Routing, DRC and LVS clean | routing check passes; DRC and LVS running at this commit (both pass in r11) | r13, r11 |
+| Antenna rules | antenna check passes | r13 |
+| Static IR drop at most 3% per rail | running at this commit; 0.36% VDD, 0.34% VSS at 125 mW in r11 | r11 |
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r09's final netlist with SDF fails on duty-cycle distortion of the root mux path (low pulses 3.479 ns at the slow corner) and on one unknown read beat and one tRP report | runs/modeswitch.rst |
-| Sign-off in func, safe and shift | SIGNOFF FAIL (see above) | r11 |
+| Sign-off in func, safe and shift | not signed off: setup and gatesim fail | r13 |
 
 ## What is closed and what is open
 
@@ -66,21 +65,27 @@ Closed:
 - The flow runs from synthesis to GDS in make stages keyed by content, and `make signoff` runs to
   its end, with the views, the clock script in every mode and corner, the scan shift of the final
   netlist, the four-state test, the crossing assertions and the whole sign-off.
-- Hold in every mode and corner, clock insertion and skew, parasitics, power and drop, routing
-  and LVS (r11).
+- Hold in every mode and corner, clock insertion, skew and clock-pin slew, slew, capacitance and
+  fanout, antennas, parasitics, power and routing (r13); DRC, LVS and drop (r11).
 - The placement and global-route estimates agree with the extraction within 0.05 ns on r11
   (runs/rc-fit.rst), so repair before routing aims at the real target.
 - The ECO round routes its nets from the incremental global route (r11i: 2,296 violations to none
   in five iterations, against 8,576 in thirteen with the former guides).
 
 Open (each stands in signoff/pending or below):
-- Setup in func at the slow corner, -0.406 ns (r11), from SRAM read data pins slowed by their
-  load and from the command FIFO's full flag into the ports' mask selection.
-- SRAM pin slew and capacitance, the trunk buffer's fanout, three clock pins at 156 ps and one
-  antenna net (r11). Each has a fix in the flow that r13 shows or not.
-- Global-route overflow is not zero: 291 in r11, 182 at best with fenced ports (e2, not taken),
-  and the detailed router and ECO round settle it. Its hot spot is Metal4 at the north mouth of
-  the spine (runs/e1-e3-fences.rst).
+- Setup in func at the slow corner, -0.473 ns (r13), from SRAM read data into `rb_rdata` (the
+  SRAM's own clock-to-output is 5.6 ns) and from the ports' mask selection across the die into
+  the command FIFO entry. Fenced ports (e1 to e3) and read data registers at the SRAM pins (x14)
+  lost more than they gained. The register on the port-to-command-FIFO path that the latency
+  target allows (5 core clocks against 6) and an earlier SRAM clock have not been run.
+- The final netlist fails bench run `mem_reset` with seed 2: a complete write answered with an
+  error after a memory reset that the sign-off adds close to one of the bench's own (r13). The
+  synthesized netlist passes the same run with its reset elsewhere; the cause is not yet found.
+- Global-route overflow is not zero: 488 in r13, 291 in r11, 182 at best with fenced ports (e2,
+  not taken), and the detailed router and the ECO round settle it. Its hot spot moved from the
+  north mouth of the spine to the SRAM pin channels once every SRAM pin got a buffer
+  (runs/e1-e3-fences.rst, runs/r13-release-candidate.rst).
+- CI takes 33 minutes against an aim of 20, mostly placement with repair on the fitted wire values.
 - The mode-switch run on the final netlist fails its pulse check on every pulse, switching or not:
   the root mux path falls 90 ps later than it rises at the slow corner, so every low pulse is
   3.479 ns against 3.571 ns. No pulse during a switch is narrower than the steady ones. With every
