@@ -4,8 +4,8 @@ Lorandite-DMC release 1.0
 
 Release 1.0 is the block ``dmc`` as built by ``make signoff`` at commit 9460e2c, run r13. It is
 not signed off: the sign-off command reports a setup miss and one gate-level failure, listed
-below with their figures and causes. Hold, electrical, clocks, antennas, parasitics, power,
-routing and the project's own checks pass. Chip integration can start floorplanning, clocking and power
+below with their figures and causes. Hold, electrical, clocks, antennas, parasitics, power (126 mW),
+drop (0.37% a rail), LVS, routing and the project's own checks pass. Chip integration can start floorplanning, clocking and power
 planning from its views, and should expect the block's internal timing to change in the next
 release, not its pins, outline, clocks or port budgets.
 
@@ -44,8 +44,8 @@ Open items
 ==========
 
 Each stands in ``signoff/pending`` or in the README with its figure. Figures are from r13's
-sign-off unless the row says otherwise. Its drop, DRC and LVS checks were still running when this
-note was written (all three pass in r11).
+sign-off unless the row says otherwise. Its DRC check was still running when this note was written
+(it passes in r11).
 
 .. list-table::
    :header-rows: 1

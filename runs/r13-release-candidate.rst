@@ -136,8 +136,8 @@ depends on the netlist, and in the final netlist's run it came at 1,233.4 us, cl
 bench's own memory resets. Whether this is the third-reset case that the specification leaves
 open (Memory reset alone) or another fault of the failure accounting is not yet known.
 
-The drop, DRC, LVS and the remaining checks were still running when this record was written, so
-the run's overall result and its runs/signoff.csv are not part of it.
+Drop (0.37% on each rail at 126 mW), LVS and rtl passed too. The deck DRC was still running when
+this record was written, so the run's overall result and its runs/signoff.csv are not part of it.
 
 Not closed, and next
 --------------------

@@ -20,7 +20,7 @@ flow, constraints, RTL and sign-off configuration are the same (folder `build/r1
 runs/r13-release-candidate.rst, release note doc/release-1.0.rst). Its sign-off reports setup
 -0.473 ns in func at the slow corner on 108 endpoints, and one gate-level failure of the final
 netlist (bench run `mem_reset`, seed 2). Hold, electrical, clocks, antenna, parasitics, power,
-routing and the project's own checks pass. The drop, DRC and LVS were still running when this
+drop, LVS, routing and the project's own checks pass. The deck DRC was still running when this
 commit was made, so runs/signoff.csv still holds r11's recorded figures, the last complete run
 (SIGNOFF FAIL, 21 checks passing, record runs/r11-signoff.rst).
 
@@ -49,9 +49,9 @@ test; runs/runs.rst gives every run's commit.
 | Slew, capacitance and fanout | electrical check passes | r13 |
 | Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 |
 | Cells, at most 60,000 (planned about 30,000) | 43,214 synthesized | r13 |
-| Routing, DRC and LVS clean | routing check passes; DRC and LVS running at this commit (both pass in r11) | r13, r11 |
+| Routing, DRC and LVS clean | routing and LVS pass; DRC running at this commit (passes in r11) | r13, r11 |
 | Antenna rules | antenna check passes | r13 |
-| Static IR drop at most 3% per rail | running at this commit; 0.36% VDD, 0.34% VSS at 125 mW in r11 | r11 |
+| Static IR drop at most 3% per rail | 0.37% VDD, 0.37% VSS (4.5 mV) at 126 mW | r13 |
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r09's final netlist with SDF fails on duty-cycle distortion of the root mux path (low pulses 3.479 ns at the slow corner) and on one unknown read beat and one tRP report | runs/modeswitch.rst |
 | Sign-off in func, safe and shift | not signed off: setup and gatesim fail | r13 |
 
@@ -66,7 +66,7 @@ Closed:
   its end, with the views, the clock script in every mode and corner, the scan shift of the final
   netlist, the four-state test, the crossing assertions and the whole sign-off.
 - Hold in every mode and corner, clock insertion, skew and clock-pin slew, slew, capacitance and
-  fanout, antennas, parasitics, power and routing (r13); DRC, LVS and drop (r11).
+  fanout, antennas, parasitics, power, drop, LVS and routing (r13); DRC (r11).
 - The placement and global-route estimates agree with the extraction within 0.05 ns on r11
   (runs/rc-fit.rst), so repair before routing aims at the real target.
 - The ECO round routes its nets from the incremental global route (r11i: 2,296 violations to none
