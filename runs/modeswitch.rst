@@ -351,13 +351,42 @@ data 5.0 ns after the PHY clock, the specification's port delays, in the RTL and
 alike. The chip's clocks are ideal, so the block's clock insertion shows as a lag of our
 registers behind the chip's.
 
+Final netlist of r13
+--------------------
+
+``make modeswitch-netlist NETLIST=build/r13/final/dmc_top.v MODESWITCH_CORNERS=slow``, every cell
+annotated from r13's routed database and its SPEF, the bench's SDRAM and PHY models. All four
+switches of each root completed, and every request was answered in order (ports 0 to 3: 38, 37,
+34 and 35 accepted and answered). The only failures were the pulse check's, on the steady low
+pulses of the fast sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Root
+     - To
+     - Narrowest high (ns)
+     - Narrowest low (ns)
+   * - 1 to 4
+     - core
+     - ``clk_safe``, ``clk_core_src``, ``clk_safe``, ``clk_core_src``
+     - 3.663
+     - 3.479
+   * - 1 to 4
+     - memory
+     - ``clk_safe``, ``clk_mem_src``, ``clk_safe``, ``clk_mem_src``
+     - 5.087
+     - 4.913
+
+No pulse during a switch is narrower than the steady pulses, so the muxes switch without a glitch.
+The low pulses fall short of the limit by 92 ps (core) and 87 ps (memory) at the slow corner,
+because the root mux path falls later than it rises. The fast corner was not run on r13.
+
 What is open
 ------------
 
-The sign-off testbench's SDRAM and PHY models (``tb/sdram_model.sv``, ``tb/phy_model.sv``) do not
-compile in Icarus 13: they and their package use associative arrays, ``ref`` arguments, a named
-assignment pattern and ``inside``. The kit's sequential cell models do not simulate in Verilator
-5.046 (a register's output never changes), and Verilator takes no SDF, so the netlist run must be
-Icarus. The test therefore still uses its own DRAM model, ``tests/modeswitch/sdram_model.sv``. The
-sign-off testbench's chip clock mux (``tb/chip_clock_mux.sv``) is shared, and the bench still
-passes with it (``signoff run signoff/dmc.toml --only lock,design,bench``: bench 17 of 17).
+The duty-cycle distortion of the root mux path fails the specification's pulse limit at the
+slow corner on every low pulse of both fast sources. The limit is not eased here. Cells with
+balanced rise and fall delays on that path, or a path that inverts an even number of times with
+matched stages, would be the fix; neither was tried.
