@@ -73,11 +73,10 @@ sign-off unless the row says otherwise. Its DRC check was still running when thi
      - The SRAM columns leave little room across the block, and the pin buffers sit in the
        channels. The detailed router and the ECO round settle the overflow to no violation.
    * - Mode switch on the final netlist
-     - low pulses of 3.479 ns against 3.571 ns (r09's netlist, slow corner)
-     - The root mux path falls 90 ps later than it rises, on every pulse, switching or not. With
-       every cell annotated, one read beat came back unknown from a register without reset
-       (four-state pessimism) and the SDRAM model reported an ACT within tRP in the drain, not
-       yet traced (runs/modeswitch.rst).
+     - low pulses of 3.479 ns against 3.571 ns (core) and 4.913 against 5.000 ns (memory), r13's
+       netlist at the slow corner
+     - The root mux path falls about 90 ps later than it rises, on every pulse, switching or not.
+       Every switch completes and every request is answered in order (runs/modeswitch.rst).
    * - A third memory reset with an incomplete write in the newer failed-write count
      - answers a complete write with an error
      - Needs a master that holds a response through two DRAM initializations (specification,

@@ -52,7 +52,7 @@ test; runs/runs.rst gives every run's commit.
 | Routing, DRC and LVS clean | routing and LVS pass; DRC running at this commit (passes in r11) | r13, r11 |
 | Antenna rules | antenna check passes | r13 |
 | Static IR drop at most 3% per rail | 0.37% VDD, 0.37% VSS (4.5 mV) at 126 mW | r13 |
-| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r09's final netlist with SDF fails on duty-cycle distortion of the root mux path (low pulses 3.479 ns at the slow corner) and on one unknown read beat and one tRP report | runs/modeswitch.rst |
+| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r13's final netlist with SDF (slow corner): every switch completes and every request is answered in order, but every low pulse of the fast sources is 3.479 ns core and 4.913 ns memory, from duty-cycle distortion of the root mux path | runs/modeswitch.rst |
 | Sign-off in func, safe and shift | not signed off: setup and gatesim fail | r13 |
 
 ## What is closed and what is open
@@ -86,12 +86,11 @@ Open (each stands in signoff/pending or below):
   north mouth of the spine to the SRAM pin channels once every SRAM pin got a buffer
   (runs/e1-e3-fences.rst, runs/r13-release-candidate.rst).
 - CI takes 33 minutes against an aim of 20, mostly placement with repair on the fitted wire values.
-- The mode-switch run on the final netlist fails its pulse check on every pulse, switching or not:
-  the root mux path falls 90 ps later than it rises at the slow corner, so every low pulse is
-  3.479 ns against 3.571 ns. No pulse during a switch is narrower than the steady ones. With every
-  cell annotated from r09's SDF, all switches complete and every request is answered, but one read
-  beat comes back unknown from a register without reset (four-state pessimism) and the bench's
-  SDRAM model reports an ACT within tRP in the drain, not yet traced (runs/modeswitch.rst).
+- The mode-switch run on r13's final netlist (every cell annotated, slow corner) fails its pulse
+  check on every low pulse, switching or not: the root mux path falls about 90 ps later than it
+  rises, so low pulses are 3.479 ns against 3.571 ns (core) and 4.913 against 5.000 ns (memory).
+  No pulse during a switch is narrower than the steady ones, and every request is answered in
+  order (runs/modeswitch.rst). The fast corner was not run on r13.
 - A third memory reset while both failed-write counts are in use still answers a complete write
   with an error (specification, Memory reset alone); it needs a master that holds a response
   through two DRAM initializations.
