@@ -1412,6 +1412,22 @@ module dmc_tb;
       $display("[%0t] memory reset %.1f ns after the last one ended", $time, 13.7 + 23.3 * step);
       pulse_memory_reset();
     end
+
+    // A write without an enabled byte leaves nothing in the DRAM, so the DRAM cannot show it
+    // complete. One is cut here by a memory reset while the DRAM is still being initialized.
+    `EACH_PORT(auto_traffic = 1'b0)
+    expect_within("port 1 to reopen and send its queued beats", 20_000);
+    while (!p1_req_ready || u_port1.send_queue.size() != 0 || u_port1.loaded || u_port1.presenting)
+      #10;
+    done_waiting();
+    u_port1.push_write(32'h0102_0800, 2'd0, 0, 1'b0, -1, 0, 8'h00);
+    expect_within("the write without enabled bytes to be taken", 5_000);
+    while (u_port1.send_queue.size() != 0 || u_port1.loaded || u_port1.presenting)
+      #10;
+    done_waiting();
+    #20;
+    $display("[%0t] memory reset with a write without enabled bytes taken", $time);
+    pulse_memory_reset();
     wait_initialized("DRAM initialization after the memory resets in the handshake", 150_000);
 
     run_traffic(5_000);

@@ -120,7 +120,7 @@ module port_agent #(
   endfunction
 
   function automatic void push_write(logic [31:0] addr, logic [1:0] size, int gap = 0, bit sparse = 1'b0,
-                                     int stall_beat = -1, int stall = 0);
+                                     int stall_beat = -1, int stall = 0, logic [7:0] strobe = 8'hFF);
     int beats = request_bytes(size) / 8;
     for (int number = 0; number < beats; number++) begin
       beat_t beat = '0;
@@ -130,7 +130,7 @@ module port_agent #(
       beat.size = size;
       beat.addr = addr;
       beat.wdata = {next_random(random_state), next_random(random_state)};
-      beat.wstrb = sparse ? random_strobe() : 8'hFF;
+      beat.wstrb = sparse ? random_strobe() : strobe;
       send_queue.push_back(beat);
     end
   endfunction
@@ -425,15 +425,20 @@ module port_agent #(
     clocks_since_core_release = 0;
 
   // A write whose data has been in the DRAM for 300 ns at a memory reset was complete, since its
-  // tWR and the completion's crossing to the core take far less
+  // tWR and the completion's crossing to the core take far less. A write without an enabled byte
+  // leaves nothing to compare, so it never counts as complete and may get either answer.
   function automatic bit in_dram(request_t request);
+    bit compared = 1'b0;
     if (!request.write || !request.framed || request.kind != REQUEST_DRAM || $realtime - dram_write_ns < 300.0)
       return 1'b0;
     for (int number = 0; number < request.beats_in && number < 16; number++)
       for (int lane = 0; lane < 8; lane++)
-        if (request.wstrb[number][lane] && dram_read_byte(request.addr + 8 * number + lane) != request.wdata[number][8*lane +: 8])
-          return 1'b0;
-    return 1'b1;
+        if (request.wstrb[number][lane]) begin
+          if (dram_read_byte(request.addr + 8 * number + lane) != request.wdata[number][8*lane +: 8])
+            return 1'b0;
+          compared = 1'b1;
+        end
+    return compared;
   endfunction
 
   always @(negedge rst_mem_n) begin
