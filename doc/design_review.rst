@@ -279,3 +279,11 @@ design or the flow, and the row names the run or test that covers it.
      - Low
      - Tie loads are grouped within one column between SRAMs.
      - e2; r13 overflow
+   * - F9
+     - A 16-byte write with no enabled byte, cut by a memory reset before its slot was passed, was
+       answered with an error, and the bench called that wrong because it counted the write as
+       complete in the DRAM (r13, final netlist, ``mem_reset`` seed 2).
+     - Low
+     - The bench counts a write as complete only if an enabled byte reached the DRAM. The design
+       was not changed.
+     - ``mem_reset`` with a directed all-masked write before a close reset

@@ -3,8 +3,8 @@ Lorandite-DMC release 1.0
 =========================
 
 Release 1.0 is the block ``dmc`` as built by ``make signoff`` at commit 9460e2c, run r13. It is
-not signed off: the sign-off command reports a setup miss and one gate-level failure, listed
-below with their figures and causes. Hold, electrical, clocks, antennas, parasitics, power (126 mW),
+not signed off: the sign-off command reports a setup miss, and one gate-level failure that was
+found to be the bench's and is fixed since, both listed below. Hold, electrical, clocks, antennas, parasitics, power (126 mW),
 drop (0.37% a rail), LVS, routing and the project's own checks pass. Chip integration can start floorplanning, clocking and power
 planning from its views, and should expect the block's internal timing to change in the next
 release, not its pins, outline, clocks or port budgets.
@@ -63,11 +63,10 @@ sign-off unless the row says otherwise. Its DRC check was still running when thi
        on the port-to-command-FIFO path, which the latency target allows, and an earlier SRAM
        clock were not run.
    * - Gate-level bench of the final netlist
-     - ``mem_reset`` fails with seed 2
-     - A complete write of port 1 is answered with an error after the memory reset that the
-       sign-off adds at 1,233.4 us, near one of the bench's own. The synthesized netlist passes
-       the same run with its reset elsewhere. Not yet traced; it may be the third-reset case
-       below.
+     - ``mem_reset`` failed with seed 2 in r13
+     - A bench fault, fixed after the release run: the bench counted a write with no enabled byte
+       as complete in the DRAM and refused its error answer after a memory reset, which the
+       specification allows. The block is unchanged.
    * - Global-route overflow
      - 488 in r13 (291 in r11, 182 at best in e2)
      - The SRAM columns leave little room across the block, and the pin buffers sit in the

@@ -130,11 +130,18 @@ netlist (8 chains over 1,532 cycles), four-state and crossing assertions. From t
 
 Electrical, clocks and antenna pass for the first time: the SRAM pin buffers, the leaf buffers of
 lone registers and the antenna rounds did what they were for. Setup is the one timing miss left,
-with the SRAM read path now the worst. The gate-level failure is new. The synthesized netlist
-passes the same bench run with the same seed, but the check adds its own reset at a time that
-depends on the netlist, and in the final netlist's run it came at 1,233.4 us, close to one of the
-bench's own memory resets. Whether this is the third-reset case that the specification leaves
-open (Memory reset alone) or another fault of the failure accounting is not yet known.
+with the SRAM read path now the worst.
+
+The gate-level failure is the bench's. With ``+verilator+rand+reset+2`` every flop starts from a
+random value, and the bench times its memory resets from the design's activity, so the two
+netlists saw different reset schedules (the ``SIGNOFF reset`` line is a monitor of
+``rst_core_n``, not a reset of its own). Request 250 was a 16-byte write with no enabled byte,
+accepted while the DRAM was initializing, and a memory reset came before its slot was passed. The
+block answered it with an error, as the specification asks for a write that is not complete, but
+the bench counted a write with no enabled byte as complete in the DRAM. The same failure came on
+the RTL in 9 of 180 seeds with random start values. The bench now needs an enabled byte to count a
+write as complete, and ``mem_reset`` sends such a write before a close reset on purpose; the final
+netlist of r13 then passes seed 2.
 
 Drop (0.37% on each rail at 126 mW), LVS and rtl passed too. The deck DRC was still running when
 this record was written, so the run's overall result and its runs/signoff.csv are not part of it.

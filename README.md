@@ -19,14 +19,18 @@ checkout, and `make signoff` (views, the project's own checks and the sign-off) 
 flow, constraints, RTL and sign-off configuration are the same (folder `build/r13`, record
 runs/r13-release-candidate.rst, release note doc/release-1.0.rst). Its sign-off reports setup
 -0.473 ns in func at the slow corner on 108 endpoints, and one gate-level failure of the final
-netlist (bench run `mem_reset`, seed 2). Hold, electrical, clocks, antenna, parasitics, power,
+netlist (bench run `mem_reset`, seed 2). That failure was the bench's: it counted a write with no
+enabled byte as complete in the DRAM, and so refused the error answer that the specification
+gives such a write after a memory reset. The bench is fixed after r13 (it reproduced on the RTL
+with random start values), so r13's gatesim result stands as recorded. Hold, electrical, clocks, antenna, parasitics, power,
 drop, LVS, routing and the project's own checks pass. The deck DRC was still running when this
 commit was made, so runs/signoff.csv still holds r11's recorded figures, the last complete run
 (SIGNOFF FAIL, 21 checks passing, record runs/r11-signoff.rst).
 
 Since r11 the RTL changed once, for a function miss: after two memory resets close together, a
 complete write got an error response (bench run `mem_resets_close`). The bench now kills every
-mutant (30 of 30), and the crossing cuts inside one clock are checked by assertions on the clock
+mutant (30 of 30 with its three extra runs; 27 of 30, and 17 of 20 in control logic, by the
+design's own bench alone, which is what the sign-off counts at a release), and the crossing cuts inside one clock are checked by assertions on the clock
 muxes (`make crossing-assertions`). CI passes on 9460e2c (9 of 9 steps), in 33 minutes on a
 machine shared with the sign-off run; the placement step alone took 19 of them.
 
@@ -39,7 +43,7 @@ test; runs/runs.rst gives every run's commit.
 |---|---|---|
 | 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r11 (bench `workload`) |
 | Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
-| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20; final netlist fails `mem_reset` with seed 2 | r13 |
+| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20 with the extra runs (90% and 85% by the design's own bench alone); final netlist failed `mem_reset` with seed 2 on a bench fault, fixed after r13 | r13; bench at the fix |
 | Final netlist equal to the synthesized one | equiv passes | r13 |
 | Setup slack at the slow corner, every mode | func -0.473 ns (108 endpoints, 13.96 ns in all); safe and shift met | r13 |
 | Hold slack, every mode and corner | met everywhere | r13 |
@@ -53,7 +57,7 @@ test; runs/runs.rst gives every run's commit.
 | Antenna rules | antenna check passes | r13 |
 | Static IR drop at most 3% per rail | 0.37% VDD, 0.37% VSS (4.5 mV) at 126 mW | r13 |
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r13's final netlist with SDF (slow corner): every switch completes and every request is answered in order, but every low pulse of the fast sources is 3.479 ns core and 4.913 ns memory, from duty-cycle distortion of the root mux path | runs/modeswitch.rst |
-| Sign-off in func, safe and shift | not signed off: setup and gatesim fail | r13 |
+| Sign-off in func, safe and shift | not signed off: setup fails, and gatesim on a bench fault since fixed | r13 |
 
 ## What is closed and what is open
 
@@ -78,9 +82,12 @@ Open (each stands in signoff/pending or below):
   the command FIFO entry. Fenced ports (e1 to e3) and read data registers at the SRAM pins (x14)
   lost more than they gained. The register on the port-to-command-FIFO path that the latency
   target allows (5 core clocks against 6) and an earlier SRAM clock have not been run.
-- The final netlist fails bench run `mem_reset` with seed 2: a complete write answered with an
-  error after a memory reset that the sign-off adds close to one of the bench's own (r13). The
-  synthesized netlist passes the same run with its reset elsewhere; the cause is not yet found.
+- Three of the four mutants that survived the design's own bench are killed only by the extra
+  bench runs (`arbitration`, `link_margin`, `mem_resets_close`), which the sign-off does not count
+  at a release; the design's bench already holds 11 of its 12 runs.
+- With random start values in every flop, 16 of 180 RTL seeds of `mem_reset` stop 22 ns in with
+  "outputs not at their reset values during the core reset". Not traced; the sign-off's
+  gate-level runs did not hit it.
 - Global-route overflow is not zero: 488 in r13, 291 in r11, 182 at best with fenced ports (e2,
   not taken), and the detailed router and the ECO round settle it. Its hot spot moved from the
   north mouth of the spine to the SRAM pin channels once every SRAM pin got a buffer
