@@ -5,7 +5,8 @@ Lorandite-DMC release 1.0
 Release 1.0 is the block ``dmc`` as built by ``make signoff`` at commit 9460e2c, run r13. It is
 not signed off: the sign-off command reports a setup miss, and one gate-level failure that was
 found to be the bench's and is fixed since, both listed below. Hold, electrical, clocks, antennas, parasitics, power (126 mW),
-drop (0.37% a rail), LVS, routing and the project's own checks pass. Chip integration can start floorplanning, clocking and power
+drop (0.37% a rail), DRC, LVS, routing and the project's own checks pass: SIGNOFF FAIL with 25
+checks passing, recorded in runs/signoff.csv. Chip integration can start floorplanning, clocking and power
 planning from its views, and should expect the block's internal timing to change in the next
 release, not its pins, outline, clocks or port budgets.
 
@@ -44,8 +45,7 @@ Open items
 ==========
 
 Each stands in ``signoff/pending`` or in the README with its figure. Figures are from r13's
-sign-off unless the row says otherwise. Its DRC check was still running when this note was written
-(it passes in r11).
+sign-off unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1

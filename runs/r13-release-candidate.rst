@@ -143,8 +143,10 @@ the RTL in 9 of 180 seeds with random start values. The bench now needs an enabl
 write as complete, and ``mem_reset`` sends such a write before a close reset on purpose; the final
 netlist of r13 then passes seed 2.
 
-Drop (0.37% on each rail at 126 mW), LVS and rtl passed too. The deck DRC was still running when
-this record was written, so the run's overall result and its runs/signoff.csv are not part of it.
+Drop (0.37% on each rail at 126 mW), LVS, rtl and the deck DRC (4,236 s) passed too. The run
+ended with ``SIGNOFF FAIL dmc (not signed off): 25 passed; failed: gatesim, electrical; open:
+slack`` and wrote runs/signoff.csv. Electrical failed only on its pending row, which the ECO
+round's own figures had called for.
 
 Not closed, and next
 --------------------

@@ -28,12 +28,12 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - 62%
    * - `r13 <r13-release-candidate.rst>`_
      - flow 2fda28e, views and sign-off 9460e2c
-     - ``make signoff``; sign-off's DRC still running at this commit
+     - ``make signoff`` to its end, recorded: SIGNOFF FAIL, 25 pass
      - -0.473 (sign-off, func slow; -0.609 extracted before the ECO round)
      - 108 endpoints, 13.96 ns in all (func slow)
      - met in every mode and corner
      - wire overflow 488 at global route
-     - 31 after detailed routing and its antenna round (145 diodes), 0 after the ECO round; antenna, routing, electrical and LVS pass
+     - 31 after detailed routing and its antenna round (145 diodes), 0 after the ECO round; deck DRC 0, LVS pass; antenna, routing and electrical pass
      - 62%, 43,214 cells synthesized
    * - r12 (no record; stopped in detailed routing for r13)
      - 3664beb

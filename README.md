@@ -22,10 +22,10 @@ runs/r13-release-candidate.rst, release note doc/release-1.0.rst). Its sign-off 
 netlist (bench run `mem_reset`, seed 2). That failure was the bench's: it counted a write with no
 enabled byte as complete in the DRAM, and so refused the error answer that the specification
 gives such a write after a memory reset. The bench is fixed after r13 (it reproduced on the RTL
-with random start values), so r13's gatesim result stands as recorded. Hold, electrical, clocks, antenna, parasitics, power,
-drop, LVS, routing and the project's own checks pass. The deck DRC was still running when this
-commit was made, so runs/signoff.csv still holds r11's recorded figures, the last complete run
-(SIGNOFF FAIL, 21 checks passing, record runs/r11-signoff.rst).
+with random start values), so r13's gatesim result stands as recorded. The run ended with SIGNOFF FAIL, 25 checks passing, and
+wrote runs/signoff.csv. Hold, clocks, antenna, parasitics, power, drop, DRC, LVS, routing and the
+project's own checks pass. Electrical passed every item and failed only on its pending row, which
+the run's ECO figures had called for and which is gone now.
 
 Since r11 the RTL changed once, for a function miss: after two memory resets close together, a
 complete write got an error response (bench run `mem_resets_close`). The bench now kills every
@@ -53,11 +53,11 @@ test; runs/runs.rst gives every run's commit.
 | Slew, capacitance and fanout | electrical check passes | r13 |
 | Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 |
 | Cells, at most 60,000 (planned about 30,000) | 43,214 synthesized | r13 |
-| Routing, DRC and LVS clean | routing and LVS pass; DRC running at this commit (passes in r11) | r13, r11 |
+| Routing, DRC and LVS clean | routing, deck DRC and LVS pass | r13 |
 | Antenna rules | antenna check passes | r13 |
 | Static IR drop at most 3% per rail | 0.37% VDD, 0.37% VSS (4.5 mV) at 126 mW | r13 |
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r13's final netlist with SDF (slow corner): every switch completes and every request is answered in order, but every low pulse of the fast sources is 3.479 ns core and 4.913 ns memory, from duty-cycle distortion of the root mux path | runs/modeswitch.rst |
-| Sign-off in func, safe and shift | not signed off: setup fails, and gatesim on a bench fault since fixed | r13 |
+| Sign-off in func, safe and shift | SIGNOFF FAIL, 25 checks pass: setup open, gatesim failed on a bench fault since fixed, electrical only on its stale pending row | r13 |
 
 ## What is closed and what is open
 
@@ -70,7 +70,7 @@ Closed:
   its end, with the views, the clock script in every mode and corner, the scan shift of the final
   netlist, the four-state test, the crossing assertions and the whole sign-off.
 - Hold in every mode and corner, clock insertion, skew and clock-pin slew, slew, capacitance and
-  fanout, antennas, parasitics, power, drop, LVS and routing (r13); DRC (r11).
+  fanout, antennas, parasitics, power, drop, DRC, LVS and routing (r13).
 - The placement and global-route estimates agree with the extraction within 0.05 ns on r11
   (runs/rc-fit.rst), so repair before routing aims at the real target.
 - The ECO round routes its nets from the incremental global route (r11i: 2,296 violations to none
