@@ -46,13 +46,13 @@ test; runs/runs.rst gives every run's commit.
 | Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20 with the extra runs (90% and 85% by the design's own bench alone); final netlist failed `mem_reset` with seed 2 on a bench fault, fixed after r13 | r13; bench at the fix |
 | Final netlist equal to the synthesized one | equiv passes | r13 |
 | Setup slack at the slow corner, every mode | func -0.473 ns (108 endpoints, 13.96 ns in all); safe and shift met | r13 |
-| Hold slack, every mode and corner | met everywhere | r13 |
+| Hold slack, every mode and corner | met everywhere, worst +0.027 ns | r13 |
 | Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.224 ns core, 2.039 ns memory; safe 2.422 ns core, 2.438 ns memory | r13 |
 | Skew within each domain at most 0.6 ns | core 0.177 ns, memory 0.229 ns | r13 |
 | Clock-pin slew (sign-off) at most 150 ps | clocks check passes | r13 |
 | Slew, capacitance and fanout | electrical check passes | r13 |
 | Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 |
-| Cells, at most 60,000 (planned about 30,000) | 43,214 synthesized | r13 |
+| Cells, at most 60,000 (planned about 30,000) | 43,206 synthesized (sign-off's count) | r13 |
 | Routing, DRC and LVS clean | routing, deck DRC and LVS pass | r13 |
 | Antenna rules | antenna check passes | r13 |
 | Static IR drop at most 3% per rail | 0.37% VDD, 0.37% VSS (4.5 mV) at 126 mW | r13 |
