@@ -41,7 +41,8 @@ set latencies [::clock_arrival::latencies]
 
 set report [open $report_dir/clock_${mode}_$corner.rpt w]
 puts $report "dmc clock tree, mode $mode, corner $corner, $parasitics (ns)"
-puts $report [format "%-8s %-14s %9s %7s %7s %7s %7s %7s" domain clock registers to_mux min mean max skew]
+puts $report [format "%-8s %-14s %9s %7s %7s %7s %7s %7s %9s %9s %9s" domain clock registers to_mux min mean max skew \
+    sram_min sram_max skew_all]
 set failures {}
 foreach domain {core memory} {
     set by_name {}
@@ -69,15 +70,34 @@ foreach domain {core memory} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set insertion [lindex $values end]
     set skew [expr {[lindex $values end] - [lindex $values 0]}]
-    puts $report [format "%-8s %-14s %9d %7.3f %7.3f %7.3f %7.3f %7.3f" $domain $clock [llength $values] \
-        $to_mux [lindex $values 0] $mean $insertion $skew]
+
+    # SRAM clock pins of the domain, which the tree puts ahead of the registers on the core side
+    set sram_values {}
+    dict for {pin corners} [dict get $latencies $clock] {
+        set name [get_full_name $pin]
+        foreach pattern [dict get {core {rb*/B_CLK wb*/A_CLK} memory {rb*/A_CLK wb*/B_CLK}} $domain] {
+            if {[string match $pattern $name]} {
+                lappend sram_values [expr {[dict get $corners $corner] * 1e9}]
+            }
+        }
+    }
+    if {[llength $sram_values] != 8} {
+        error "clock: [llength $sram_values] SRAM clock pins found in the $domain domain in mode $mode, not 8"
+    }
+    set sram_values [lsort -real $sram_values]
+    set all_values [lsort -real [concat $values $sram_values]]
+    set skew_all [expr {[lindex $all_values end] - [lindex $all_values 0]}]
+    set insertion [lindex $all_values end]
+    puts $report [format "%-8s %-14s %9d %7.3f %7.3f %7.3f %7.3f %7.3f %9.3f %9.3f %9.3f" $domain $clock \
+        [llength $values] $to_mux [lindex $values 0] $mean $insertion $skew [lindex $sram_values 0] \
+        [lindex $sram_values end] $skew_all]
 
     # Limits: 2.7 ns of insertion at the slow corner in the rate modes, 0.6 ns of skew everywhere
     if {$corner eq "slow" && $mode in {func safe} && $insertion > 2.7} {
         lappend failures [format "%s insertion %.3f ns over 2.7 ns" $domain $insertion]
     }
-    if {$skew > 0.6} {
-        lappend failures [format "%s skew %.3f ns over 0.6 ns" $domain $skew]
+    if {$skew_all > 0.6} {
+        lappend failures [format "%s skew %.3f ns over 0.6 ns, SRAM clock pins counted" $domain $skew_all]
     }
 }
 

@@ -153,6 +153,98 @@ read_sdc $project_dir/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clocks ahead of the registers
+# The core side's SRAMs give 5.6 ns of clock-to-output at the slow corner, and the tree builder
+# balances their clock pins to the registers with a chain of delay buffers. Extracted in r13,
+# the pins came 0.21 ns after the latest register and 0.41 ns after the earliest, the read data
+# missed setup by 0.47 ns, and the SRAM inputs kept 2.4 ns or more. Chain buffers are taken out,
+# the most closely spaced first, until the pins arrive 0.6 ns earlier at the slow corner. The
+# estimate here reads the register tree slower than the extraction does, so the cut is set by
+# the chain's own delay. The clock report counts the SRAMs in the skew.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set side [expr {[string match rb* [$inst getName]] ? "B_CLK" : "A_CLK"}]
+        lappend sram_clock_pins [$inst findITerm $side]
+    }
+}
+proc core_clock_arrivals {sram_clock_pins core_registers} {
+    set sram_names {}
+    foreach iterm $sram_clock_pins {
+        lappend sram_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set registers {}
+    set srams {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core_src] {
+        set arrival [expr {[dict get $corners slow] * 1e9}]
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {$name in $sram_names} {
+            lappend srams $arrival
+        } elseif {[dict exists $core_registers [string range $name 0 [string last / $name]-1]]} {
+            lappend registers $arrival
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+        [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+}
+set core_registers {}
+foreach inst [dict get [register_domains sg13g2_sdfrbp_*] core] {
+    dict set core_registers [string map {\\ {}} [$inst getName]] 1
+}
+set chain {}
+set iterm [lindex $sram_clock_pins 0]
+while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        break
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+        break
+    }
+    if {[string match delaybuf_* [$inst getName]]} {
+        set chain [linsert $chain 0 $inst]
+    }
+    set iterm [$inst findITerm A]
+}
+if {![llength $chain]} {
+    error "cts: no delay chain above [[lindex $sram_clock_pins 0] getName]"
+}
+set chain_top [[[[lindex $chain 0] findITerm A] getNet] getFirstOutput]
+lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
+puts [format "cts: SRAM clock pins %.3f to %.3f ns, registers %.3f to %.3f ns, chain of %d" \
+    $sram_earliest $sram_latest $register_earliest $register_latest [llength $chain]]
+set sram_target [expr {$sram_latest - 0.6}]
+while {[llength $chain] > 1 && $sram_latest > $sram_target} {
+    set points [list [[$chain_top getInst] getLocation]]
+    foreach inst $chain {
+        lappend points [$inst getLocation]
+    }
+    foreach load [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend points [[$load getInst] getLocation]
+            break
+        }
+    }
+    set best -1
+    set best_span 0
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+        lassign [lindex $points $index] x0 y0
+        lassign [lindex $points [expr {$index + 2}]] x1 y1
+        set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$best < 0 || $span < $best_span} {
+            set best $index
+            set best_span $span
+        }
+    }
+    set name [[lindex $chain $best] getName]
+    remove_buffers $name
+    set chain [lreplace $chain $best $best]
+    estimate_parasitics -placement
+    lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
+    puts [format "cts: %s out, SRAM clock pins %.3f to %.3f ns" $name $sram_earliest $sram_latest]
+}
+
 # Setup, then hold
 repair_timing -setup -setup_margin $setup_margin -verbose
 remove_rebuffer_chains

@@ -24,7 +24,7 @@ module dmc_cpg
   input  logic [4:0]       grant_slot,
   output logic             grant_ready,
 
-  // write masks, addressed one clock ahead
+  // write masks, addressed one clock ahead and read back one clock after the burst
   output logic [3:0]       mask_follow,
   output logic [4:0]       mask_slot,
   input  logic [3:0][31:0] mask_data,
@@ -93,20 +93,11 @@ module dmc_cpg
   assign source_slot = busy ? current_slot : grant_slot;
   assign source_second = busy && current_second;
 
-  // Write mask of the source burst. The port that owns it is picked by a one-hot select formed
-  // from flops only, because the four masks come from ports spread along the whole north edge.
+  // Owner of the source burst's write mask, or none for a read
   logic [3:0]  follow_write;
   logic [3:0]  mask_source;
-  logic [31:0] source_mask;
 
   assign mask_source = busy ? follow_write : (grant_kind == KIND_WRITE) ? 4'b0001 << grant_port : 4'b0000;
-
-  always_comb begin
-    source_mask = (mask_source == 4'b0000) ? '1 : '0;
-    for (int p = 0; p < 4; p++) begin
-      source_mask = source_mask | (mask_data[p] & {32{mask_source[p]}});
-    end
-  end
 
   // entry of the source burst
   cmd_entry_t next_entry;
@@ -122,7 +113,7 @@ module dmc_cpg
       next_entry.payload.burst.bank = source_bank;
       next_entry.payload.burst.row = source_row;
       next_entry.payload.burst.column = source_column;
-      next_entry.payload.burst.mask = source_mask;
+      next_entry.payload.burst.mask = '1;
     end
   end
 
@@ -139,10 +130,49 @@ module dmc_cpg
     end
   end
 
+  // Late mask
+  // A port registers the mask of the burst in the clock that emits it, so the mask reaches the
+  // output entry one clock later. The FIFO takes it straight from the ports in that clock, and the
+  // entry keeps it for a push that has to wait.
+  logic        mask_late;
+  logic [3:0]  late_source;
+  logic [31:0] late_mask;
+  cmd_entry_t  entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_late <= 1'b0;
+    end else begin
+      mask_late <= (emit || bypass) && source_kind != KIND_CONFIG;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (emit || bypass) begin
-      cf_entry <= next_entry;
+      late_source <= mask_source;
+    end
+  end
+
+  always_comb begin
+    late_mask = (late_source == 4'b0000) ? '1 : '0;
+    for (int p = 0; p < 4; p++) begin
+      late_mask = late_mask | (mask_data[p] & {32{late_source[p]}});
+    end
+  end
+
+  always_comb begin
+    cf_entry = entry;
+    if (mask_late) begin
+      cf_entry.payload.burst.mask = late_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit || bypass) begin
+      entry <= next_entry;
       push_last_setting <= source_kind == KIND_CONFIG && source_second;
+    end else if (mask_late) begin
+      entry.payload.burst.mask <= late_mask;
     end
   end
 

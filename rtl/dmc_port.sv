@@ -432,9 +432,9 @@ module dmc_port
     end
   end
 
-  // An idle port points at its next write, which is where the generator starts. The address is kept
-  // one-hot so that the read is a single AND-OR level behind a flop, because the mask still has to
-  // reach the pattern generator in the same clock.
+  // An idle port points at its next write, which is where the generator starts. The mask read from
+  // the addressed slot is registered here, next to the store, and the generator merges it into its
+  // entry one clock after the burst leaves, because the ports lie up to a millimetre from it.
   logic [4:0]  mask_address;
   logic [31:0] mask_pick;
 
@@ -448,11 +448,17 @@ module dmc_port
     end
   end
 
+  logic [31:0] mask_read;
+
   always_comb begin
-    mask_data = 32'd0;
+    mask_read = 32'd0;
     for (int slot = 0; slot < 32; slot++) begin
-      mask_data = mask_data | (mask_store[slot] & {32{mask_pick[slot]}});
+      mask_read = mask_read | (mask_store[slot] & {32{mask_pick[slot]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_data <= mask_read;
   end
 
   // ---------------------------------------------------------------------------------------------
