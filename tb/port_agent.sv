@@ -73,6 +73,7 @@ module port_agent #(
   // Boundary checks
   int              quiet_left = 0;
   bit              armed = 1'b0;
+  bit              core_reset_seen = 1'b0;
   int              clocks_since_core_release = 1000;
   int              memory_grace_left = 0;
 
@@ -407,6 +408,7 @@ module port_agent #(
   endfunction
 
   always @(negedge rst_core_n) begin
+    core_reset_seen = 1'b1;
     foreach (outstanding[index])
       drop_request(outstanding[index]);
     outstanding.delete();
@@ -472,8 +474,9 @@ module port_agent #(
       ready_seen = 1'b0;
     fall_time = $realtime;
 
-    // the outputs count once the power-on reset has reached them, as for the PHY
-    if (!armed && rst_core_n && !req_ready && !rsp_valid)
+    // The outputs count once the power-on reset has reached them, as for the PHY. Before that
+    // reset is asserted the pin is already high and every output holds its random start value.
+    if (!armed && core_reset_seen && rst_core_n && !req_ready && !rsp_valid)
       armed = 1'b1;
 
     if (!rst_core_n || !armed) begin
