@@ -47,9 +47,11 @@ module phy_model #(
   int          quiet_left = 0;
   bit          checking = 1'b1;
 
-  // At power-on the reset is low from time zero, so the design's flops clear only at their first
-  // clock edges after release. The model ignores the PHY until it shows the reset values once.
+  // At power-on the design's flops clear only at their first clock edges after the reset is
+  // released. The model ignores the PHY until a reset has been asserted and the PHY then shows
+  // the reset values once, since before that every output holds its start value.
   bit          armed = 1'b0;
+  bit          reset_seen = 1'b0;
 
   initial begin
     phy_rdata = '0;
@@ -74,6 +76,7 @@ module phy_model #(
 
   // The PHY shares the memory reset, so read data of commands issued before one is dropped
   always @(negedge rst_mem_n) begin
+    reset_seen = 1'b1;
     cut = 1'b1;
     drop_until = u_sdram.cycle + 16;
   end
@@ -84,7 +87,7 @@ module phy_model #(
   always @(negedge clk) begin
     logic [3:0] command;
     command = {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n};
-    if (!armed && rst_mem_n && phy_cke && command == NOP && phy_wmask == 4'hF && !phy_wvalid && phy_addr == 0 && phy_ba == 0)
+    if (!armed && reset_seen && rst_mem_n && phy_cke && command == NOP && phy_wmask == 4'hF && !phy_wvalid && phy_addr == 0 && phy_ba == 0)
       armed = 1'b1;
 
     if (checking && armed && !rst_mem_n) begin
