@@ -196,6 +196,35 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     if {$setup_slack < 0.0} {
         repair_timing -setup -verbose
     }
+
+    # Detoured nets
+    # The repairs size and buffer by their own wire estimate, which knows nothing of a route taken
+    # round an SRAM. In r14 one net carried 0.39 pF and 1.9 ns edges between two pins 393 um
+    # apart, on every failing path into port 3's mask address, and the repair's buffering failed
+    # on it (RSZ-0075). A driver on a failing path whose edge exceeds 1.0 ns gets a buf_16 beside
+    # it for all of its loads.
+    set dbu [$block getDbUnitsPerMicron]
+    set detoured {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {[dict exists $detoured $name] || [get_property $pin direction] ne "output"
+                || [get_property $pin slew_max] <= 1.0} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+            set index [dict size $detoured]
+            insert_buffer -net [get_full_name $net] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_detour_$index -net_name eco_detour_net_$index
+            dict set detoured $name [get_property $pin slew_max]
+        }
+    }
+    puts "eco: [dict size $detoured] drivers with edges over 1.0 ns on failing paths get a buffer: $detoured"
     repair_timing -hold -hold_margin $hold_margin -verbose
 
     # Cells that kept their master stay where they are, so that only new and resized cells move.
