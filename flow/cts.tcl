@@ -156,11 +156,13 @@ estimate_parasitics -placement
 # SRAM clocks ahead of the registers
 # The core side's SRAMs give 5.6 ns of clock-to-output at the slow corner, and the tree builder
 # balances their clock pins to the registers with a chain of delay buffers. Extracted in r13,
-# the pins came 0.21 ns after the latest register and 0.41 ns after the earliest, the read data
-# missed setup by 0.47 ns, and the SRAM inputs kept 2.4 ns or more. Chain buffers are taken out,
-# the most closely spaced first, until the pins arrive 0.6 ns earlier at the slow corner. The
-# estimate here reads the register tree slower than the extraction does, so the cut is set by
-# the chain's own delay. The clock report counts the SRAMs in the skew.
+# the pins came 0.21 ns after the latest register, the read data missed setup by 0.47 ns, and
+# the SRAM inputs kept 2.4 ns or more. Chain buffers are taken out, the most closely spaced
+# first, until the pins arrive 0.5 ns earlier by this stage's estimate. The estimate reads both
+# the register tree and the chain differently from the extraction, so the cut is set by the
+# chain's own delay: in r14 a cut of 0.65 ns here came to 0.92 ns extracted, and the SRAM pins
+# then led the latest register by 0.70 ns, over the domain's 0.6 ns of skew. The read data
+# needs a lead of about 0.46 ns.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
@@ -214,7 +216,7 @@ set chain_top [[[[lindex $chain 0] findITerm A] getNet] getFirstOutput]
 lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
 puts [format "cts: SRAM clock pins %.3f to %.3f ns, registers %.3f to %.3f ns, chain of %d" \
     $sram_earliest $sram_latest $register_earliest $register_latest [llength $chain]]
-set sram_target [expr {$sram_latest - 0.6}]
+set sram_target [expr {$sram_latest - 0.5}]
 while {[llength $chain] > 1 && $sram_latest > $sram_target} {
     set points [list [[$chain_top getInst] getLocation]]
     foreach inst $chain {
