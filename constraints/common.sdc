@@ -76,7 +76,13 @@ set_false_path -hold -to [get_ports {safe_active_core safe_active_mem}]
 # first stage captures nothing from D there, and the cut stays.
 set gray_pointers [get_pins {u_cmd_fifo.*_sync.first_stage*/D u_wbuf.*.done_sync.first_stage*/D u_rbuf.*.fill_sync.first_stage*/D}]
 set_max_delay 5.0 -ignore_clock_latency -to $gray_pointers
-if {$core_clock ne $memory_clock || $dmc_mode eq "shift"} {
+if {$dmc_mode eq "flow"} {
+    # The flow times the fast sources only, so safe mode's hold is kept here by a floor on the
+    # data delay. It covers the spread between the two trees in safe mode (0.20 ns at the fast
+    # corner, 0.27 ns at the slow one in r14) with the hold time and uncertainty. In r14, with
+    # the cut, one link state bit missed hold in safe mode by 0.013 ns.
+    set_min_delay 0.4 -ignore_clock_latency -to $gray_pointers
+} elseif {$core_clock ne $memory_clock || $dmc_mode eq "shift"} {
     # Roots on different clocks, or scan registers held on SCD
     set_false_path -hold -to $gray_pointers
 }
@@ -85,7 +91,10 @@ if {$core_clock ne $memory_clock || $dmc_mode eq "shift"} {
 # Cut in the same modes as the Gray pointers, for the same reasons.
 set link_states [get_pins {u_core_link.peer_sync.first_stage*/D u_mem_link.peer_sync.first_stage*/D}]
 set_max_delay 5.0 -ignore_clock_latency -to $link_states
-if {$core_clock ne $memory_clock || $dmc_mode eq "shift"} {
+if {$dmc_mode eq "flow"} {
+    # Safe mode's hold, as for the Gray pointers
+    set_min_delay 0.4 -ignore_clock_latency -to $link_states
+} elseif {$core_clock ne $memory_clock || $dmc_mode eq "shift"} {
     # Roots on different clocks, or scan registers held on SCD
     set_false_path -hold -to $link_states
 }

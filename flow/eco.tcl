@@ -27,7 +27,22 @@ proc extract_saved {stage name} {
     if {[catch {exec [info nameofexecutable] -no_init -exit $flow_dir/extract.tcl > $flow_out/eco_extract_$name.log 2>@1} message]} {
         error "eco: extraction of $stage failed: $message"
     }
-    read_spef $spef
+    read_corner_spefs $spef
+}
+
+# The kit's extraction rules are nominal. The sign-off times the slow corner with their
+# capacitance times 1.12 and the fast one times 0.88, and in r14 a path of weak buffers in the
+# memory domain read +0.067 ns here on the nominal values and -0.492 ns at sign-off. Each corner
+# gets its copy of the SPEF with that capacitance unit.
+proc read_corner_spefs {spef} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set copy [file rootname $spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy}]} {
+            error "eco: $spef has no capacitance unit of 1 PF to scale"
+        }
+        read_spef -corner $corner $copy
+    }
 }
 
 # After routing, once the stage is saved
@@ -35,7 +50,7 @@ proc extract_here {name} {
     global platform flow_out
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $flow_out/eco_$name.spef
-    read_spef $flow_out/eco_$name.spef
+    read_corner_spefs $flow_out/eco_$name.spef
 }
 
 # Fanout is left out: counting it crashed OpenSTA on this database (CheckFanouts, signal 11), and
