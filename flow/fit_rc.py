@@ -7,6 +7,9 @@ import sys
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 CUTS = ["Via1", "Via2", "Via3", "Via4"]
 
+# Capacitance scale of the sign-off's extraction corners
+CORNER_SCALES = [("slow", 1.12), ("fast", 0.88)]
+
 # Nets shorter than this are mostly pin access, which no per-length value describes.
 MIN_LENGTH = 20.0
 
@@ -170,6 +173,20 @@ def main():
         lines.append(f"set_layer_rc -via {cut} -resistance {layer_res[len(LAYERS) + index] * 1e-3:.4e}")
     for kind in ("signal", "clock"):
         lines.append(f"set_wire_rc -{kind} -resistance {wire[kind][0] * 1e-3:.4e} -capacitance {wire[kind][1] * 1e-3:.4e}")
+
+    # The extraction rules are nominal, and the sign-off times its slow and fast corners with their
+    # capacitance scaled, so each corner gets the fit with the same scale.
+    for corner, scale in CORNER_SCALES:
+        lines.append(f"# {corner} corner, capacitance times {scale}")
+        for index, layer in enumerate(LAYERS):
+            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {layer_res[index] * 1e-3:.4e} "
+                         f"-capacitance {layer_cap[index] * scale * 1e-3:.4e}")
+        for index, cut in enumerate(CUTS):
+            lines.append(f"set_layer_rc -corner {corner} -via {cut} "
+                         f"-resistance {layer_res[len(LAYERS) + index] * 1e-3:.4e}")
+        for kind in ("signal", "clock"):
+            lines.append(f"set_wire_rc -corner {corner} -{kind} -resistance {wire[kind][0] * 1e-3:.4e} "
+                         f"-capacitance {wire[kind][1] * scale * 1e-3:.4e}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"fit_rc: wrote {args.out} from {len(nets)} nets")

@@ -12,3 +12,25 @@ set_layer_rc -via Via3 -resistance 2.0035e-02
 set_layer_rc -via Via4 -resistance 2.0091e-02
 set_wire_rc -signal -resistance 2.0649e-03 -capacitance 2.0035e-04
 set_wire_rc -clock -resistance 2.5015e-03 -capacitance 1.5332e-04
+# slow corner, capacitance times 1.12
+set_layer_rc -corner slow -layer Metal2 -resistance 4.3914e-04 -capacitance 8.3224e-05
+set_layer_rc -corner slow -layer Metal3 -resistance 4.4232e-04 -capacitance 1.2570e-04
+set_layer_rc -corner slow -layer Metal4 -resistance 4.3722e-04 -capacitance 1.9228e-04
+set_layer_rc -corner slow -layer Metal5 -resistance 4.4025e-04 -capacitance 1.8319e-04
+set_layer_rc -corner slow -via Via1 -resistance 2.0020e-02
+set_layer_rc -corner slow -via Via2 -resistance 2.0116e-02
+set_layer_rc -corner slow -via Via3 -resistance 2.0035e-02
+set_layer_rc -corner slow -via Via4 -resistance 2.0091e-02
+set_wire_rc -corner slow -signal -resistance 2.0649e-03 -capacitance 2.2439e-04
+set_wire_rc -corner slow -clock -resistance 2.5015e-03 -capacitance 1.7172e-04
+# fast corner, capacitance times 0.88
+set_layer_rc -corner fast -layer Metal2 -resistance 4.3914e-04 -capacitance 6.5390e-05
+set_layer_rc -corner fast -layer Metal3 -resistance 4.4232e-04 -capacitance 9.8764e-05
+set_layer_rc -corner fast -layer Metal4 -resistance 4.3722e-04 -capacitance 1.5107e-04
+set_layer_rc -corner fast -layer Metal5 -resistance 4.4025e-04 -capacitance 1.4394e-04
+set_layer_rc -corner fast -via Via1 -resistance 2.0020e-02
+set_layer_rc -corner fast -via Via2 -resistance 2.0116e-02
+set_layer_rc -corner fast -via Via3 -resistance 2.0035e-02
+set_layer_rc -corner fast -via Via4 -resistance 2.0091e-02
+set_wire_rc -corner fast -signal -resistance 2.0649e-03 -capacitance 1.7630e-04
+set_wire_rc -corner fast -clock -resistance 2.5015e-03 -capacitance 1.3492e-04
