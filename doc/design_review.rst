@@ -287,3 +287,21 @@ design or the flow, and the row names the run or test that covers it.
      - The bench counts a write as complete only if an enabled byte reached the DRAM. The design
        was not changed.
      - ``mem_reset`` with a directed all-masked write before a close reset
+   * - F10
+     - A port's write mask was read from its 32-slot store and carried across the die into the
+       command entry in the clock that emits the burst. With the ports up to 1 mm from the
+       pattern generator, that path missed setup by 0.47 ns at the slow corner (r13).
+     - Serious
+     - Each port registers the mask next to its store, and the generator merges it into the
+       entry one clock after the burst leaves. The FIFO takes the merged mask in the clock of the
+       push, so entries and push clocks are unchanged and the latency stays at 5 core clocks.
+     - FIFO write traces of 14 bench runs equal to the former RTL, clock by clock (r14 record);
+       bench and mutants; r14 slack
+   * - F11
+     - The tree builder balanced the core side's SRAM clock pins 0.2 ns after the latest register
+       with a chain of delay buffers, while the SRAM's own clock-to-output is 5.6 ns. Read data
+       then missed setup by 0.47 ns, and the SRAM inputs kept 2.4 ns or more (r13).
+     - Serious
+     - The tree step takes buffers out of that chain until the SRAM pins come 0.6 ns earlier. The
+       clock script counts SRAM clock pins in skew and insertion.
+     - ``make clock-report``; r14 slack and clocks

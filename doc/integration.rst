@@ -187,10 +187,13 @@ Clock insertion
 
 Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
 ``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
-and PHY clocks against ours. The table gives what run r13 measured on its routed, extracted
-layout (``make clock-report``, ``dmc_top_clock.rpt`` among the views). "Through the mux" is the
-delay from the pin to the root mux output, and the insertion runs from the pin to the registers'
-clock pins.
+and PHY clocks against ours. The table gives what run r14 measured on its routed layout with the
+flow's own extraction at nominal capacitance (``make clock-report``, ``dmc_top_clock.rpt`` among
+the views). "Through the mux" is the delay from the pin to the root mux output, and the insertion
+runs from the pin to the registers' clock pins. The core side's SRAM clock pins are placed ahead of
+the registers on purpose, to give their 5.6 ns read path more of the period, and the last column
+counts them in the skew. In r14 they led by more than intended, so that column reads 0.700 ns at
+the slow corner against the 0.6 ns limit.
 
 .. list-table::
    :header-rows: 1
@@ -202,132 +205,170 @@ clock pins.
      - Through the mux (ns)
      - Insertion, least, mean and most (ns)
      - Skew (ns)
+     - SRAM clock pins (ns)
+     - Skew with the SRAMs (ns)
    * - ``func``
      - slow
      - core
      - ``clk_core_src``
-     - 0.703
-     - 2.046, 2.110, 2.224
-     - 0.177
+     - 0.729
+     - 2.062, 2.130, 2.232
+     - 0.169
+     - 1.531 to 1.564
+     - 0.700
    * - ``func``
      - slow
      - memory
      - ``clk_mem_src``
-     - 0.715
-     - 1.809, 1.866, 2.039
-     - 0.229
+     - 0.729
+     - 1.865, 1.910, 2.117
+     - 0.252
+     - 1.954 to 1.994
+     - 0.252
    * - ``func``
      - typ
      - core
      - ``clk_core_src``
-     - 0.441
-     - 1.317, 1.378, 1.475
-     - 0.158
+     - 0.459
+     - 1.324, 1.389, 1.477
+     - 0.153
+     - 0.975 to 1.005
+     - 0.502
    * - ``func``
      - typ
      - memory
      - ``clk_mem_src``
-     - 0.453
-     - 1.167, 1.214, 1.369
-     - 0.202
-   * - ``func``
-     - fast
-     - core
-     - ``clk_core_src``
-     - 0.293
-     - 0.908, 0.964, 1.048
-     - 0.140
-   * - ``func``
-     - fast
-     - memory
-     - ``clk_mem_src``
-     - 0.303
-     - 0.803, 0.845, 0.987
-     - 0.184
-   * - ``safe``
-     - slow
-     - core
-     - ``clk_safe``
-     - 0.901
-     - 2.245, 2.308, 2.422
-     - 0.177
-   * - ``safe``
-     - slow
-     - memory
-     - ``clk_safe``
-     - 1.115
-     - 2.209, 2.266, 2.438
-     - 0.229
-   * - ``safe``
-     - typ
-     - core
-     - ``clk_safe``
-     - 0.568
-     - 1.444, 1.505, 1.602
-     - 0.158
-   * - ``safe``
-     - typ
-     - memory
-     - ``clk_safe``
-     - 0.716
-     - 1.429, 1.477, 1.631
-     - 0.202
-   * - ``safe``
-     - fast
-     - core
-     - ``clk_safe``
-     - 0.377
-     - 0.993, 1.049, 1.133
-     - 0.140
-   * - ``safe``
-     - fast
-     - memory
-     - ``clk_safe``
-     - 0.491
-     - 0.991, 1.033, 1.175
-     - 0.184
-   * - ``shift``
-     - slow
-     - core
-     - ``clk_scan``
-     - 0.779
-     - 2.123, 2.186, 2.300
-     - 0.177
-   * - ``shift``
-     - slow
-     - memory
-     - ``clk_scan``
-     - 0.719
-     - 1.814, 1.871, 2.043
-     - 0.229
-   * - ``shift``
-     - typ
-     - core
-     - ``clk_scan``
-     - 0.498
-     - 1.374, 1.434, 1.532
-     - 0.158
-   * - ``shift``
-     - typ
-     - memory
-     - ``clk_scan``
      - 0.461
-     - 1.174, 1.221, 1.376
-     - 0.202
+     - 1.202, 1.240, 1.396
+     - 0.194
+     - 1.245 to 1.284
+     - 0.194
+   * - ``func``
+     - fast
+     - core
+     - ``clk_core_src``
+     - 0.305
+     - 0.908, 0.968, 1.046
+     - 0.138
+     - 0.663 to 0.691
+     - 0.383
+   * - ``func``
+     - fast
+     - memory
+     - ``clk_mem_src``
+     - 0.306
+     - 0.822, 0.860, 1.001
+     - 0.179
+     - 0.854 to 0.892
+     - 0.179
+   * - ``safe``
+     - slow
+     - core
+     - ``clk_safe``
+     - 0.865
+     - 2.198, 2.266, 2.367
+     - 0.169
+     - 1.667 to 1.700
+     - 0.700
+   * - ``safe``
+     - slow
+     - memory
+     - ``clk_safe``
+     - 1.078
+     - 2.213, 2.259, 2.465
+     - 0.252
+     - 2.302 to 2.343
+     - 0.252
+   * - ``safe``
+     - typ
+     - core
+     - ``clk_safe``
+     - 0.549
+     - 1.413, 1.478, 1.566
+     - 0.153
+     - 1.064 to 1.094
+     - 0.502
+   * - ``safe``
+     - typ
+     - memory
+     - ``clk_safe``
+     - 0.694
+     - 1.435, 1.473, 1.629
+     - 0.194
+     - 1.478 to 1.517
+     - 0.194
+   * - ``safe``
+     - fast
+     - core
+     - ``clk_safe``
+     - 0.366
+     - 0.970, 1.030, 1.107
+     - 0.138
+     - 0.724 to 0.753
+     - 0.383
+   * - ``safe``
+     - fast
+     - memory
+     - ``clk_safe``
+     - 0.476
+     - 0.992, 1.030, 1.170
+     - 0.179
+     - 1.024 to 1.062
+     - 0.179
+   * - ``shift``
+     - slow
+     - core
+     - ``clk_scan``
+     - 0.804
+     - 2.137, 2.205, 2.306
+     - 0.169
+     - 1.606 to 1.638
+     - 0.700
+   * - ``shift``
+     - slow
+     - memory
+     - ``clk_scan``
+     - 0.743
+     - 1.879, 1.924, 2.131
+     - 0.252
+     - 1.968 to 2.009
+     - 0.252
+   * - ``shift``
+     - typ
+     - core
+     - ``clk_scan``
+     - 0.519
+     - 1.384, 1.449, 1.537
+     - 0.153
+     - 1.035 to 1.065
+     - 0.502
+   * - ``shift``
+     - typ
+     - memory
+     - ``clk_scan``
+     - 0.480
+     - 1.221, 1.259, 1.415
+     - 0.194
+     - 1.264 to 1.303
+     - 0.194
    * - ``shift``
      - fast
      - core
      - ``clk_scan``
-     - 0.334
-     - 0.949, 1.005, 1.089
-     - 0.140
+     - 0.354
+     - 0.958, 1.018, 1.095
+     - 0.138
+     - 0.712 to 0.741
+     - 0.383
    * - ``shift``
      - fast
      - memory
      - ``clk_scan``
-     - 0.312
-     - 0.811, 0.854, 0.996
-     - 0.184
+     - 0.328
+     - 0.844, 0.882, 1.022
+     - 0.179
+     - 0.876 to 0.914
+     - 0.179
 
 
 

@@ -383,10 +383,52 @@ No pulse during a switch is narrower than the steady pulses, so the muxes switch
 The low pulses fall short of the limit by 92 ps (core) and 87 ps (memory) at the slow corner,
 because the root mux path falls later than it rises. The fast corner was not run on r13.
 
+Release run r14, slow and fast corners
+--------------------------------------
+
+``make modeswitch-netlist NETLIST=build/r14/final/dmc_top.v`` ran r14's final netlist with every
+cell annotated from its routed database and SPEF, at the slow and the fast corner (seed 1). At
+both corners every switch completed and every request was answered in order (145 requests at
+the slow corner, 142 at the fast one). The only failures are pulse-limit failures of the root
+outputs, on every low pulse of the fast sources, switching or not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Root
+     - Narrowest high (ns)
+     - Narrowest low (ns)
+     - Limit (ns)
+   * - slow
+     - core
+     - 3.661
+     - 3.481
+     - 3.571
+   * - slow
+     - memory
+     - 5.096
+     - 4.904
+     - 5.000
+   * - fast
+     - core
+     - 3.606
+     - 3.536
+     - 3.571
+   * - fast
+     - memory
+     - 5.033
+     - 4.967
+     - 5.000
+
+The narrowest pulse of each switch equals the steady one at both corners, so no switch adds a
+narrow pulse. The low pulses fall short of half the period by about 90 ps at the slow corner and
+35 ps at the fast one, so both corners fail the limit.
+
 What is open
 ------------
 
 The duty-cycle distortion of the root mux path fails the specification's pulse limit at the
-slow corner on every low pulse of both fast sources. The limit is not eased here. Cells with
+slow and fast corners on every low pulse of both fast sources. The limit is not eased here. Cells with
 balanced rise and fall delays on that path, or a path that inverts an even number of times with
 matched stages, would be the fix; neither was tried.

@@ -17,6 +17,25 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - r15 (no record yet)
+     - 2647878
+     - started; fitted wire values per corner, ECO timed on the sign-off's corner capacitance,
+       crossings' hold floor, SRAM clock cut 0.5 ns by its estimate
+     - -0.842 (fresh global route)
+     -
+     - +0.066 (same)
+     - wire overflow 370 at global route
+     -
+     - 62%
+   * - `r14 <r14-mask-and-sram-clock.rst>`_
+     - flow 0978676 to detailed routing, ECO round and ``make signoff`` 1fd013a
+     - ``make signoff`` to its end, recorded: SIGNOFF OPEN, 27 pass, slack open; own clock script fails skew with the SRAMs (0.700)
+     - -0.492 (sign-off, func slow, memory domain; +0.067 on the flow's nominal extraction)
+     - 87 endpoints, 14.05 ns in all (func slow)
+     - -0.013 (sign-off, safe fast, one endpoint)
+     - wire overflow 370 at global route
+     - 8 after detailed routing and its antenna round (112 diodes), 0 after the ECO round; deck DRC 0, LVS pass; antenna, routing and electrical pass
+     - 62%, 44,501 cells synthesized
    * - `x14 <x14-rdata-at-pins.rst>`_
      - 9460e2c with read data registers at their SRAM pins (trial)
      - fresh global route

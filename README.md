@@ -8,56 +8,63 @@ an outside PHY. Write and read data wait in eight two-port 256x32 SRAMs. Both cl
 a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three modes: full rate
 (`func`), safe (`safe`) and scan shift (`shift`).
 
-![Routed design, run r13](runs/r13-routed.png)
+![Routed design, run r14](runs/r14-routed.png)
 
-*Cells of the routed database of r13 after the ECO round, by unit: ports 0 to 3 red, orange, green
+*Cells of the routed database of r14 after the ECO round, by unit: ports 0 to 3 red, orange, green
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
-**Status: not signed off.** Release 1.0 is run r13: the flow of commit 2fda28e from a clean
-checkout, and `make signoff` (views, the project's own checks and the sign-off) at 9460e2c, whose
-flow, constraints, RTL and sign-off configuration are the same (folder `build/r13`, record
-runs/r13-release-candidate.rst, release note doc/release-1.0.rst). Its sign-off reports setup
--0.473 ns in func at the slow corner on 108 endpoints, and one gate-level failure of the final
-netlist (bench run `mem_reset`, seed 2). That failure was the bench's: it counted a write with no
-enabled byte as complete in the DRAM, and so refused the error answer that the specification
-gives such a write after a memory reset. The bench is fixed after r13 (it reproduced on the RTL
-with random start values), so r13's gatesim result stands as recorded. The run ended with SIGNOFF FAIL, 25 checks passing, and
-wrote runs/signoff.csv. Hold, clocks, antenna, parasitics, power, drop, DRC, LVS, routing and the
-project's own checks pass. Electrical passed every item and failed only on its pending row, which
-the run's ECO figures had called for and which is gone now.
+**Status: not signed off.** Release 1.0 is run r14: `make signoff` from a checkout of commit
+1fd013a (folder `build/r14`, record runs/r14-mask-and-sram-clock.rst, release note
+doc/release-1.0.rst). The run ended with SIGNOFF OPEN, 27 checks passing and slack open, and wrote runs/signoff.csv. Its one open check is
+slack: setup misses by 0.492 ns on 87 endpoints in func at the slow corner (the command FIFO's
+read pointer into the write buffer's queued masks), and hold by 0.013 ns on one link state bit in
+safe mode at the fast corner. Every other check of the sign-off passes, among them gatesim,
+electrical, clocks, antenna, parasitics, power, drop, DRC and LVS. Of the project's own checks
+the clock script fails: with the core side's SRAM clock pins counted, skew is 0.700 ns at the slow
+corner against 0.6 ns (registers alone 0.169 ns). The views, the SDCs read back alone, the scan
+shift of the final netlist, the four-state test and the crossing assertions pass.
 
-Since r11 the RTL changed once, for a function miss: after two memory resets close together, a
-complete write got an error response (bench run `mem_resets_close`). The bench now kills every
-mutant (30 of 30 with its three extra runs; 27 of 30, and 17 of 20 in control logic, by the
-design's own bench alone, which is what the sign-off counts at a release), and the crossing cuts inside one clock are checked by assertions on the clock
-muxes (`make crossing-assertions`). CI passes on 9460e2c (9 of 9 steps), in 33 minutes on a
-machine shared with the sign-off run; the placement step alone took 19 of them.
+Both path classes of r13 are closed in r14. Each port now registers its write mask beside its
+store and the pattern generator merges it one clock after the burst leaves, with the same FIFO
+entries in the same clocks (design review F10), and the tree step puts the core side's SRAM clocks
+ahead of the registers (F11). The misses that remain come from the flow timing every corner on
+the extraction's nominal capacitance, where the sign-off scales it by 1.12 at the slow corner and
+0.88 at the fast one, and from safe mode's hold on the crossings, which the flow did not time. The
+main branch after the release fixes both and cuts the SRAM clock less; run r15 of that flow
+(commit 2647878) was started and is not yet recorded.
+
+Since r13 the RTL changed once more, for timing (F10), and the bench twice, for start values: its
+port and PHY checks now arm only after a reset has been asserted, which ended the 16 of 180
+random-start seeds that stopped 22 ns into `mem_reset` (180 of 180 pass). Bench, coverage and
+mutants pass (30 of 30, control 20 of 20, with the three extra runs; 90% and 85% by the design's
+own bench alone, which is what the sign-off counts at a release). CI passed on 9460e2c in 19
+minutes (9 of 9 steps) and has not run on the commits since.
 
 ## Targets and results
 
-Figures come from r13's sign-off (`build/signoff/dmc-r13`) unless the row names another run or
+Figures come from r14's sign-off (`build/signoff/dmc-r14`) unless the row names another run or
 test; runs/runs.rst gives every run's commit.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r11 (bench `workload`) |
-| Request to command FIFO within 6 core clocks, uncontended | 5 | port unit bench, commit f052118 |
-| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20 with the extra runs (90% and 85% by the design's own bench alone); final netlist failed `mem_reset` with seed 2 on a bench fault, fixed after r13 | r13; bench at the fix |
-| Final netlist equal to the synthesized one | equiv passes | r13 |
-| Setup slack at the slow corner, every mode | func -0.473 ns (108 endpoints, 13.96 ns in all); safe and shift met | r13 |
-| Hold slack, every mode and corner | met everywhere, worst +0.027 ns | r13 |
-| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.224 ns core, 2.039 ns memory; safe 2.422 ns core, 2.438 ns memory | r13 |
-| Skew within each domain at most 0.6 ns | core 0.177 ns, memory 0.229 ns | r13 |
-| Clock-pin slew (sign-off) at most 150 ps | clocks check passes | r13 |
-| Slew, capacitance and fanout | electrical check passes | r13 |
-| Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r13 |
-| Cells, at most 60,000 (planned about 30,000) | 43,206 synthesized (sign-off's count) | r13 |
-| Routing, DRC and LVS clean | routing, deck DRC and LVS pass | r13 |
-| Antenna rules | antenna check passes | r13 |
-| Static IR drop at most 3% per rail | 0.37% VDD, 0.37% VSS (4.5 mV) at 126 mW | r13 |
-| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r13's final netlist with SDF (slow corner): every switch completes and every request is answered in order, but every low pulse of the fast sources is 3.479 ns core and 4.913 ns memory, from duty-cycle distortion of the root mux path | runs/modeswitch.rst |
-| Sign-off in func, safe and shift | SIGNOFF FAIL, 25 checks pass: setup open, gatesim failed on a bench fault since fixed, electrical only on its stale pending row | r13 |
+| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r14 (bench `workload`) |
+| Request to command FIFO within 6 core clocks, uncontended | 5, and the FIFO's write stream unchanged clock for clock by the mask register (14 bench runs) | port unit bench, commit f052118; r14 record |
+| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants 30 of 30, control 20 of 20 with the extra runs (90% and 85% by the design's own bench alone); gate-level bench 22 of 22 | r14 |
+| Final netlist equal to the synthesized one | equiv passes | r14 |
+| Setup slack at the slow corner, every mode | func -0.492 ns (87 endpoints, 14.05 ns in all, memory domain); safe and shift met | r14 |
+| Hold slack, every mode and corner | safe fast -0.013 ns (one endpoint); met elsewhere | r14 |
+| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.232 ns core, 2.117 ns memory; safe 2.367 ns core, 2.465 ns memory | r14 |
+| Skew within each domain at most 0.6 ns (clock script) | registers 0.169 ns core, 0.252 ns memory; with the core side's SRAM clock pins 0.700 ns at the slow corner (fails), 0.502 typical, 0.383 fast | r14 |
+| Clock-pin slew (sign-off) at most 150 ps | 35 ps, clocks check passes | r14 |
+| Slew, capacitance and fanout | electrical check passes | r14 |
+| Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r14 |
+| Cells, at most 60,000 (planned about 30,000) | 44,493 synthesized; 44,481 counted by the sign-off without buffers and ties | r14 |
+| Routing, DRC and LVS clean | routing, deck DRC (5,451 s) and LVS pass | r14 |
+| Antenna rules | antenna check passes | r14 |
+| Static IR drop at most 3% per rail | 0.35% VDD, 0.33% VSS (4.1 mV) at 126.6 mW | r14 |
+| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory); r14's final netlist with SDF: every switch completes and every request is answered in order at the slow and fast corners, but every low pulse of the fast sources is short, 3.481 and 3.536 ns core, 4.904 and 4.967 ns memory, from duty-cycle distortion of the root mux path | runs/modeswitch.rst |
+| Sign-off in func, safe and shift | SIGNOFF OPEN, 27 checks pass, slack open | r14 |
 
 ## What is closed and what is open
 
@@ -69,45 +76,48 @@ Closed:
 - The flow runs from synthesis to GDS in make stages keyed by content, and `make signoff` runs to
   its end, with the views, the clock script in every mode and corner, the scan shift of the final
   netlist, the four-state test, the crossing assertions and the whole sign-off.
-- Hold in every mode and corner, clock insertion, skew and clock-pin slew, slew, capacitance and
-  fanout, antennas, parasitics, power, drop, DRC, LVS and routing (r13).
-- The placement and global-route estimates agree with the extraction within 0.05 ns on r11
-  (runs/rc-fit.rst), so repair before routing aims at the real target.
-- The ECO round routes its nets from the incremental global route (r11i: 2,296 violations to none
-  in five iterations, against 8,576 in thirteen with the former guides).
+- Every check of the sign-off but slack (r14): gate-level bench, electrical, clocks, antenna,
+  parasitics, power, drop, DRC, LVS, routing, equivalence and crossings.
+- r13's two failing path classes, the SRAM read data and the write mask into the command entry
+  (runs/r14-mask-and-sram-clock.rst).
+- The ECO round now times each corner on the sign-off's capacitance scaling: on r14's database it
+  reads the sign-off's setup exactly (-0.492 ns, 87 endpoints). This is in the flow after the
+  release, not in r14's own round.
 
 Open (each stands in signoff/pending or below):
-- Setup in func at the slow corner, -0.473 ns (r13), from SRAM read data into `rb_rdata` (the
-  SRAM's own clock-to-output is 5.6 ns) and from the ports' mask selection across the die into
-  the command FIFO entry. Fenced ports (e1 to e3) and read data registers at the SRAM pins (x14)
-  lost more than they gained. The register on the port-to-command-FIFO path that the latency
-  target allows (5 core clocks against 6) and an earlier SRAM clock have not been run.
+- Setup in func at the slow corner, -0.492 ns on 87 endpoints, and hold in safe at the fast
+  corner, -0.013 ns on one endpoint (r14). The flow timed every corner on nominal capacitance,
+  where the sign-off takes 1.12 times it at the slow corner, and it did not time safe mode's hold
+  on the crossings. The flow after the release fixes both (estimates and ECO round per corner, a
+  0.4 ns floor on the data delay into every synchronizer's first stage).
+- Skew counting the core side's SRAM clock pins, 0.700 ns at the slow corner against 0.6 ns
+  (r14). The tree step cut the SRAM clock 0.92 ns ahead where its estimate gave 0.6 ns. The flow
+  after the release cuts 0.5 ns by the estimate.
+- Run r15 of the flow after the release (commit 2647878) was started for all three fixes. It had
+  reached detailed routing when this was written (fresh global route -0.842 ns with overflow 370,
+  hold +0.066 ns), and has no record yet.
+- Global-route overflow is not zero: 370 in r14 (488 in r13). The fresh global route also reads
+  far worse than the repair before it (r14: +0.10 to -1.32 ns) on nets that the router takes round
+  an SRAM column. The ECO round now buffers such nets at their drivers.
+- The mode-switch run on r14's final netlist fails its pulse check on every low pulse of both
+  fast sources, switching or not: the root mux path falls later than it rises, by about 90 ps at
+  the slow corner and 35 ps at the fast one (runs/modeswitch.rst).
 - Three of the four mutants that survived the design's own bench are killed only by the extra
   bench runs (`arbitration`, `link_margin`, `mem_resets_close`), which the sign-off does not count
-  at a release; the design's bench already holds 11 of its 12 runs.
-- With random start values in every flop, 16 of 180 RTL seeds of `mem_reset` stop 22 ns in with
-  "outputs not at their reset values during the core reset". Not traced; the sign-off's
-  gate-level runs did not hit it.
-- Global-route overflow is not zero: 488 in r13, 291 in r11, 182 at best with fenced ports (e2,
-  not taken), and the detailed router and the ECO round settle it. Its hot spot moved from the
-  north mouth of the spine to the SRAM pin channels once every SRAM pin got a buffer
-  (runs/e1-e3-fences.rst, runs/r13-release-candidate.rst).
-- CI takes 33 minutes against an aim of 20, mostly placement with repair on the fitted wire values.
-- The mode-switch run on r13's final netlist (every cell annotated, slow corner) fails its pulse
-  check on every low pulse, switching or not: the root mux path falls about 90 ps later than it
-  rises, so low pulses are 3.479 ns against 3.571 ns (core) and 4.913 against 5.000 ns (memory).
-  No pulse during a switch is narrower than the steady ones, and every request is answered in
-  order (runs/modeswitch.rst). The fast corner was not run on r13.
+  at a release.
 - A third memory reset while both failed-write counts are in use still answers a complete write
   with an error (specification, Memory reset alone); it needs a master that holds a response
   through two DRAM initializations.
+- RTL simulation with random start values cannot check the ports during the power-on reset, since
+  the reset flops clear only on a clock edge there. The bench checks them from the first reset on.
 
 ## RTL freeze
 
 The RTL is frozen. The outline is fixed at 2262.24 by 1508.22 um, derived in the specification
 (Floorplan), and stands as the goal `die_area_um2` among the locked limits. An RTL change needs a
-reason from a report, a review or a failing test. One change since the freeze answers the failing
-bench run `mem_resets_close` (design review F1).
+reason from a report, a review or a failing test. Two changes since the freeze answer one each:
+the failing bench run `mem_resets_close` (design review F1) and r13's setup miss on the write
+mask (F10), which keeps every command FIFO entry and its clock.
 
 ## Using the repository
 
