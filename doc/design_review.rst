@@ -305,3 +305,28 @@ design or the flow, and the row names the run or test that covers it.
      - The tree step takes buffers out of that chain until the SRAM pins come 0.6 ns earlier. The
        clock script counts SRAM clock pins in skew and insertion.
      - ``make clock-report``; r14 slack and clocks
+   * - F12
+     - The global router took a two-pin net into port 3's mask address round an SRAM column,
+       0.39 pF for 393 um between the pins, and the repairs, which buffer by their own wire
+       estimate, left its 1.9 ns edges on all 32 failing endpoints (r14, -0.699 ns after the ECO
+       round).
+     - Serious
+     - The ECO round gives a buf_16 beside each driver on a failing path whose edge exceeds
+       1.0 ns, for all of its loads.
+     - r14 (+0.067 ns after the round on the flow's extraction)
+   * - F13
+     - The flow timed every corner on the extraction's nominal capacitance, and the sign-off
+       takes it times 1.12 at the slow corner and 0.88 at the fast one. A path of small fanout
+       buffers read +0.067 ns in the flow and -0.492 ns at sign-off (r14).
+     - Serious
+     - The wire estimates carry the same scale per corner, generated with the fit, and the ECO
+       round times each corner on a copy of its SPEF with that capacitance unit. On r14's
+       database this reads the sign-off's setup exactly.
+     - r14 record; r15 (not yet recorded)
+   * - F14
+     - Safe mode times hold into the synchronizers' first stages, but the flow times the fast
+       sources only, where that hold is cut. One link state bit missed by 0.013 ns (r14).
+     - Medium
+     - The flow's constraints put a 0.4 ns floor on the data delay into every Gray pointer and
+       link state first stage, which covers the two trees' spread in safe mode.
+     - r15 (not yet recorded)

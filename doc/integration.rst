@@ -371,6 +371,14 @@ the slow corner against the 0.6 ns limit.
      - 0.179
 
 
+Power and supply drop
+=====================
+
+The block draws 126.6 mW at the typical corner on the bench's sustained workload (``workload``,
+a 64-byte read stream on port 0 at full rate), with every pin's activity from that simulation
+(run r14). Its supplies enter on the TopMetal2 straps over the whole block, and the static drop at
+that power is 0.35% on VDD and 0.33% on VSS (4.1 mV at most), against 3% allowed. The chip's grid
+should reach every strap, since the figure assumes each is fed.
 
 Pins
 ====
@@ -451,7 +459,7 @@ Hand-off views
 ==============
 
 These views are built by the Makefile (``make views``) from the final routed database into
-``build/flow/views`` (or the views folder of the flow folder given). Run r13 built all of them for
+``build/flow/views`` (or the views folder of the flow folder given). Run r14 built all of them for
 release 1.0. The block is not signed off, and signoff/pending lists what is open. Every port
 other than the clock inputs has a buffer of its own between the port and the logic. In the
 netlist each output bus port's net is named apart from its port (``phy_wdata_30_port`` for

@@ -6,7 +6,7 @@ Release 1.0 is the block ``dmc`` as built by ``make signoff`` at commit 1fd013a,
 not signed off. The sign-off command reports setup and hold misses, listed below, and the
 project's clock script fails skew at the slow corner once the SRAM clock pins are counted. Every
 other check passes, among them the gate-level bench, electrical, clocks, antennas, parasitics,
-power (POWER), drop (DROP a rail), DRC, LVS and routing: VERDICT, recorded in
+power (126.6 mW), drop (0.35% at most a rail), DRC, LVS and routing: SIGNOFF OPEN with 27 checks passing and slack open, recorded in
 runs/signoff.csv. Chip integration can start floorplanning, clocking and power planning from its
 views, and should expect the block's internal timing to change in the next release, not its pins,
 outline, clocks or port budgets.
@@ -76,7 +76,8 @@ sign-off unless the row says otherwise.
      - The SRAM columns leave little room across the block, and the pin buffers sit in the
        channels. The detailed router and the ECO round settle the overflow to no violation.
    * - Mode switch on the final netlist
-     - MODESWITCH
+     - low pulses of 3.481 ns (slow) and 3.536 ns (fast) against 3.571 ns (core), 4.904 and
+       4.967 ns against 5.000 ns (memory), r14's netlist
      - The root mux path falls about 90 ps later than it rises, on every pulse, switching or not.
        Every switch completes and every request is answered in order (runs/modeswitch.rst).
    * - A third memory reset with an incomplete write in the newer failed-write count
