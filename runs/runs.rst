@@ -17,16 +17,16 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
-   * - r15 (no record yet)
-     - 2647878
-     - started; fitted wire values per corner, ECO timed on the sign-off's corner capacitance,
-       crossings' hold floor, SRAM clock cut 0.5 ns by its estimate
-     - -0.842 (fresh global route)
-     -
-     - +0.066 (same)
+   * - `r15 <r15-corner-capacitance.rst>`_
+     - flow 2647878, sign-off 1f458b3
+     - ECO round and own checks; sign-off of slack, clocks and electrical passes (its whole
+       sign-off had not ended at the record)
+     - +0.096 (sign-off, func slow; the ECO round's figure too)
+     - none
+     - +0.105 (sign-off, shift fast)
      - wire overflow 370 at global route
-     -
-     - 62%
+     - 4 after detailed routing and its antenna round (125 diodes), 0 after the ECO round
+     - 62%, 44,501 cells synthesized
    * - `r14 <r14-mask-and-sram-clock.rst>`_
      - flow 0978676 to detailed routing, ECO round and ``make signoff`` 1fd013a
      - ``make signoff`` to its end, recorded: SIGNOFF OPEN, 27 pass, slack open; own clock script fails skew with the SRAMs (0.700)

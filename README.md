@@ -30,16 +30,23 @@ store and the pattern generator merges it one clock after the burst leaves, with
 entries in the same clocks (design review F10), and the tree step puts the core side's SRAM clocks
 ahead of the registers (F11). The misses that remain come from the flow timing every corner on
 the extraction's nominal capacitance, where the sign-off scales it by 1.12 at the slow corner and
-0.88 at the fast one, and from safe mode's hold on the crossings, which the flow did not time. The
-main branch after the release fixes both and cuts the SRAM clock less; run r15 of that flow
-(commit 2647878) was started and is not yet recorded.
+0.88 at the fast one, and from safe mode's hold on the crossings, which the flow did not time.
+
+The main branch after the release fixes both and cuts the SRAM clock less. Its run r15 (flow of
+2647878, record runs/r15-corner-capacitance.rst) meets setup and hold in every mode and corner
+at sign-off (`signoff run --only slack,clocks,electrical`: setup +0.096 ns, hold +0.105 ns,
+electrical passes), where its ECO round read the same +0.096 ns, and its clock script passes
+(core skew 0.528 ns with the SRAM clock pins). The whole sign-off of r15 was started at 1f458b3
+with `--record` and had not ended at this commit, so r15 is not recorded and the block is not
+signed off.
 
 Since r13 the RTL changed once more, for timing (F10), and the bench twice, for start values: its
 port and PHY checks now arm only after a reset has been asserted, which ended the 16 of 180
 random-start seeds that stopped 22 ns into `mem_reset` (180 of 180 pass). Bench, coverage and
 mutants pass (30 of 30, control 20 of 20, with the three extra runs; 90% and 85% by the design's
-own bench alone, which is what the sign-off counts at a release). CI passed on 9460e2c in 19
-minutes (9 of 9 steps) and has not run on the commits since.
+own bench alone, which is what the sign-off counts at a release). CI passed on 800435c in 19
+minutes (9 of 9 steps), and on b57a31b, whose flow is r15's, in 30 minutes on a machine shared
+with r15 (9 of 9).
 
 ## Targets and results
 
@@ -80,22 +87,21 @@ Closed:
   parasitics, power, drop, DRC, LVS, routing, equivalence and crossings.
 - r13's two failing path classes, the SRAM read data and the write mask into the command entry
   (runs/r14-mask-and-sram-clock.rst).
-- The ECO round now times each corner on the sign-off's capacitance scaling: on r14's database it
-  reads the sign-off's setup exactly (-0.492 ns, 87 endpoints). This is in the flow after the
-  release, not in r14's own round.
+- The ECO round times each corner on the sign-off's capacitance scaling: on r14's database it
+  reads the sign-off's setup exactly (-0.492 ns, 87 endpoints), and on r15 its +0.096 ns is the
+  sign-off's figure. This is in the flow after the release, not in r14's own round.
+- Setup and hold in every mode and corner, and the clock script, on the flow after the release
+  (r15, sign-off of slack, clocks and electrical only).
 
 Open (each stands in signoff/pending or below):
-- Setup in func at the slow corner, -0.492 ns on 87 endpoints, and hold in safe at the fast
-  corner, -0.013 ns on one endpoint (r14). The flow timed every corner on nominal capacitance,
-  where the sign-off takes 1.12 times it at the slow corner, and it did not time safe mode's hold
-  on the crossings. The flow after the release fixes both (estimates and ECO round per corner, a
-  0.4 ns floor on the data delay into every synchronizer's first stage).
-- Skew counting the core side's SRAM clock pins, 0.700 ns at the slow corner against 0.6 ns
-  (r14). The tree step cut the SRAM clock 0.92 ns ahead where its estimate gave 0.6 ns. The flow
-  after the release cuts 0.5 ns by the estimate.
-- Run r15 of the flow after the release (commit 2647878) was started for all three fixes. It had
-  reached detailed routing when this was written (fresh global route -0.842 ns with overflow 370,
-  hold +0.066 ns), and has no record yet.
+- In the release (r14): setup in func at the slow corner, -0.492 ns on 87 endpoints, and hold in
+  safe at the fast corner, -0.013 ns on one endpoint. The flow timed every corner on nominal
+  capacitance, where the sign-off takes 1.12 times it at the slow corner, and it did not time safe
+  mode's hold on the crossings. Also skew counting the core side's SRAM clock pins, 0.700 ns at
+  the slow corner against 0.6 ns: the tree step cut the SRAM clock 0.92 ns ahead where its
+  estimate gave 0.6 ns. The flow after the release closes all three in r15 (above).
+- r15's whole sign-off (DRC, LVS, gate-level bench, power and drop among it) has not ended, and
+  its mode-switch run on the final netlist was not made.
 - Global-route overflow is not zero: 370 in r14 (488 in r13). The fresh global route also reads
   far worse than the repair before it (r14: +0.10 to -1.32 ns) on nets that the router takes round
   an SRAM column. The ECO round now buffers such nets at their drivers.
