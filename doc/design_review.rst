@@ -302,9 +302,10 @@ design or the flow, and the row names the run or test that covers it.
        with a chain of delay buffers, while the SRAM's own clock-to-output is 5.6 ns. Read data
        then missed setup by 0.47 ns, and the SRAM inputs kept 2.4 ns or more (r13).
      - Serious
-     - The tree step takes buffers out of that chain until the SRAM pins come 0.6 ns earlier. The
-       clock script counts SRAM clock pins in skew and insertion.
-     - ``make clock-report``; r14 slack and clocks
+     - The tree step takes buffers out of that chain until the SRAM pins come 0.5 ns earlier by
+       its estimate. The 0.6 ns of r14 came to 0.92 ns extracted and broke the domain's skew with
+       the SRAMs counted. The clock script counts SRAM clock pins in skew and insertion.
+     - ``make clock-report``; r14 and r15 slack and clocks
    * - F12
      - The global router took a two-pin net into port 3's mask address round an SRAM column,
        0.39 pF for 393 um between the pins, and the repairs, which buffer by their own wire
@@ -322,11 +323,11 @@ design or the flow, and the row names the run or test that covers it.
      - The wire estimates carry the same scale per corner, generated with the fit, and the ECO
        round times each corner on a copy of its SPEF with that capacitance unit. On r14's
        database this reads the sign-off's setup exactly.
-     - r14 record; r15 (not yet recorded)
+     - r14 record; r15 (ECO round and sign-off both +0.096 ns)
    * - F14
      - Safe mode times hold into the synchronizers' first stages, but the flow times the fast
        sources only, where that hold is cut. One link state bit missed by 0.013 ns (r14).
      - Medium
      - The flow's constraints put a 0.4 ns floor on the data delay into every Gray pointer and
        link state first stage, which covers the two trees' spread in safe mode.
-     - r15 (not yet recorded)
+     - r15 (hold met in every mode and corner at sign-off)
