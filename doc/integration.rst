@@ -187,13 +187,12 @@ Clock insertion
 
 Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
 ``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
-and PHY clocks against ours. The table gives what run r14 measured on its routed layout with the
+and PHY clocks against ours. The table gives what run r15 measured on its routed layout with the
 flow's own extraction at nominal capacitance (``make clock-report``, ``dmc_top_clock.rpt`` among
 the views). "Through the mux" is the delay from the pin to the root mux output, and the insertion
 runs from the pin to the registers' clock pins. The core side's SRAM clock pins are placed ahead of
 the registers on purpose, to give their 5.6 ns read path more of the period, and the last column
-counts them in the skew. In r14 they led by more than intended, so that column reads 0.700 ns at
-the slow corner against the 0.6 ns limit.
+counts them in the skew.
 
 .. list-table::
    :header-rows: 1
@@ -211,174 +210,174 @@ the slow corner against the 0.6 ns limit.
      - slow
      - core
      - ``clk_core_src``
-     - 0.729
-     - 2.062, 2.130, 2.232
-     - 0.169
-     - 1.531 to 1.564
-     - 0.700
+     - 0.736
+     - 2.091, 2.142, 2.279
+     - 0.188
+     - 1.751 to 1.784
+     - 0.528
    * - ``func``
      - slow
      - memory
      - ``clk_mem_src``
-     - 0.729
-     - 1.865, 1.910, 2.117
-     - 0.252
-     - 1.954 to 1.994
-     - 0.252
+     - 0.713
+     - 1.838, 1.883, 2.101
+     - 0.263
+     - 2.034 to 2.064
+     - 0.263
    * - ``func``
      - typ
      - core
      - ``clk_core_src``
-     - 0.459
-     - 1.324, 1.389, 1.477
-     - 0.153
-     - 0.975 to 1.005
-     - 0.502
+     - 0.463
+     - 1.343, 1.398, 1.520
+     - 0.178
+     - 1.117 to 1.148
+     - 0.403
    * - ``func``
      - typ
      - memory
      - ``clk_mem_src``
-     - 0.461
-     - 1.202, 1.240, 1.396
-     - 0.194
-     - 1.245 to 1.284
-     - 0.194
+     - 0.451
+     - 1.180, 1.221, 1.382
+     - 0.202
+     - 1.300 to 1.328
+     - 0.202
    * - ``func``
      - fast
      - core
      - ``clk_core_src``
-     - 0.305
-     - 0.908, 0.968, 1.046
-     - 0.138
-     - 0.663 to 0.691
-     - 0.383
-   * - ``func``
-     - fast
-     - memory
-     - ``clk_mem_src``
      - 0.306
-     - 0.822, 0.860, 1.001
-     - 0.179
-     - 0.854 to 0.892
-     - 0.179
+     - 0.917, 0.977, 1.089
+     - 0.172
+     - 0.765 to 0.794
+     - 0.325
+   * - ``func``
+     - fast
+     - memory
+     - ``clk_mem_src``
+     - 0.301
+     - 0.806, 0.847, 0.984
+     - 0.178
+     - 0.898 to 0.924
+     - 0.178
    * - ``safe``
      - slow
      - core
      - ``clk_safe``
-     - 0.865
-     - 2.198, 2.266, 2.367
-     - 0.169
-     - 1.667 to 1.700
-     - 0.700
+     - 0.855
+     - 2.210, 2.261, 2.398
+     - 0.188
+     - 1.869 to 1.903
+     - 0.528
    * - ``safe``
      - slow
      - memory
      - ``clk_safe``
-     - 1.078
-     - 2.213, 2.259, 2.465
-     - 0.252
-     - 2.302 to 2.343
-     - 0.252
+     - 1.058
+     - 2.183, 2.228, 2.446
+     - 0.263
+     - 2.380 to 2.409
+     - 0.263
    * - ``safe``
      - typ
      - core
      - ``clk_safe``
-     - 0.549
-     - 1.413, 1.478, 1.566
-     - 0.153
-     - 1.064 to 1.094
-     - 0.502
+     - 0.540
+     - 1.420, 1.476, 1.598
+     - 0.178
+     - 1.195 to 1.225
+     - 0.403
    * - ``safe``
      - typ
      - memory
      - ``clk_safe``
-     - 0.694
-     - 1.435, 1.473, 1.629
-     - 0.194
-     - 1.478 to 1.517
-     - 0.194
+     - 0.678
+     - 1.407, 1.448, 1.609
+     - 0.202
+     - 1.527 to 1.555
+     - 0.202
    * - ``safe``
      - fast
      - core
      - ``clk_safe``
-     - 0.366
-     - 0.970, 1.030, 1.107
-     - 0.138
-     - 0.724 to 0.753
-     - 0.383
+     - 0.359
+     - 0.970, 1.030, 1.142
+     - 0.172
+     - 0.818 to 0.847
+     - 0.325
    * - ``safe``
      - fast
      - memory
      - ``clk_safe``
-     - 0.476
-     - 0.992, 1.030, 1.170
-     - 0.179
-     - 1.024 to 1.062
-     - 0.179
+     - 0.464
+     - 0.969, 1.010, 1.147
+     - 0.178
+     - 1.061 to 1.088
+     - 0.178
    * - ``shift``
      - slow
      - core
      - ``clk_scan``
-     - 0.804
-     - 2.137, 2.205, 2.306
-     - 0.169
-     - 1.606 to 1.638
-     - 0.700
+     - 0.786
+     - 2.141, 2.193, 2.329
+     - 0.188
+     - 1.801 to 1.834
+     - 0.528
    * - ``shift``
      - slow
      - memory
      - ``clk_scan``
-     - 0.743
-     - 1.879, 1.924, 2.131
-     - 0.252
-     - 1.968 to 2.009
-     - 0.252
+     - 0.728
+     - 1.853, 1.898, 2.116
+     - 0.263
+     - 2.050 to 2.079
+     - 0.263
    * - ``shift``
      - typ
      - core
      - ``clk_scan``
-     - 0.519
-     - 1.384, 1.449, 1.537
-     - 0.153
-     - 1.035 to 1.065
-     - 0.502
+     - 0.504
+     - 1.384, 1.439, 1.561
+     - 0.178
+     - 1.158 to 1.189
+     - 0.403
    * - ``shift``
      - typ
      - memory
      - ``clk_scan``
-     - 0.480
-     - 1.221, 1.259, 1.415
-     - 0.194
-     - 1.264 to 1.303
-     - 0.194
+     - 0.467
+     - 1.196, 1.237, 1.398
+     - 0.202
+     - 1.316 to 1.344
+     - 0.202
    * - ``shift``
      - fast
      - core
      - ``clk_scan``
-     - 0.354
-     - 0.958, 1.018, 1.095
-     - 0.138
-     - 0.712 to 0.741
-     - 0.383
+     - 0.338
+     - 0.949, 1.009, 1.121
+     - 0.172
+     - 0.797 to 0.826
+     - 0.325
    * - ``shift``
      - fast
      - memory
      - ``clk_scan``
-     - 0.328
-     - 0.844, 0.882, 1.022
-     - 0.179
-     - 0.876 to 0.914
-     - 0.179
+     - 0.315
+     - 0.820, 0.861, 0.998
+     - 0.178
+     - 0.912 to 0.939
+     - 0.178
 
 
 Power and supply drop
 =====================
 
-The block draws 126.6 mW at the typical corner on the bench's sustained workload (``workload``,
+The block draws 126.7 mW at the typical corner on the bench's sustained workload (``workload``,
 a 64-byte read stream on port 0 at full rate), with every pin's activity from that simulation
-(run r14). Its supplies enter on the TopMetal2 straps over the whole block, and the static drop at
-that power is 0.35% on VDD and 0.33% on VSS (4.1 mV at most), against 3% allowed. The chip's grid
-should reach every strap, since the figure assumes each is fed.
+(run r15). Its supplies enter on the TopMetal2 straps over the whole block, and the static drop at
+that power is 0.35% on VDD and 0.59% on VSS (7.1 mV at most), against 3% allowed. The chip's
+grid should reach every strap, since the figure assumes each is fed.
 
 Pins
 ====
@@ -459,7 +458,7 @@ Hand-off views
 ==============
 
 These views are built by the Makefile (``make views``) from the final routed database into
-``build/flow/views`` (or the views folder of the flow folder given). Run r14 built all of them for
+``build/flow/views`` (or the views folder of the flow folder given). Run r15 built all of them for
 release 1.0. The block is not signed off, and signoff/pending lists what is open. Every port
 other than the clock inputs has a buffer of its own between the port and the logic. In the
 netlist each output bus port's net is named apart from its port (``phy_wdata_30_port`` for

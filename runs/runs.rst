@@ -19,13 +19,13 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Cells, utilization
    * - `r15 <r15-corner-capacitance.rst>`_
      - flow 2647878, sign-off 1f458b3
-     - ECO round and own checks; sign-off of slack, clocks and electrical passes (its whole
-       sign-off had not ended at the record)
+     - ``make signoff`` to its end (sign-off command at 1f458b3), recorded: SIGNOFF PASS,
+       28 pass
      - +0.096 (sign-off, func slow; the ECO round's figure too)
      - none
      - +0.105 (sign-off, shift fast)
      - wire overflow 370 at global route
-     - 4 after detailed routing and its antenna round (125 diodes), 0 after the ECO round
+     - 4 after detailed routing and its antenna round (125 diodes), 0 after the ECO round; deck DRC 0, LVS pass; antenna, routing and electrical pass
      - 62%, 44,501 cells synthesized
    * - `r14 <r14-mask-and-sram-clock.rst>`_
      - flow 0978676 to detailed routing, ECO round and ``make signoff`` 1fd013a
