@@ -451,7 +451,9 @@ sign-off), on-chip variation beyond the corner, the crossings between our domain
 asynchronous pins (resets, selects and status), which are constrained only by a maximum delay.
 In ``safe`` and ``shift`` the clock arcs of ``clk_core_src`` end at the source-clocked enable
 chains of the root muxes, about 2.6 ns from the pin at the slow corner, and are not data arcs.
-One extraction serves every corner, since the kit's extraction rules have one corner.
+The kit's extraction rules have one corner. The block is extracted once and each corner's SPEF
+is that extraction with the sign-off's capacitance scale of the corner in its unit line (1.12 at
+slow, 1 at typical, 0.88 at fast); each abstract and each clock report reads its corner's SPEF.
 
 
 Hand-off views
@@ -459,7 +461,7 @@ Hand-off views
 
 These views are built by the Makefile (``make views``) from the final routed database into
 ``build/flow/views`` (or the views folder of the flow folder given). Run r15 built all of them for
-release 1.0. The block is not signed off, and signoff/pending lists what is open. Every port
+release 1.0. The sign-off passes on that run (see the README). Every port
 other than the clock inputs has a buffer of its own between the port and the logic. In the
 netlist each output bus port's net is named apart from its port (``phy_wdata_30_port`` for
 ``phy_wdata[30]``) and joined to it by an ``assign``, so that the SPEF's inner nodes of that net
@@ -480,7 +482,9 @@ do not read as pins of the port.
    * - Netlist
      - Verilog of the final netlist, scan chains included
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block, one file a corner (``dmc_top_slow.spef``,
+       ``dmc_top_typ.spef``, ``dmc_top_fast.spef``) with the sign-off's capacitance scale of
+       that corner
    * - SDC
      - One file per mode: ``func``, ``safe`` and ``shift``. Each is read back by ``make views``
        in a timer session with only the views and the kit, and the build fails on any warning.

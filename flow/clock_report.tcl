@@ -25,8 +25,9 @@ if {[info exists ::env(CLOCK_STAGE)]} {
     set parasitics "placement estimates"
 } else {
     read_db $flow_out/final/dmc_top.odb
-    read_spef $flow_out/final/dmc_top.spef
-    set parasitics "extracted parasitics"
+    # The corner's copy of the extraction, with the sign-off's capacitance scale (flow.mk)
+    read_spef $flow_out/final/dmc_top_$corner.spef
+    set parasitics "extracted parasitics, $corner capacitance"
 }
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/$mode.sdc

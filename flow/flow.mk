@@ -124,6 +124,22 @@ $(FINAL)/dmc_top.odb: $(FLOW_OUT)/final.key
 	$(FLOW_ENV) $(OPENROAD) -no_init -exit flow/final.tcl > $(FLOW_OUT)/final.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/final.log; exit 1; }
 
+# Parasitics of each corner. The sign-off extracts once with the kit's rules and times the slow
+# corner with 1.12 times that capacitance and the fast corner with 0.88 times it; the typical
+# corner takes the extraction as it is. Each corner's copy carries its scale in the capacitance
+# unit, so that every reader (timing abstracts, clock reports, the chip's timing) times that corner
+# as the sign-off does. A SPEF without the unit line fails here.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+
+$(FINAL)/dmc_top_%.spef: $(FINAL)/dmc_top.odb
+	@test -n "$(SPEF_SCALE_$*)" || { echo "spef: no capacitance scale for corner $*"; exit 1; }
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $(FINAL)/dmc_top.spef > $@.tmp
+	@grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.tmp \
+	  || { echo "spef: $(FINAL)/dmc_top.spef has no capacitance unit of 1 PF to scale"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 $(FINAL)/dmc_top.gds: $(FINAL)/dmc_top.odb flow/gds.py
 	$${PYTHON_EXE:-python3} flow/gds.py --def $(FINAL)/dmc_top.def --top dmc_top --out $@.tmp \
 	  --lef $(KIT_LEFS) --gds $(KIT_GDS) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -143,7 +159,7 @@ VIEWS := $(FLOW_OUT)/views
 CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_OUT)/clock/clock_$(mode)_$(corner).rpt))
 
 .PHONY: clock-report
-clock-report: $(FINAL)/dmc_top.odb
+clock-report: $(FINAL)/dmc_top.odb $(foreach corner,$(CORNERS),$(FINAL)/dmc_top_$(corner).spef)
 	@mkdir -p $(FLOW_OUT)/clock $(VIEWS)
 	@rm -f $(CLOCK_REPORTS) $(VIEWS)/dmc_top_clock.rpt
 	@status=0; \
@@ -172,7 +188,7 @@ STA ?= sta
 VIEW_SCRIPTS := flow/setup.tcl flow/views.tcl
 VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/dmc_top_$(mode)_$(corner).lib))
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS)/dmc_top_$(mode).sdc)
-VIEW_COPIES := $(addprefix $(VIEWS)/dmc_top,.gds .v .spef)
+VIEW_COPIES := $(addprefix $(VIEWS)/dmc_top,.gds .v) $(foreach corner,$(CORNERS),$(VIEWS)/dmc_top_$(corner).spef)
 VIEW_CHECKS := $(foreach mode,$(MODES),$(VIEWS)/sdc_alone_$(mode).log)
 
 $(VIEWS):
@@ -184,7 +200,8 @@ $(VIEWS)/dmc_top.lef: $(FINAL)/dmc_top.odb $(VIEW_SCRIPTS) | $(VIEWS)
 	  || { tail $(VIEWS)/lef.log; exit 1; }
 
 # Timing models, named by mode and corner (dmc_top_func_slow.lib)
-$(VIEWS)/dmc_top_%.lib: $(FINAL)/dmc_top.odb $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc) | $(VIEWS)
+$(VIEWS)/dmc_top_%.lib: $(FINAL)/dmc_top.odb $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc) \
+	  $(foreach corner,$(CORNERS),$(FINAL)/dmc_top_$(corner).spef) | $(VIEWS)
 	rm -f $@
 	view=$*; $(FLOW_ENV) VIEW=lib MODE=$${view%_*} CORNER=$${view##*_} \
 	  $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/lib_$*.log 2>&1 \
@@ -195,14 +212,17 @@ $(VIEWS)/dmc_top_%.sdc: $(FINAL)/dmc_top.odb $(VIEW_SCRIPTS) $(wildcard constrai
 	$(FLOW_ENV) VIEW=sdc MODE=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 \
 	  || { tail $(VIEWS)/sdc_$*.log; exit 1; }
 
-# The final stage writes the netlist and the SPEF along with its database.
-$(VIEWS)/dmc_top.v $(VIEWS)/dmc_top.spef: $(VIEWS)/%: $(FINAL)/dmc_top.odb | $(VIEWS)
-	cp $(FINAL)/$* $@
+# The final stage writes the netlist along with its database; the SPEF goes out once a corner.
+$(VIEWS)/dmc_top.v: $(FINAL)/dmc_top.odb | $(VIEWS)
+	cp $(FINAL)/dmc_top.v $@
+
+$(VIEWS)/dmc_top_%.spef: $(FINAL)/dmc_top_%.spef | $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/dmc_top.gds: $(FINAL)/dmc_top.gds | $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/sdc_alone_%.log: $(VIEWS)/dmc_top_%.sdc $(VIEWS)/dmc_top.v $(VIEWS)/dmc_top.spef flow/sdc_alone.tcl
+$(VIEWS)/sdc_alone_%.log: $(VIEWS)/dmc_top_%.sdc $(VIEWS)/dmc_top.v $(VIEWS)/dmc_top_slow.spef flow/sdc_alone.tcl
 	rm -f $@
 	VIEWS=$(VIEWS) SDC=$< $(STA) -no_init -no_splash -threads 4 -exit flow/sdc_alone.tcl > $@.tmp 2>&1 \
 	  || { grep -m 20 "^Warning\|^Error" $@.tmp; tail -1 $@.tmp; exit 1; }

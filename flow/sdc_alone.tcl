@@ -1,4 +1,5 @@
-# Hand-off SDC of one mode, read with the hand-off netlist, SPEF and kit Liberty alone
+# Hand-off SDC of one mode, read with the hand-off netlist, the slow corner's SPEF and the kit's
+# slow Liberty alone
 set views_dir $::env(VIEWS)
 set sdc $::env(SDC)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,7 +42,7 @@ checked netlist {
     link_design dmc_top
 }
 checked parasitics {
-    read_spef $views_dir/dmc_top.spef
+    read_spef $views_dir/dmc_top_slow.spef
 }
 checked sdc {
     read_sdc $sdc

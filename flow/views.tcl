@@ -29,8 +29,9 @@ switch $view {
         read_liberty $sram_kit/lib/${sram_master}_$sram_corner.lib
         read_db $flow_out/final/dmc_top.odb
 
-        # The kit's extraction rules hold one corner, so every model reads the one SPEF.
-        read_spef $flow_out/final/dmc_top.spef
+        # The corner's parasitics: the one extraction with the sign-off's capacitance scale of that
+        # corner (flow.mk, SPEF_SCALE_*)
+        read_spef $flow_out/final/dmc_top_$corner.spef
 
         # write_timing_model counts an input's driving cell into every arc from that input, the
         # clock pins' insertion included. The SDC's drivers are dropped, and the chip's timing
