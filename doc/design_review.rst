@@ -228,14 +228,15 @@ design or the flow, and the row names the run or test that covers it.
      - The port keeps the write slots completed since the first reset in a newer count, used
        once the older failed requests are answered. A third reset with an incomplete write in
        the newer count still answers with an error, as the specification states.
-     - ``mem_resets_close``
+     - ``mem_reset``, which ends with two memory resets close together
    * - F2
      - Four mutants survived: the read-pair arbiter's odd-port priority, the SRAM read enable held
        high, one bit of a port's next credit count, and the credit-hold flag held high.
      - Low
      - The bench gained checks of the read-pair turn, the grant rate and the credit budget. The
        design was not changed.
-     - ``arbitration``; mutants 30 of 30
+     - ``mixed``, after the traffic of each seed; mutants 30 of 30 and control 20 of 20 by the
+       main bench alone (mutant run of the bench fold, see the README)
    * - F3
      - The placement and global-route estimates read 0.5 ns better than the extraction (r11:
        -0.182 against -0.693), so every repair before routing aimed at the wrong target.

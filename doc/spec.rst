@@ -1019,7 +1019,8 @@ that returns read data CL + 2 clocks after the RD.
        Prints ``FIGURE read64_interval_clocks`` and gives the activity for power.
    * - ``mixed``
      - Seeds 1 and 2. Random reads and writes of every size on all four ports, with stalled write
-       beats, sparse strobes, response back-pressure and shared addresses.
+       beats, sparse strobes, response back-pressure and shared addresses. Then the turns of each
+       read-buffer pair, the arbiter's grant rate and a credit budget of 20 bursts.
    * - ``config``
      - Configuration packets under traffic, with changes of CAS latency and timings
    * - ``errors``
@@ -1029,9 +1030,12 @@ that returns read data CL + 2 clocks after the RD.
        access in the first cycle after release
    * - ``mem_reset``
      - The same for the memory reset, also in each beat of a write burst, in the middle of
-       multi-beat transfers and at the largest refresh debt
+       multi-beat transfers and at the largest refresh debt. It ends with two memory resets close
+       together while every port holds a read response and has a write outstanding.
    * - ``both_resets``
-     - Both resets at the minimum length, together and apart, from random start states
+     - Both resets at the minimum length, together and apart, from random start states. Then core
+       resets timed to the last read or write word of a burst, and memory resets with accesses
+       offered, for the margin of the link restart.
    * - ``safe``
      - Traffic with both roots on ``clk_safe``
    * - ``switch``

@@ -87,11 +87,3 @@ reason = "gate latches of the glitch-free root muxes, open while their source cl
 what = "constant_output"
 names = ["phy_cke", "phy_cs_n"]
 reason = "the interface holds clock enable at 1 (no power-down) and serves one rank, so chip select is low in every command, NOP included"
-
-# Runs beyond the main bench: the turns of the read-buffer pairs, the arbiter's grant rate and a
-# budget that passes 16, slot pointers at a link restart, and two memory resets close together
-[[extra_bench]]
-top = "dmc_tb"
-files = ["tb/dmc_tb_pkg.sv", "tb/chip_clock_mux.sv", "tb/sdram_model.sv", "tb/phy_model.sv", "tb/port_agent.sv", "tb/dmc_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=arbitration", "+test=link_margin", "+test=mem_resets_close"]

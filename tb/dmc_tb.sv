@@ -666,8 +666,10 @@ module dmc_tb;
     if (u_port0.expected.size() + u_port1.expected.size() + u_port2.expected.size() + u_port3.expected.size() != 0)
       fail("fewer response beats than the reference model expects");
     `EACH_PORT(use_vectors = 1'b0)
-    if (run.substr(0, 4) == "mixed")
+    if (run.substr(0, 4) == "mixed") begin
       check_shared_read_buffers();
+      check_arbitration();
+    end
     finish_run();
   endtask
 
@@ -1434,6 +1436,7 @@ module dmc_tb;
     drain("traffic after the memory resets", 100_000);
     write_reference_data();
     read_reference_data();
+    memory_resets_close();
     finish_run();
   endtask
 
@@ -1529,6 +1532,7 @@ module dmc_tb;
     drain("traffic after the resets", 100_000);
     write_reference_data();
     read_reference_data();
+    link_restart_margin();
     finish_run();
   endtask
 
@@ -1834,9 +1838,7 @@ module dmc_tb;
     drain("the budget streams", 50_000);
   endtask
 
-  task automatic run_arbitration();
-    power_on();
-    wait_initialized("DRAM initialization", 150_000);
+  task automatic check_arbitration();
     `EACH_PORT(ready_percent = 100)
     read_pair_turn(1);
     read_pair_turn(0);
@@ -1844,17 +1846,14 @@ module dmc_tb;
     read_pair_turn(2);
     check_grant_rate();
     check_budget_of_twenty();
-    finish_run();
   endtask
 
   // Two memory resets close together. At the first, every port holds the first beat of a 32-byte
   // read response and has just framed a write that cannot be complete yet, which must fail. A write taken after the ports
   // reopen is complete in the DRAM before the second reset, while the read response is still held,
   // so the interface asks for OK there.
-  task automatic run_memory_resets_close();
+  task automatic memory_resets_close();
     longint writes;
-    power_on();
-    wait_initialized("DRAM initialization", 150_000);
     `EACH_PORT(ready_percent = 100)
     `EACH_PORT(hold_next_offer = 1'b1)
     u_port0.push_read(32'h0002_0000, 2'd1);
@@ -1902,7 +1901,6 @@ module dmc_tb;
     `EACH_PORT(hold_response = 1'b0)
     `EACH_PORT(offer_held = 1'b0)
     drain("the responses after the second memory reset", 50_000);
-    finish_run();
   endtask
 
   // Read words from the PHY since the last memory reset, so that the last word of a burst is known
@@ -1949,11 +1947,8 @@ module dmc_tb;
     return (step / 2) * 5.7 + 0.6;
   endfunction
 
-  task automatic run_link_margin();
-    power_on();
-    wait_initialized("DRAM initialization", 150_000);
+  task automatic link_restart_margin();
     `EACH_PORT(ready_percent = 90)
-    write_reference_data();
     for (int step = 0; step < 16; step++) begin
       run_traffic(1_500 + random_below(1_500));
       if (step % 2 == 0) begin
@@ -1979,7 +1974,6 @@ module dmc_tb;
       drain("the first accesses after the memory reset", 50_000);
     end
     read_reference_data();
-    finish_run();
   endtask
 
   initial begin
@@ -2004,9 +1998,6 @@ module dmc_tb;
       "safe":        run_safe();
       "switch":      run_switch();
       "capture":     run_capture();
-      "arbitration": run_arbitration();
-      "mem_resets_close": run_memory_resets_close();
-      "link_margin": run_link_margin();
       default:       fail({"unknown run ", test});
     endcase
   end
