@@ -53,6 +53,15 @@ $(eval $(call openroad_stage,route,groute.odb,flow/layer_rc.tcl flow/route_lib.t
 $(eval $(call openroad_stage,droute,route.odb))
 $(eval $(call openroad_stage,eco,droute.odb,flow/layer_rc.tcl flow/route_lib.tcl flow/extract.tcl $(wildcard constraints/*.sdc)))
 
+# Global route of a saved stage with other layer adjustments; nothing is saved
+TRIAL_STAGE ?= cts
+TRIAL_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0
+.PHONY: groute-trial
+groute-trial:
+	@test -f $(FLOW_OUT)/$(TRIAL_STAGE).odb || { echo "groute-trial: no $(FLOW_OUT)/$(TRIAL_STAGE).odb"; exit 1; }
+	set -o pipefail; $(FLOW_ENV) TRIAL_STAGE=$(TRIAL_STAGE) TRIAL_ADJUSTMENTS="$(TRIAL_ADJUSTMENTS)" \
+	  $(OPENROAD) -no_init -exit flow/groute_trial.tcl 2>&1 | grep "Total wire overflow\|Bottleneck\|GRT-0018\|groute_trial"
+
 # Checks of the placed database, one mode at a time
 $(FLOW_OUT)/check_%.key: $(FLOW_OUT)/detail.odb FORCE
 	@$(STAMP) $@ --value $* flow/setup.tcl flow/check.tcl $(FLOW_OUT)/detail.odb $(wildcard constraints/*.sdc)

@@ -85,9 +85,9 @@ set hold_margin 0.12
 # Routing
 # Metal2 carries most pin access, so global routing leaves it the most room. Metal3 runs across the
 # columns of SRAM pins. Metal4 and Metal5 keep their whole capacity: the overflow of every run up to
-# r15 sat on Metal4 beside the SRAM pin edges, and with 15% held back there the router took nets
-# round the SRAM columns (r15's cells: overflow 370 and -0.84 ns at the fresh route, against 13 and
-# +0.16 ns with none held back, run r17).
+# r15 sat on Metal4 in the channels between the SRAM pairs, and with 15% held back there the
+# router took nets round the SRAM columns (r15's cells: overflow 370 and -0.84 ns at the fresh route,
+# against 13 and +0.16 ns with none held back, run r17).
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0}

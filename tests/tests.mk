@@ -119,13 +119,14 @@ modeswitch-self-test: $(MODESWITCH_BUILD)/modeswitch.vvp $(MODESWITCH_BUILD)/no_
 	@echo "PASS modeswitch-self-test"
 
 # The same test on a final netlist, at the slow and fast corners with delays from an SDF that
-# OpenROAD writes from the routed database and its SPEF beside the netlist. The kit's SRAM model
+# OpenROAD writes from the routed database and the corner's SPEF beside the netlist
+# (dmc_top_slow.spef, made by the flow's final stage rules). The kit's SRAM model
 # takes the SDF only in its timing view, so FUNCTIONAL is left undefined here.
 .PHONY: modeswitch-netlist modeswitch-netlist-self-test
 
 NETLIST_RUN ?= $(notdir $(patsubst %/final/dmc_top.v,%,$(abspath $(NETLIST))))
 NETLIST_DB ?= $(dir $(NETLIST))dmc_top.odb
-NETLIST_SPEF ?= $(dir $(NETLIST))dmc_top.spef
+NETLIST_SPEF_PREFIX ?= $(dir $(NETLIST))dmc_top_
 MODESWITCH_CORNERS ?= slow fast
 # MODESWITCH_SDF_CELLS=clock keeps only the delays of the clock tree, root muxes, registers, latches
 # and SRAMs, which Icarus annotates in minutes instead of most of an hour. Such a run is good for
@@ -156,15 +157,15 @@ define netlist_build
 		|| { grep -v 'sorry: ifnone\|Timing checks are not supported' $(1)/compile.log; exit 1; }
 endef
 
-$(MODESWITCH_NETLIST_BUILD)/%.sdf: $(NETLIST_DB) $(NETLIST_SPEF) $(MODESWITCH_DIR)/write_sdf.tcl
+$(MODESWITCH_NETLIST_BUILD)/%.sdf: $(NETLIST_DB) $(NETLIST_SPEF_PREFIX)%.spef $(MODESWITCH_DIR)/write_sdf.tcl
 	@mkdir -p $(dir $@)
-	@SDF_DB=$(NETLIST_DB) SDF_SPEF=$(NETLIST_SPEF) SDF_CORNER=$* SDF_OUT=$@.tmp \
+	@SDF_DB=$(NETLIST_DB) SDF_SPEF=$(NETLIST_SPEF_PREFIX)$*.spef SDF_CORNER=$* SDF_OUT=$@.tmp \
 		openroad -no_init -exit $(MODESWITCH_DIR)/write_sdf.tcl > $(dir $@)sdf_$*.log 2>&1 \
 		|| { tail -n 20 $(dir $@)sdf_$*.log; exit 1; }
 	@mv $@.tmp $@
 
 modeswitch-netlist: $(foreach corner,$(MODESWITCH_CORNERS),$(MODESWITCH_NETLIST_BUILD)/$(corner).sdf)
-	@echo "netlist $(NETLIST), timing from $(NETLIST_DB) and $(NETLIST_SPEF), cells $(MODESWITCH_SDF_CELLS)"
+	@echo "netlist $(NETLIST), timing from $(NETLIST_DB) and $(NETLIST_SPEF_PREFIX)CORNER.spef, cells $(MODESWITCH_SDF_CELLS)"
 	@echo "SDF: the kit's cell and SRAM models take the annotation in Icarus, the scan registers' clock-to-output"
 	@echo "arcs through wrappers, wire delays added to their drivers, timing checks not applied"
 	$(if $(filter clock,$(MODESWITCH_SDF_CELLS)),@echo "cells clock: the data paths take no time and traffic failures may be hold races of the simulation")
