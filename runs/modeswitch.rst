@@ -425,10 +425,116 @@ The narrowest pulse of each switch equals the steady one at both corners, so no 
 narrow pulse. The low pulses fall short of half the period by about 90 ps at the slow corner and
 35 ps at the fast one, so both corners fail the limit.
 
+Release run r15, corner parasitics
+----------------------------------
+
+``make modeswitch-netlist NETLIST=build/r15/final/dmc_top.v`` ran the release netlist with every
+cell annotated at the slow and fast corners (seed 1). Each corner's SDF is written from the
+corner's SPEF, the extraction with the sign-off's capacitance scale (1.12 slow, 0.88 fast). At
+both corners all four switches of each root completed and every request was answered in order
+(143 at the slow corner, 143 at the fast one, 34 of them while the switches ran), with four
+response beats held at a core select. The only failures are ``PULSE``, on the low pulses of the
+fast sources, switching or not.
+
+.. list-table:: r15 final netlist, seed 1, every switch (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Root
+     - Narrowest high
+     - Narrowest low
+     - Limit
+   * - slow
+     - core
+     - 3.660
+     - 3.482
+     - 3.571
+   * - slow
+     - memory
+     - 5.096
+     - 4.904
+     - 5.000
+   * - fast
+     - core
+     - 3.606
+     - 3.536
+     - 3.571
+   * - fast
+     - memory
+     - 5.024
+     - 4.976
+     - 5.000
+
+Every switch gives the same narrowest pulses as the steady clock, so no switch adds a narrow
+pulse. On the nominal SPEF at both corners the same netlist gave 3.471 ns core and 4.902 ns memory
+at the slow corner and 3.556 and 4.976 ns at the fast one.
+
+Root paths timed alone
+----------------------
+
+``tests/modeswitch/root_balance.py --out build/modeswitch/root_balance`` times candidate paths
+from the fast source pin to the root in OpenSTA with the kit's Liberty, one corner at a time, with
+the source pin slews and root net loads of r15 (0.094 pF core, 0.065 pF memory) and 1.5 fF on each
+inner net. It gives the fall delay minus the rise delay in ps, by which every low pulse shrinks.
+
+.. list-table:: Fall minus rise, source pin to root (ps)
+   :header-rows: 1
+
+   * - Path
+     - Load (pF)
+     - Slow
+     - Typical
+     - Fast
+   * - ``and2_2``, ``or2_2``, ``mux2_2`` (as built)
+     - 0.094
+     - +96.8
+     - +67.3
+     - +36.7
+   * - Four ``nand2_2``
+     - 0.094
+     - +102.9
+     - +55.9
+     - +43.1
+   * - Two ``nand2_2``, then ``mux2_2``
+     - 0.094
+     - +36.3
+     - +22.6
+     - +12.5
+   * - Four ``nand2_2``, ``inv_2``, ``inv_4``
+     - 0.094
+     - -8.5
+     - -6.9
+     - -4.7
+   * - Four ``nand2_1``, ``inv_1``, ``inv_4``
+     - 0.094
+     - +3.2
+     - +2.2
+     - -0.2
+   * - Four ``nand2_1``, ``inv_1``, ``inv_4``
+     - 0.065
+     - +4.4
+     - +3.7
+     - +0.5
+
+The built path's +96.8 ps at the slow corner matches the 0.1 ns that the netlist simulation
+measures, so the script models the cause. Pairs of inverting stages cancel only where the pairs
+are loaded alike. With four NAND stages the root stage drives the tree's 94 fF alone, its slow
+fall (two NMOS in series) is not matched, and the path is no better than the one built. A path
+whose last two stages are inverters of rising drive brings the distortion under 10 ps at every
+corner, ten to twenty times less than today. No path reaches zero at all three corners, because
+the stages' rise and fall delays scale differently with voltage and temperature. Since the
+pulse limit equals the nominal source pulse, any residue of either sign leaves one pulse short
+of it, so such a root would still miss the limit by a few ps.
+
+The change has not been made. It touches the root mux and gate cells of the RTL, the mode
+constraints that name their pins and the tree step that sizes them, and it needs a new layout
+and sign-off.
+
 What is open
 ------------
 
 The duty-cycle distortion of the root mux path fails the specification's pulse limit at the
-slow and fast corners on every low pulse of both fast sources. The limit is not eased here. Cells with
-balanced rise and fall delays on that path, or a path that inverts an even number of times with
-matched stages, would be the fix; neither was tried.
+slow and fast corners on every low pulse of both fast sources. The limit is not eased here. A
+root of four NAND stages and two inverters would cut the distortion from about 0.1 ns to under
+10 ps by the timing above, and would still leave one pulse a few ps short of the limit at each
+corner.
