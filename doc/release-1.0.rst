@@ -12,6 +12,11 @@ back alone, the scan shift of the final netlist, the four-state test and the cro
 pass. The mode-switch test on the final netlist does not pass its pulse limit (below), and that
 limit is the specification's.
 
+Run r16 built release 1.0 again with ``make signoff`` from a clean checkout of c44ef5a, a
+single commit that holds r15's flow and adds one SPEF a corner to the views. Every database from
+synthesis to the final one is identical to r15's byte for byte, and its sign-off ended with
+SIGNOFF PASS, 29 checks passing with the lock check (runs/r16-clean-checkout.rst). Release 1.1 (r17) follows this one.
+
 Contents
 ========
 
