@@ -332,3 +332,19 @@ design or the flow, and the row names the run or test that covers it.
      - The flow's constraints put a 0.4 ns floor on the data delay into every Gray pointer and
        link state first stage, which covers the two trees' spread in safe mode.
      - r15 (hold met in every mode and corner at sign-off)
+   * - F15
+     - Every run went into detailed routing with a global-route overflow of 270 to 370, and the
+       fresh global route read about 1 ns worse than the repair before it (r15: 370, -0.842 ns).
+       The overflow sat on Metal4 in the channels between the SRAM pairs, where the flow held back
+       15% of the layer, and the router took nets round the SRAM columns instead.
+     - Medium
+     - Global routing keeps the whole of Metal4 and Metal5. A global-route trial of a saved stage
+       (``make groute-trial``) judges such settings before a run.
+     - r17 (overflow 13, fresh route +0.155 ns)
+   * - F16
+     - The timing abstracts and clock reports read the nominal extraction at every corner, while
+       the sign-off scales its capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+     - Low
+     - The views carry one SPEF a corner with the sign-off's scale, and each abstract and clock
+       report reads its corner's.
+     - r16 (the func SDC read alone gives the sign-off's setup slack)

@@ -187,9 +187,9 @@ Clock insertion
 
 Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
 ``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
-and PHY clocks against ours. The table gives what run r15 measured on its routed layout with the
-flow's own extraction at nominal capacitance (``make clock-report``, ``dmc_top_clock.rpt`` among
-the views). "Through the mux" is the delay from the pin to the root mux output, and the insertion
+and PHY clocks against ours. The table gives what run r17 measured on its routed layout with the
+flow's own extraction, scaled at each corner as the sign-off scales it (``make clock-report``,
+``dmc_top_clock.rpt`` among the views). "Through the mux" is the delay from the pin to the root mux output, and the insertion
 runs from the pin to the registers' clock pins. The core side's SRAM clock pins are placed ahead of
 the registers on purpose, to give their 5.6 ns read path more of the period, and the last column
 counts them in the skew.
@@ -210,164 +210,164 @@ counts them in the skew.
      - slow
      - core
      - ``clk_core_src``
-     - 0.736
-     - 2.091, 2.142, 2.279
-     - 0.188
-     - 1.751 to 1.784
-     - 0.528
+     - 0.749
+     - 2.153, 2.211, 2.334
+     - 0.180
+     - 1.773 to 1.804
+     - 0.560
    * - ``func``
      - slow
      - memory
      - ``clk_mem_src``
-     - 0.713
-     - 1.838, 1.883, 2.101
-     - 0.263
-     - 2.034 to 2.064
-     - 0.263
+     - 0.737
+     - 1.895, 1.939, 2.154
+     - 0.259
+     - 2.069 to 2.099
+     - 0.259
    * - ``func``
      - typ
      - core
      - ``clk_core_src``
-     - 0.463
-     - 1.343, 1.398, 1.520
-     - 0.178
-     - 1.117 to 1.148
-     - 0.403
+     - 0.456
+     - 1.351, 1.402, 1.512
+     - 0.162
+     - 1.099 to 1.126
+     - 0.413
    * - ``func``
      - typ
      - memory
      - ``clk_mem_src``
-     - 0.451
-     - 1.180, 1.221, 1.382
-     - 0.202
-     - 1.300 to 1.328
-     - 0.202
+     - 0.453
+     - 1.192, 1.228, 1.377
+     - 0.185
+     - 1.299 to 1.326
+     - 0.185
    * - ``func``
      - fast
      - core
      - ``clk_core_src``
-     - 0.306
-     - 0.917, 0.977, 1.089
-     - 0.172
-     - 0.765 to 0.794
-     - 0.325
+     - 0.293
+     - 0.903, 0.953, 1.052
+     - 0.149
+     - 0.733 to 0.757
+     - 0.319
    * - ``func``
      - fast
      - memory
      - ``clk_mem_src``
-     - 0.301
-     - 0.806, 0.847, 0.984
-     - 0.178
-     - 0.898 to 0.924
-     - 0.178
+     - 0.294
+     - 0.800, 0.831, 0.951
+     - 0.151
+     - 0.881 to 0.904
+     - 0.151
    * - ``safe``
      - slow
      - core
      - ``clk_safe``
-     - 0.855
-     - 2.210, 2.261, 2.398
-     - 0.188
-     - 1.869 to 1.903
-     - 0.528
+     - 0.893
+     - 2.297, 2.355, 2.477
+     - 0.180
+     - 1.917 to 1.948
+     - 0.560
    * - ``safe``
      - slow
      - memory
      - ``clk_safe``
-     - 1.058
-     - 2.183, 2.228, 2.446
-     - 0.263
-     - 2.380 to 2.409
-     - 0.263
+     - 1.095
+     - 2.253, 2.297, 2.512
+     - 0.259
+     - 2.427 to 2.457
+     - 0.259
    * - ``safe``
      - typ
      - core
      - ``clk_safe``
-     - 0.540
-     - 1.420, 1.476, 1.598
-     - 0.178
-     - 1.195 to 1.225
-     - 0.403
+     - 0.549
+     - 1.443, 1.495, 1.605
+     - 0.162
+     - 1.192 to 1.219
+     - 0.413
    * - ``safe``
      - typ
      - memory
      - ``clk_safe``
-     - 0.678
-     - 1.407, 1.448, 1.609
-     - 0.202
-     - 1.527 to 1.555
-     - 0.202
+     - 0.687
+     - 1.425, 1.461, 1.610
+     - 0.185
+     - 1.533 to 1.559
+     - 0.185
    * - ``safe``
      - fast
      - core
      - ``clk_safe``
-     - 0.359
-     - 0.970, 1.030, 1.142
-     - 0.172
-     - 0.818 to 0.847
-     - 0.325
+     - 0.355
+     - 0.965, 1.015, 1.115
+     - 0.149
+     - 0.796 to 0.820
+     - 0.319
    * - ``safe``
      - fast
      - memory
      - ``clk_safe``
-     - 0.464
-     - 0.969, 1.010, 1.147
-     - 0.178
-     - 1.061 to 1.088
-     - 0.178
+     - 0.459
+     - 0.966, 0.997, 1.117
+     - 0.151
+     - 1.047 to 1.070
+     - 0.151
    * - ``shift``
      - slow
      - core
      - ``clk_scan``
-     - 0.786
-     - 2.141, 2.193, 2.329
-     - 0.188
-     - 1.801 to 1.834
-     - 0.528
+     - 0.843
+     - 2.247, 2.305, 2.427
+     - 0.180
+     - 1.867 to 1.897
+     - 0.560
    * - ``shift``
      - slow
      - memory
      - ``clk_scan``
-     - 0.728
-     - 1.853, 1.898, 2.116
-     - 0.263
-     - 2.050 to 2.079
-     - 0.263
+     - 0.769
+     - 1.926, 1.971, 2.186
+     - 0.259
+     - 2.100 to 2.131
+     - 0.259
    * - ``shift``
      - typ
      - core
      - ``clk_scan``
-     - 0.504
-     - 1.384, 1.439, 1.561
-     - 0.178
-     - 1.158 to 1.189
-     - 0.403
+     - 0.517
+     - 1.411, 1.463, 1.573
+     - 0.162
+     - 1.160 to 1.187
+     - 0.413
    * - ``shift``
      - typ
      - memory
      - ``clk_scan``
-     - 0.467
-     - 1.196, 1.237, 1.398
-     - 0.202
-     - 1.316 to 1.344
-     - 0.202
+     - 0.475
+     - 1.214, 1.250, 1.399
+     - 0.185
+     - 1.321 to 1.348
+     - 0.185
    * - ``shift``
      - fast
      - core
      - ``clk_scan``
-     - 0.338
-     - 0.949, 1.009, 1.121
-     - 0.172
-     - 0.797 to 0.826
-     - 0.325
+     - 0.333
+     - 0.943, 0.993, 1.092
+     - 0.149
+     - 0.773 to 0.797
+     - 0.319
    * - ``shift``
      - fast
      - memory
      - ``clk_scan``
-     - 0.315
-     - 0.820, 0.861, 0.998
-     - 0.178
-     - 0.912 to 0.939
-     - 0.178
+     - 0.310
+     - 0.817, 0.847, 0.968
+     - 0.151
+     - 0.898 to 0.921
+     - 0.151
 
 
 Power and supply drop
@@ -375,8 +375,8 @@ Power and supply drop
 
 The block draws 126.7 mW at the typical corner on the bench's sustained workload (``workload``,
 a 64-byte read stream on port 0 at full rate), with every pin's activity from that simulation
-(run r15). Its supplies enter on the TopMetal2 straps over the whole block, and the static drop at
-that power is 0.35% on VDD and 0.59% on VSS (7.1 mV at most), against 3% allowed. The chip's
+(run r17). Its supplies enter on the TopMetal2 straps over the whole block, and the static drop at
+that power is 0.35% on VDD and 0.60% on VSS (7.2 mV at most), against 3% allowed. The chip's
 grid should reach every strap, since the figure assumes each is fed.
 
 Pins
@@ -460,8 +460,8 @@ Hand-off views
 ==============
 
 These views are built by the Makefile (``make views``) from the final routed database into
-``build/flow/views`` (or the views folder of the flow folder given). Run r15 built all of them for
-release 1.0. The sign-off passes on that run (see the README). Every port
+``build/flow/views`` (or the views folder of the flow folder given). Run r17 built all of them for
+release 1.1. The sign-off passes on that run (see the README). Every port
 other than the clock inputs has a buffer of its own between the port and the logic. In the
 netlist each output bus port's net is named apart from its port (``phy_wdata_30_port`` for
 ``phy_wdata[30]``) and joined to it by an ``assign``, so that the SPEF's inner nodes of that net

@@ -469,6 +469,43 @@ Every switch gives the same narrowest pulses as the steady clock, so no switch a
 pulse. On the nominal SPEF at both corners the same netlist gave 3.471 ns core and 4.902 ns memory
 at the slow corner and 3.556 and 4.976 ns at the fast one.
 
+Release run r17
+---------------
+
+``make modeswitch-netlist NETLIST=build/r17/final/dmc_top.v`` ran release 1.1's netlist the same
+way, on its corner SPEFs. At both corners every switch completed and every request was answered
+in order (143 at the slow corner, 142 at the fast one), with four response beats held at a core
+select, and the only failures are ``PULSE`` on the low pulses of the fast sources.
+
+.. list-table:: r17 final netlist, seed 1, every switch (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Root
+     - Narrowest high
+     - Narrowest low
+     - Limit
+   * - slow
+     - core
+     - 3.662
+     - 3.480
+     - 3.571
+   * - slow
+     - memory
+     - 5.097
+     - 4.903
+     - 5.000
+   * - fast
+     - core
+     - 3.607
+     - 3.535
+     - 3.571
+   * - fast
+     - memory
+     - 5.025
+     - 4.975
+     - 5.000
+
 Root paths timed alone
 ----------------------
 

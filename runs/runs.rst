@@ -17,6 +17,24 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r17 <r17-metal4-capacity.rst>`_
+     - 8a3cbf9
+     - ``make signoff`` from a clean checkout to its end, recorded: SIGNOFF PASS, 29 pass
+     - +0.164 (sign-off, func slow; the ECO round's figure too)
+     - none
+     - +0.071 (sign-off, shift fast)
+     - wire overflow 13 at global route
+     - 9 after detailed routing and its antenna round (117 diodes), 0 after the ECO round; deck DRC 0, LVS pass; antenna, routing and electrical pass
+     - 62%, 44,501 cells synthesized
+   * - `r16 <r16-clean-checkout.rst>`_
+     - c44ef5a
+     - ``make signoff`` from a clean checkout to its end, recorded: SIGNOFF PASS, 29 pass; every database identical to r15's
+     - +0.096 (sign-off, func slow)
+     - none
+     - +0.105 (sign-off, shift fast)
+     - wire overflow 370 at global route
+     - as r15
+     - 62%, 44,501 cells synthesized
    * - `r15 <r15-corner-capacitance.rst>`_
      - flow 2647878, sign-off 1f458b3
      - ``make signoff`` to its end (sign-off command at 1f458b3), recorded: SIGNOFF PASS,
