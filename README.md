@@ -35,9 +35,9 @@ now has an overflow of 13 and reads +0.155 ns instead of -0.842 ns, the database
 hold before the ECO round, and the routed wire is 3.7% shorter (design review F15). The views
 carry one SPEF a corner with the sign-off's capacitance scale, read by each timing abstract and
 clock report (F16). After the release commit, the three extra bench runs moved into the main
-bench (commit 30e022c), so the main bench alone now kills every drawn mutant. CI passed on
-3a51230 in 24 minutes on a machine shared with two sign-off runs (9 of 9 steps), with the flow
-through placement running beside the simulations.
+bench (commit 30e022c), so the main bench alone now kills every drawn mutant. CI runs the flow
+through placement beside the simulations, and passed on 2924c5b in 19 minutes (1,125 s, 9 of 9
+steps) on a quiet machine, and on 3a51230 in 24 minutes beside two sign-off runs.
 
 ## Targets and results
 
@@ -98,8 +98,8 @@ Open:
   the reset flops clear only on a clock edge there. The bench checks them from the first reset on.
 - The kit's antenna deck with diodes counted only where they are large enough (a stricter reading
   than the sign-off's antenna check) finds one net of r17 at a ratio of 202 against 200, and in
-  r15 two, the worst at 229 on a gate inside an SRAM beside its address and BIST pins. Not a sign-off check, and
-  not acted on.
+  r15 two, the worst at 229 on a gate inside an SRAM beside its address and BIST pins. It is not a
+  sign-off check, and the flow has not been changed for it (runs/r17-metal4-capacity.rst).
 
 ## RTL freeze
 
