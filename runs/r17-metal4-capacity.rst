@@ -210,7 +210,12 @@ Still open
 - The mode switch on the final netlist misses its pulse limit by the root mux path's duty-cycle
   distortion, as before.
 - The overflow is 13, not zero, still on Metal4 between the SRAM pairs. The detailed router
-  settles it.
+  settles it. A trial from r17's tree database with more held back on Metal2 and Metal3 (0.75 and
+  0.55, Metal4 and Metal5 at 0, the last row of the table above) reached zero overflow at the
+  fresh route (first route 1, setup -0.689 ns there; fresh route 0, +0.117 ns, hold +0.053 ns),
+  but detailed routing then ended with 35 violations before its antenna round and 47 after it,
+  against r17's 8 and 9, in about the same time. The trial stopped there, and r17's setting
+  stands.
 - Why hold on port 1's inputs lost 0.035 ns has not been traced.
 
 Layout picture ``r17-routed.png``.
