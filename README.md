@@ -90,7 +90,9 @@ Open:
   order, and the limit is the specification's. A root of four NAND stages and two inverters,
   timed alone, would cut the distortion to under 10 ps, which would still leave one pulse a few
   ps short. It has not been built.
-- Global-route overflow is 13, not zero, on Metal4 in the channels between the SRAM pairs.
+- Global-route overflow is 13, not zero, on Metal4 in the channels between the SRAM pairs. A
+  setting that reached zero (more held back on Metal2 and Metal3) left 47 detailed-route
+  violations after the antenna round against r17's 9, so it was not taken (r17 record).
 - A third memory reset while both failed-write counts are in use still answers a complete write
   with an error (specification, Memory reset alone); it needs a master that holds a response
   through two DRAM initializations.
