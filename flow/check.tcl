@@ -16,14 +16,35 @@ foreach line [split $sdc_log \n] {
     }
 }
 
+# The spare flops have their clock pins tied low on purpose, so those pins are dropped from the
+# list of unclocked pins, and its count line with them when nothing else is listed.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [utl::teeStringEnd]
+set spare_clocks 0
+set setup_lines {}
 foreach line [split $setup_log \n] {
-    if {[string trim $line] ne ""} {
-        lappend failures "timing setup: $line"
+    set pin_name [string trim $line]
+    if {$pin_name eq ""} {
+        continue
     }
+    if {[regexp {^(spare_c[0-9]+_dfrbp_[0-9]+)/CLK$} $pin_name -> spare]} {
+        set net [[[$block findInst $spare] findITerm CLK] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            incr spare_clocks
+            continue
+        }
+    }
+    lappend setup_lines $line
 }
+foreach line $setup_lines {
+    if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} {
+        continue
+    }
+    lappend failures "timing setup: $line"
+}
+puts "check: $spare_clocks spare flop clock pins tied low"
 
 # Macros inside the core, on the manufacturing grid, fixed and apart
 set core [$block getCoreArea]

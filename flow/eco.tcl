@@ -4,6 +4,7 @@
 # routing then also settles the violations that the detailed routing stage left.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_lib.tcl]
+source $flow_dir/antenna_lib.tcl
 
 load_stage droute
 source $platform/setRC.tcl
@@ -409,16 +410,24 @@ route_detail eco_drc.rpt
 # Antennas of the nets routed again, as in the detailed routing stage
 # A net rerouted around a diode can break the rule again (r11: one net at a ratio of 204 after
 # one round), so the repair runs up to three rounds.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+# The screen below the kit's ratio runs here too (flow/antenna_lib.tcl).
+for {set round 1} {$round <= 3} {incr round} {
+    set antenna_violations [check_antennas]
+    set strict_gates [strict_antenna_gates $flow_out/eco_antenna_strict_$round.rpt]
+    if {$antenna_violations == 0 && [llength $strict_gates] == 0} {
+        break
+    }
     remove_fillers
-    repair_antennas $diode_master -iterations 5 -ratio_margin 20
+    if {$antenna_violations > 0} {
+        repair_antennas $diode_master -iterations 5 -ratio_margin 20
+    }
+    repair_strict_antennas
     filler_placement $fill_masters
     global_connect
     route_detail eco_drc_antenna_$round.rpt
 }
-if {[check_antennas] > 0} {
-    puts "eco: antenna violations remain after three rounds of repair"
-}
+set strict_gates [strict_antenna_gates $flow_out/eco_antenna_strict.rpt]
+puts "eco: [check_antennas] antenna violations, [llength $strict_gates] gates over $strict_antenna_ratio"
 save_stage eco
 
 # Timing of the saved result

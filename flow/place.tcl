@@ -159,6 +159,25 @@ proc split_ties {master_name} {
 }
 split_ties sg13g2_tiehi
 split_ties sg13g2_tielo
+
+# Spare cells
+# Spares go in clusters where the logic is, so that a late metal-only fix finds one within a short
+# wire. The core is cut into tiles of 225 um by 60 rows (226.8 um), and a tile gets one cluster for
+# every 25,000 um2 of placed cells in it, rounded, and at least one from 2,500 um2. A full tile holds
+# about 30,000 um2, so most get one cluster, which then serves any cell within about 160 um. Each
+# cluster sits at the centroid of an equal share of its tile's cells, taken from south to north.
+# Every input is tied low through the cluster's own tie cells and every output is left open, so a
+# spare is in no timing path. The flops take the domain of most scan registers around them, and
+# their clock pins are tied like the rest.
+set spare_mix {
+    inv inv_2 2  buf buf_4 1  nand2 nand2_1 2  nor2 nor2_1 2  a21oi a21oi_1 1
+    o21ai o21ai_1 1  mux2 mux2_1 1  xor2 xor2_1 1  dfrbp dfrbp_1 2
+}
+set spare_tile_x 225.0
+set spare_tile_y [expr {60 * $row_height}]
+set spare_cluster_area 25000.0
+set spare_minimum_area 2500.0
+source $flow_dir/spares.tcl
 global_connect
 
 save_stage place

@@ -18,9 +18,9 @@ route_all route
 report_slack route
 check_antennas
 
-# Fill
-# Fill cells only. The kit's decap cells are left out, and fill placed before detailed routing
-# routes clean. Antennas are repaired on the detailed routes, where the diodes take the place of fill.
+# Fill and decap
+# Placed ahead of detailed routing, which then routes around them. Antennas are repaired on the
+# detailed routes, where the diodes take the place of fill.
 filler_placement $fill_masters
 check_placement -verbose
 global_connect

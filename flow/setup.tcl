@@ -92,7 +92,13 @@ set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0}
 set diode_master sg13g2_antennanp
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Fill
+# The placer fills each gap from the widest master down, so with the decap cells as the only masters
+# of four and eight sites every gap takes decap where it fits, and plain fill only in the last one
+# to three sites. Decap then sits beside the clock buffers, the root muxes and the SRAM supply pins
+# wherever the rows leave room.
+set fill_masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc read_views {} {
     global platform sram_kit sram_master
