@@ -106,13 +106,14 @@ proc parse_antenna_report {report} {
     return [lsort -unique $found]
 }
 
-# Diodes for the gates that the screen flags
-# repair_antennas places and legalizes its diodes and updates the global routes of their nets, so
-# it runs with the lowered ratio rather than placing diodes by hand. Jumpers are left out because
-# the fix should not depend on how the router later steps between layers.
+# Repair at the lowered ratio
+# One repair_antennas call serves the kit's violations and the screen's gates together. With a
+# second call in the same round, the nets of the first were left unrepaired (r18: 94 violations
+# before the round and 94 after it). repair_antennas places and legalizes its diodes and updates
+# the global routes of their nets.
 proc repair_strict_antennas {} {
     global strict_antenna_ratio diode_master
     with_antenna_ratio $strict_antenna_ratio {
-        repair_antennas $diode_master -iterations 1 -diode_only
+        repair_antennas $diode_master -iterations 5 -ratio_margin 20
     }
 }

@@ -23,9 +23,6 @@ set strict_gates [strict_antenna_gates $flow_out/droute_antenna_strict.rpt]
 puts "droute: $antenna_violations antenna violations, [llength $strict_gates] gates over $strict_antenna_ratio"
 if {$antenna_violations > 0 || [llength $strict_gates] > 0} {
     remove_fillers
-    if {$antenna_violations > 0} {
-        repair_antennas $diode_master -iterations 5 -ratio_margin 20
-    }
     repair_strict_antennas
     filler_placement $fill_masters
     global_connect

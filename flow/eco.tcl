@@ -418,9 +418,6 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     remove_fillers
-    if {$antenna_violations > 0} {
-        repair_antennas $diode_master -iterations 5 -ratio_margin 20
-    }
     repair_strict_antennas
     filler_placement $fill_masters
     global_connect
