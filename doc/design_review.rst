@@ -348,3 +348,30 @@ design or the flow, and the row names the run or test that covers it.
      - The views carry one SPEF a corner with the sign-off's scale, and each abstract and clock
        report reads its corner's.
      - r16 (the func SDC read alone gives the sign-off's setup slack)
+   * - F17
+     - The layout had no spare cells, so a late logic fix needed new placement, a full detailed
+       route and a new DRC run of the whole block.
+     - Medium
+     - 910 spare cells in 70 clusters, placed after global placement where the logic is (one
+       cluster for every 25,000 um2 of cells in a tile of 225 um), with every input tied low and
+       every output open. A metal-only ECO stage (``make eco-metal``) maps new gates onto them and
+       routes only the changed nets, and the sign-off's frozen check holds the cells in place.
+     - r19 (sign-off with the spares in the layout); metal-only ECO trial on r19's layout
+   * - F18
+     - The fill left the kit's decap cells out with no reason given, so the supply had no added
+       decoupling.
+     - Low
+     - Decap cells fill every gap of four sites or more ahead of plain fill, which is kept for the
+       last one to three sites. Placed before detailed routing, they cost no routing (main detailed
+       route 11 violations against r17's 8).
+     - r19 (74,377 decap cells, DRC, routing and drop)
+   * - F19
+     - The kit's antenna deck read 202 on a gate of net7246 in r17, against 200, where the flow's
+       antenna check read 198.8 and passed it.
+     - Low
+     - A screen lowers the cumulative ratio of the routing layers to 180 and repairs every gate
+       over it with the kit's violations in one repair call, in the detailed-route stage and again
+       in the ECO round.
+     - r19 (screen 133 gates before the round, none after the ECO
+       round; the kit's deck on r19's GDS no longer flags net7246 but
+       finds two nets at 226.6 and 223.8 inside the SRAMs, which stay open)

@@ -125,6 +125,31 @@ enable chains and reset synchronizers are clocked by the sources and are not on 
 SRAMs are not tested through the chains, and their BIST inputs are tied off.
 
 
+Spare cells
+===========
+
+The layout carries 910 spare cells in 70 clusters for fixes in metal alone. Each cluster has two
+``sg13g2_inv_2``, one ``sg13g2_buf_4``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_mux2_1``, one ``sg13g2_xor2_1`` and two
+reset flops (``sg13g2_dfrbp_1``), 14,987 um2 in all. The clusters follow the logic: the core is cut
+into tiles of 225 um by 226.8 um, and a tile gets one cluster for every 25,000 um2 of placed cells,
+at least one from 2,500 um2, set at the centroid of its cells. Most cells therefore have a cluster
+within about 160 um. A cluster's flops belong to the domain of most scan registers around it (64
+clusters core, 6 memory), though any flop can be clocked from either tree.
+
+Spares are named ``spare_cNNN_KIND_N`` (``spare_c012_nand2_0``). Every input, the flops' clock,
+data and reset included, is tied low through the cluster's own ``sg13g2_tielo`` cells
+(``spare_cNNN_tie_N``), and every output is open, so no spare is on a scan chain, in a clock tree
+or in a timing path. The combinational spares and their tie nets are marked dont_touch in the
+database. The equivalence, structure, crossing and gate-level checks of the sign-off take them as
+they are, since they drive nothing. The flow's placed check lists the spare flops' clock pins as
+tied rather than unclocked.
+
+A late fix runs as a metal-only ECO on the routed database (``make eco-metal``, see the README). It
+maps each new gate onto the nearest free spare of that cell, moves the affected pins off their tie
+nets and routes only the changed nets. It never places, moves or sizes a cell, and its check
+compares every layer below Metal1 of the new GDS with the released one.
+
 PHY expectations
 ================
 
@@ -187,12 +212,14 @@ Clock insertion
 
 Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
 ``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
-and PHY clocks against ours. The table gives what run r17 measured on its routed layout with the
+and PHY clocks against ours. The table gives what run r19 measured on its routed layout with the
 flow's own extraction, scaled at each corner as the sign-off scales it (``make clock-report``,
 ``dmc_top_clock.rpt`` among the views). "Through the mux" is the delay from the pin to the root mux output, and the insertion
 runs from the pin to the registers' clock pins. The core side's SRAM clock pins are placed ahead of
 the registers on purpose, to give their 5.6 ns read path more of the period, and the last column
-counts them in the skew.
+counts them in the skew. In r19 that column reads 0.620 ns for the core domain at the slow corner,
+over the 0.6 ns limit, because the core registers' arrivals spread further than in r17 (0.256 ns
+against 0.180). This is an open item of the release.
 
 .. list-table::
    :header-rows: 1
@@ -210,174 +237,179 @@ counts them in the skew.
      - slow
      - core
      - ``clk_core_src``
-     - 0.749
-     - 2.153, 2.211, 2.334
-     - 0.180
-     - 1.773 to 1.804
-     - 0.560
+     - 0.733
+     - 2.121, 2.186, 2.377
+     - 0.256
+     - 1.757 to 1.796
+     - 0.620
    * - ``func``
      - slow
      - memory
      - ``clk_mem_src``
-     - 0.737
-     - 1.895, 1.939, 2.154
-     - 0.259
-     - 2.069 to 2.099
-     - 0.259
+     - 0.763
+     - 1.928, 1.970, 2.207
+     - 0.279
+     - 2.096 to 2.130
+     - 0.279
    * - ``func``
      - typ
      - core
      - ``clk_core_src``
+     - 0.446
+     - 1.337, 1.388, 1.547
+     - 0.210
+     - 1.091 to 1.124
      - 0.456
-     - 1.351, 1.402, 1.512
-     - 0.162
-     - 1.099 to 1.126
-     - 0.413
    * - ``func``
      - typ
      - memory
      - ``clk_mem_src``
-     - 0.453
-     - 1.192, 1.228, 1.377
-     - 0.185
-     - 1.299 to 1.326
-     - 0.185
+     - 0.469
+     - 1.209, 1.247, 1.417
+     - 0.208
+     - 1.316 to 1.347
+     - 0.208
    * - ``func``
      - fast
      - core
      - ``clk_core_src``
-     - 0.293
-     - 0.903, 0.953, 1.052
-     - 0.149
-     - 0.733 to 0.757
-     - 0.319
+     - 0.287
+     - 0.896, 0.945, 1.081
+     - 0.185
+     - 0.728 to 0.757
+     - 0.353
    * - ``func``
      - fast
      - memory
      - ``clk_mem_src``
-     - 0.294
-     - 0.800, 0.831, 0.951
-     - 0.151
-     - 0.881 to 0.904
-     - 0.151
+     - 0.303
+     - 0.807, 0.843, 0.984
+     - 0.177
+     - 0.893 to 0.920
+     - 0.177
    * - ``safe``
      - slow
      - core
      - ``clk_safe``
-     - 0.893
-     - 2.297, 2.355, 2.477
-     - 0.180
-     - 1.917 to 1.948
-     - 0.560
+     - 0.878
+     - 2.266, 2.330, 2.522
+     - 0.256
+     - 1.902 to 1.940
+     - 0.620
    * - ``safe``
      - slow
      - memory
      - ``clk_safe``
-     - 1.095
-     - 2.253, 2.297, 2.512
-     - 0.259
-     - 2.427 to 2.457
-     - 0.259
+     - 1.091
+     - 2.255, 2.297, 2.534
+     - 0.279
+     - 2.423 to 2.457
+     - 0.279
    * - ``safe``
      - typ
      - core
      - ``clk_safe``
-     - 0.549
-     - 1.443, 1.495, 1.605
-     - 0.162
-     - 1.192 to 1.219
-     - 0.413
+     - 0.539
+     - 1.430, 1.481, 1.640
+     - 0.210
+     - 1.184 to 1.217
+     - 0.456
    * - ``safe``
      - typ
      - memory
      - ``clk_safe``
-     - 0.687
-     - 1.425, 1.461, 1.610
-     - 0.185
-     - 1.533 to 1.559
-     - 0.185
+     - 0.681
+     - 1.421, 1.459, 1.630
+     - 0.208
+     - 1.529 to 1.560
+     - 0.208
    * - ``safe``
      - fast
      - core
      - ``clk_safe``
-     - 0.355
-     - 0.965, 1.015, 1.115
-     - 0.149
-     - 0.796 to 0.820
-     - 0.319
+     - 0.349
+     - 0.958, 1.007, 1.144
+     - 0.185
+     - 0.791 to 0.820
+     - 0.353
    * - ``safe``
      - fast
      - memory
      - ``clk_safe``
-     - 0.459
-     - 0.966, 0.997, 1.117
-     - 0.151
-     - 1.047 to 1.070
-     - 0.151
+     - 0.454
+     - 0.957, 0.994, 1.134
+     - 0.177
+     - 1.043 to 1.071
+     - 0.177
    * - ``shift``
      - slow
      - core
      - ``clk_scan``
-     - 0.843
-     - 2.247, 2.305, 2.427
-     - 0.180
-     - 1.867 to 1.897
-     - 0.560
+     - 0.825
+     - 2.213, 2.278, 2.469
+     - 0.256
+     - 1.849 to 1.887
+     - 0.620
    * - ``shift``
      - slow
      - memory
      - ``clk_scan``
-     - 0.769
-     - 1.926, 1.971, 2.186
-     - 0.259
-     - 2.100 to 2.131
-     - 0.259
+     - 0.765
+     - 1.930, 1.972, 2.209
+     - 0.279
+     - 2.098 to 2.132
+     - 0.279
    * - ``shift``
      - typ
      - core
      - ``clk_scan``
-     - 0.517
-     - 1.411, 1.463, 1.573
-     - 0.162
-     - 1.160 to 1.187
-     - 0.413
+     - 0.505
+     - 1.396, 1.448, 1.606
+     - 0.210
+     - 1.150 to 1.183
+     - 0.456
    * - ``shift``
      - typ
      - memory
      - ``clk_scan``
-     - 0.475
-     - 1.214, 1.250, 1.399
-     - 0.185
-     - 1.321 to 1.348
-     - 0.185
+     - 0.472
+     - 1.212, 1.250, 1.420
+     - 0.208
+     - 1.319 to 1.351
+     - 0.208
    * - ``shift``
      - fast
      - core
      - ``clk_scan``
-     - 0.333
-     - 0.943, 0.993, 1.092
-     - 0.149
-     - 0.773 to 0.797
-     - 0.319
+     - 0.325
+     - 0.934, 0.983, 1.119
+     - 0.185
+     - 0.767 to 0.796
+     - 0.353
    * - ``shift``
      - fast
      - memory
      - ``clk_scan``
-     - 0.310
-     - 0.817, 0.847, 0.968
-     - 0.151
-     - 0.898 to 0.921
-     - 0.151
-
+     - 0.307
+     - 0.811, 0.847, 0.987
+     - 0.177
+     - 0.897 to 0.924
+     - 0.177
 
 Power and supply drop
 =====================
 
-The block draws 126.7 mW at the typical corner on the bench's sustained workload (``workload``,
-a 64-byte read stream on port 0 at full rate), with every pin's activity from that simulation
-(run r17). Its supplies enter on the TopMetal2 straps over the whole block, and the static drop at
-that power is 0.35% on VDD and 0.60% on VSS (7.2 mV at most), against 3% allowed. The chip's
-grid should reach every strap, since the figure assumes each is fed.
+The block draws 126.8 mW at the typical corner on the bench's sustained workload
+(``workload``, a 64-byte read stream on port 0 at full rate), with every pin's activity from that
+simulation (run r19). Its supplies enter on the TopMetal2 straps over the whole block, and the
+static drop at that power is 0.39% on VDD and 0.58% on VSS (7.0 mV at most), against 3% allowed. The chip's grid should reach every strap,
+since the figure assumes each is fed.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four sites or more in the
+rows, ahead of plain fill: 74,377 cells of 856,402 um2 in r19, beside the clock buffers, the root
+muxes and the SRAM supply pins wherever the rows leave room. They are physical cells only, in the
+DEF and GDS but not in the Verilog netlist. Only the static drop has been measured. A dynamic drop,
+where the decap would count, has not.
 
 Pins
 ====

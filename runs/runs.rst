@@ -17,6 +17,33 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r19 ECO trial <r19-metal-eco-trial.rst>`_
+     - 9a7f4d1
+     - metal-only ECO of ``eco_trial_err_valid`` on r19's layout, with its own sign-off checks
+     - +0.114 (flow, before and after)
+     - none
+     - +0.116 (flow)
+     - 
+     - 0 after the stage's routing; equiv, frozen, antenna, LVS and timing checks pass; DRC and routing checks were still running when recorded
+     - 2 spares used, no cell added, moved or resized
+   * - `r19 <r19-spares-decap.rst>`_
+     - 9a7f4d1
+     - ``make signoff`` from a clean checkout to its end, recorded: SIGNOFF PASS, 29 pass; the clock script fails on core skew with SRAM pins (0.620 against 0.6)
+     - +0.114 (sign-off, func slow; the ECO round's figure too)
+     - none
+     - +0.094 (sign-off, shift fast)
+     - wire overflow 7 at global route
+     - 14 after detailed routing and its antenna round (143 diodes, 7 jumpers), 0 after the ECO round; deck DRC 0, LVS pass; antenna, routing and electrical pass
+     - 63%, 44,493 cells synthesized, 910 spares, 74,377 decap
+   * - `r18 <r19-spares-decap.rst>`_
+     - c7d3ff1
+     - detailed routing and its antenna round; stopped in the ECO stage, since two repair calls in the round left all 94 antenna violations
+     - 
+     - 
+     - 
+     - wire overflow 7 at global route
+     - 14 after the antenna round, with 94 antenna violations left
+     - as r19 up to detailed routing
    * - `r17 <r17-metal4-capacity.rst>`_
      - 8a3cbf9
      - ``make signoff`` from a clean checkout to its end, recorded: SIGNOFF PASS, 29 pass

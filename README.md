@@ -8,62 +8,59 @@ an outside PHY. Write and read data wait in eight two-port 256x32 SRAMs. Both cl
 a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three modes: full rate
 (`func`), safe (`safe`) and scan shift (`shift`).
 
-![Routed design, run r17](runs/r17-routed.png)
+![Routed design, run r19](runs/r19-routed.png)
 
-*Cells of the routed database of r17 after the ECO round, by unit: ports 0 to 3 red, orange, green
+*Cells of the routed database of r19 after the ECO round, by unit: ports 0 to 3 red, orange, green
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
-**Status: SIGNOFF PASS for `dmc` in func, safe and shift.** Release 1.1 is run r17: `make
-signoff` ran from a clean checkout of commit 8a3cbf9 into an empty build folder (`build/r17`),
-through the flow, the views, the project's own checks and the sign-off command, which ended with
-SIGNOFF PASS, 29 checks passing with the lock check, and wrote runs/signoff.csv (record
-runs/r17-metal4-capacity.rst, release note doc/release-1.1.rst). The project's own checks pass: the clock script in every mode and corner,
-the SDCs read back alone, the scan shift of the final netlist, the four-state test and the
-crossing assertions. One deliverable test does not pass: the mode-switch test on the final
-netlist fails its pulse limit on every low pulse of the fast sources (duty-cycle distortion of
-the root mux path, below).
+**Status: SIGNOFF PASS for `dmc` in func, safe and shift, with one of the project's own checks
+missed.** Release 1.2 is run r19: `make signoff` ran from a clean checkout of commit 9a7f4d1 into
+an empty build folder (`build/r19`), through the flow, the views, the project's own checks and the
+sign-off command, which ended with SIGNOFF PASS, 29 checks passing with the lock check, and wrote
+runs/signoff.csv (record runs/r19-spares-decap.rst, release note doc/release-1.2.rst). The SDCs
+read back alone, the scan shift of the final netlist, the four-state test and the crossing
+assertions pass. The clock script fails: the core domain's skew with the SRAM clock pins counted
+is 0.620 ns at the slow corner against 0.6 ns (r17: 0.560 ns), so `make signoff` ended with an
+error after the sign-off's verdict. The mode-switch test on the final netlist also still misses
+its pulse limit (below).
 
-Release 1.0 (r15) was built again from one clean checkout of c44ef5a as run r16, with every
-database identical to r15's, and its sign-off ended with SIGNOFF PASS, 29 checks passing with the
-lock check (runs/r16-clean-checkout.rst).
-
-Release 1.1 differs from 1.0 in one flow setting and in the views. Global routing now keeps the whole of Metal4 and
-Metal5, where it held back 15%: r15's overflow of 370 sat on Metal4 in the channels between the
-SRAM pairs and sent nets round the SRAM columns. On the same tree database the fresh global route
-now has an overflow of 13 and reads +0.155 ns instead of -0.842 ns, the database meets setup and
-hold before the ECO round, and the routed wire is 3.7% shorter (design review F15). The views
-carry one SPEF a corner with the sign-off's capacitance scale, read by each timing abstract and
-clock report (F16). After the release commit, the three extra bench runs moved into the main
-bench (commit 30e022c), so the main bench alone now kills every drawn mutant. CI runs the flow
-through placement beside the simulations, and passed on 2924c5b in 19 minutes (1,125 s, 9 of 9
-steps) on a quiet machine, and on 3a51230 in 24 minutes beside two sign-off runs.
+Release 1.2 adds to the layout of 1.1, on the same RTL, outline and locked limits, 910 spare cells
+in 70 clusters for fixes in metal alone, decap cells in every gap of the fill that takes one, and an
+antenna screen below the kit's ratio (design review F17 to F19). A metal-only ECO stage (`make
+eco-metal`) maps a netlist edit onto the spares and routes only the changed nets, and was tried
+once on the release layout (runs/r19-metal-eco-trial.rst). Release 1.1 (r17, commit 8a3cbf9) and
+release 1.0 (r15, rebuilt byte for byte as r16 from c44ef5a) stay buildable from their commits.
+CI (`make test`) passed 9 of 9 steps on 9a7f4d1 in 24.5 minutes (1,472 s), beside a flow run,
+the ECO trial and r19's flow; on a quiet machine it took 19 minutes at 2924c5b.
 
 ## Targets and results
 
-Figures come from r17's sign-off (`build/signoff/dmc-r17`) unless the row names another run or
+Figures come from r19's sign-off (`build/signoff/dmc-r19`) unless the row names another run or
 test; runs/runs.rst gives every run's commit.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r17 (bench `workload`) |
+| 64-byte read stream, at most 18 memory clocks a request, refresh included | 16.17 (reference model 16.16) | r19 (bench `workload`) |
 | Request to command FIFO within 6 core clocks, uncontended | 5, and the FIFO's write stream unchanged clock for clock by the mask register (14 bench runs) | port unit bench, commit f052118; r14 record |
-| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants by the main bench alone 27 of 30 and control 17 of 20 at the release commit, 30 of 30 and 20 of 20 once the extra runs moved into it | r17; mutant run at 30e022c's bench (`build/signoff/fold`) |
-| Gate-level bench | passes (22 of 22); the folded bench of 30e022c also passes on r17's and r15's netlists | r17; gate runs with 30e022c's bench |
-| Final netlist equal to the synthesized one | equiv passes | r17 |
-| Setup slack at the slow corner, every mode | func +0.164 ns, safe +2.806 ns, shift +2.843 ns | r17 |
-| Hold slack, every mode and corner | met everywhere, worst +0.071 ns (shift, fast) | r17 |
-| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.334 ns core, 2.154 ns memory; safe 2.477 ns core, 2.512 ns memory | r17 |
-| Skew within each domain at most 0.6 ns (clock script, SRAM clock pins counted) | core 0.560 ns at the slow corner (registers alone 0.180 ns); memory 0.259 ns at most | r17 |
-| Clock-pin slew (sign-off) at most 150 ps | clocks check passes | r17 |
-| Slew, capacitance and fanout | electrical check passes | r17 |
-| Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan, 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r17 |
-| Cells, at most 60,000 (planned about 30,000) | 44,493 synthesized (sign-off's count) | r17 |
-| Routing, DRC and LVS clean | routing, deck DRC and LVS pass | r17 |
-| Antenna rules | antenna check passes | r17 |
-| Static IR drop at most 3% per rail | 0.35% VDD, 0.60% VSS (7.2 mV) at 126.7 mW | r17 |
-| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory). Final netlist with SDF from the corner SPEFs: every switch completes and every request is answered in order at the slow and fast corners, but every low pulse of the fast sources is short, 3.480 and 3.535 ns core, 4.903 and 4.975 ns memory, from duty-cycle distortion of the root mux path | r17 netlist (runs/modeswitch.rst) |
-| Sign-off in func, safe and shift | SIGNOFF PASS | r17 |
+| Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants by the main bench 30 of 30 and control 20 of 20 | r19 |
+| Gate-level bench | passes (22 of 22), spares included | r19 |
+| Final netlist equal to the synthesized one | equiv passes, spares included | r19 |
+| Setup slack at the slow corner, every mode | func +0.114 ns, safe +2.807 ns, shift +2.859 ns (r17: +0.164, +2.806, +2.843) | r19 |
+| Hold slack, every mode and corner | met everywhere, worst +0.094 ns (shift, fast; r17 +0.071) | r19 |
+| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.377 ns core, 2.207 ns memory; safe 2.522 ns core, 2.534 ns memory | r19 |
+| Skew within each domain at most 0.6 ns (clock script, SRAM clock pins counted) | **missed**: core 0.620 ns at the slow corner (registers alone 0.256 ns); memory 0.279 ns at most (r17: 0.560 and 0.259) | r19 |
+| Clock-pin slew (sign-off) at most 150 ps | clocks check passes | r19 |
+| Slew, capacitance and fanout | electrical check passes | r19 |
+| Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan (spares come later), 59.3% after placement with 910 spares (r17 58.8%), 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r19 |
+| Cells, at most 60,000 (planned about 30,000) | 44,493 synthesized (sign-off's count) | r19 |
+| Routing, DRC and LVS clean | routing, deck DRC (0 violations) and LVS pass, decap and spares included | r19 |
+| Antenna rules | antenna check passes; flow screen at a ratio of 180 leaves no gate over it | r19 |
+| Static IR drop at most 3% per rail | 0.39% VDD, 0.58% VSS (7.0 mV) at 126.8 mW | r19 |
+| Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory). Final netlist with SDF from the corner SPEFs: every switch completes and every request is answered in order at the slow and fast corners, but every low pulse of the fast sources is short, 3.480 and 3.535 ns core, 4.903 and 4.975 ns memory, from duty-cycle distortion of the root mux path | r17 netlist (runs/modeswitch.rst); r19's netlist not run |
+| Spare cells for metal-only fixes (no target in the specification) | 910 in 70 clusters, 14,987 um², every input tied and every output open | r19 (`spares.rpt`) |
+| Metal-only ECO stage and its base-layer check | `make eco-metal-check` on r19's layout: 2 spares, 5 nets, no cell moved; base layers equal; sign-off checks on the ECO database: equiv against the patched RTL's synthesis, frozen (base layers, placement), antenna, LVS and every timing check pass; its DRC and routing checks were still running when this was written | r19 ECO trial |
+| Sign-off in func, safe and shift | SIGNOFF PASS, 29 checks | r19 |
 
 ## What is closed and what is open
 
@@ -79,29 +76,40 @@ Closed:
   its end from a clean checkout, with the views, the clock script in every mode and corner, the
   scan shift of the final netlist, the four-state test, the crossing assertions and the whole
   sign-off. It repeats exactly: r16 rebuilt r15's databases byte for byte.
-- Every check of the sign-off in func, safe and shift (r17, and r16 for release 1.0).
+- Every check of the sign-off in func, safe and shift (r19 for release 1.2, r17 for 1.1, r16 for
+  release 1.0).
 - Global-route overflow fell from 370 to 13, and the fresh global route no longer reads worse
-  than the repair before it (r17).
+  than the repair before it (r17). It is 7 in r19.
+- Spare cells (910 in 70 clusters), decap in the fill and the antenna screen are in the layout of
+  r19, and the metal-only ECO stage has been tried once on it (runs/r19-metal-eco-trial.rst).
 
 Open:
+- The clock script's skew with the SRAM clock pins counted is 0.620 ns in the core domain at the
+  slow corner, against 0.6 ns, in r19 (r17: 0.560 ns). The spares moved the placement, and the
+  core registers' arrivals now spread over 0.256 ns instead of 0.180 ns, while the SRAM clock pins
+  keep the lead that their read data needs (design review F11). The sign-off's own clock check
+  passes. The tree step's cut of the SRAM clock chain is the place to take it up. The item stands in
+  signoff/pending.
 - The mode-switch run on the final netlist fails its pulse check on every low pulse of both fast
   sources, switching or not: the root mux path falls later than it rises, by 0.09 ns at the slow
-  corner (runs/modeswitch.rst). No switch adds a narrow pulse, every request is answered in
-  order, and the limit is the specification's. A root of four NAND stages and two inverters,
-  timed alone, would cut the distortion to under 10 ps, which would still leave one pulse a few
-  ps short. It has not been built.
-- Global-route overflow is 13, not zero, on Metal4 in the channels between the SRAM pairs. A
-  setting that reached zero (more held back on Metal2 and Metal3) left 47 detailed-route
-  violations after the antenna round against r17's 9, so it was not taken (r17 record).
+  corner (runs/modeswitch.rst, on r17's netlist; r19's netlist was not run). No switch adds a
+  narrow pulse, every request is answered in order, and the limit is the specification's. A root
+  of four NAND stages and two inverters, timed alone, would cut the distortion to under 10 ps,
+  which would still leave one pulse a few ps short. It has not been built.
+- Global-route overflow is 7, not zero, on Metal4 in the channels between the SRAM pairs (r19). A
+  setting that reached zero on r17's cells (more held back on Metal2 and Metal3) left 47
+  detailed-route violations after the antenna round against r17's 9, so it was not taken.
 - A third memory reset while both failed-write counts are in use still answers a complete write
-  with an error (specification, Memory reset alone); it needs a master that holds a response
+  with an error (specification, Memory reset alone). It needs a master that holds a response
   through two DRAM initializations.
 - RTL simulation with random start values cannot check the ports during the power-on reset, since
   the reset flops clear only on a clock edge there. The bench checks them from the first reset on.
-- The kit's antenna deck with diodes counted only where they are large enough (a stricter reading
-  than the sign-off's antenna check) finds one net of r17 at a ratio of 202 against 200, and in
-  r15 two, the worst at 229 on a gate inside an SRAM beside its address and BIST pins. It is not a
-  sign-off check, and the flow has not been changed for it (runs/r17-metal4-capacity.rst).
+- The kit's antenna deck in its stricter reading, which is not a sign-off check, no longer finds
+  r17's net (202 against 200) on r19's GDS, since the screen gave it a diode. It finds two nets at
+  226.6 and 223.8 on gates inside the SRAMs ``wb3`` and ``wb2``, as it found one at 229 inside
+  ``rb0`` in r15. That wiring is inside the SRAM, which the flow's checker cannot see, and the
+  SRAM's inputs get no diode of their own yet.
+- A dynamic supply drop, where the decap counts, has not been measured.
 
 ## RTL freeze
 
@@ -144,6 +152,8 @@ sign-off on the placed database and the floorplan check, and ends with a line `N
 | `make modeswitch-netlist NETLIST=...` | the mode-switch test on a final netlist with SDF from its routed database |
 | `make signoff` | the views, the project's own checks and `signoff run signoff/dmc.toml --record`; run it from a clean checkout. `FLOW_OUT=build/NAME` picks the flow folder, whose sign-off goes to `build/signoff/dmc-NAME`, and `SIGNOFF_ARGS` passes more arguments, such as `-j 8` |
 | `make picture` | layout picture of the placed database |
+| `make eco-metal ECO_CASE=NAME` | metal-only ECO of the final layout from `tests/cases/NAME` (`netlist.eco`, and `rtl.patch` for a change of function): new gates on the nearest free spares, only the changed nets routed again, no cell placed, moved or sized; output in `build/flow/eco_metal/NAME` |
+| `make eco-metal-check ECO_CASE=NAME` | the same, then every layer below Metal1 of its GDS against the base GDS; the ECO's sign-off runs with `signoff/eco_trial.toml` |
 
 ## Repository
 
