@@ -100,8 +100,18 @@ placement of the base database, and goals of no cell added, moved or resized), a
      - PASS
    * - lvs
      - PASS, 10 of 10
-   * - routing, drc, goals
-     - still running when this record was written
+   * - routing
+     - PASS, 6 of 6
+   * - drc
+     - PASS, 0 violations (4,540 s)
+   * - goals
+     - The trial's own goals pass: no cell added, moved or resized. The block's two locked goals
+       (the read stream's interval and the die area) were not judged, since their figures come
+       from the bench and placement checks that this run left out, so the run ended SIGNOFF
+       FAIL on ``goals`` alone.
+
+The sign-off's setup and hold on the ECO database are +0.114 ns (func, slow) and +0.094 ns, as on
+r19.
 
 The detailed router took four passes (107, 105, 101 and 0 violations), and the whole target,
 patched synthesis, stage and GDS, took 35 minutes beside the release run's flow.
@@ -116,8 +126,8 @@ box (runs on a scratch base built from r17, before r19 existed).
 Not run or not checked
 ----------------------
 
-- The deck checks of the trial (DRC, routing) and its goals had not ended when this record was
-  written.
+- The block's checks outside the list above (bench, gate-level bench, power, drop and the rest)
+  were not run on the ECO database, and the two locked goals that need them were not judged.
 - The trial's base was the flow folder ``build/r18`` after its rerun at 9a7f4d1, whose final
   database, DEF and netlist are byte for byte r19's. Its GDS differs from r19's only in the file
   (the base-layer comparison of the two passes).

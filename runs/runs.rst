@@ -24,7 +24,7 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - none
      - +0.116 (flow)
      - 
-     - 0 after the stage's routing; equiv, frozen, antenna, LVS and timing checks pass; DRC and routing checks were still running when recorded
+     - 0 after the stage's routing; equiv, frozen, antenna, routing, DRC 0, LVS and timing checks pass
      - 2 spares used, no cell added, moved or resized
    * - `r19 <r19-spares-decap.rst>`_
      - 9a7f4d1

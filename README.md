@@ -59,7 +59,7 @@ test; runs/runs.rst gives every run's commit.
 | Static IR drop at most 3% per rail | 0.39% VDD, 0.58% VSS (7.0 mV) at 126.8 mW | r19 |
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory). Final netlist with SDF from the corner SPEFs: every switch completes and every request is answered in order at the slow and fast corners, but every low pulse of the fast sources is short, 3.480 and 3.535 ns core, 4.903 and 4.975 ns memory, from duty-cycle distortion of the root mux path | r17 netlist (runs/modeswitch.rst); r19's netlist not run |
 | Spare cells for metal-only fixes (no target in the specification) | 910 in 70 clusters, 14,987 um², every input tied and every output open | r19 (`spares.rpt`) |
-| Metal-only ECO stage and its base-layer check | `make eco-metal-check` on r19's layout: 2 spares, 5 nets, no cell moved; base layers equal; sign-off checks on the ECO database: equiv against the patched RTL's synthesis, frozen (base layers, placement), antenna, LVS and every timing check pass; its DRC and routing checks were still running when this was written | r19 ECO trial |
+| Metal-only ECO stage and its base-layer check | `make eco-metal-check` on r19's layout: 2 spares, 5 nets, no cell moved; base layers equal; sign-off checks on the ECO database: equiv against the patched RTL's synthesis, frozen (base layers, placement), antenna, routing, DRC, LVS and every timing check pass, as do its goals of no cell added, moved or resized | r19 ECO trial |
 | Sign-off in func, safe and shift | SIGNOFF PASS, 29 checks | r19 |
 
 ## What is closed and what is open
