@@ -54,8 +54,10 @@ reason = "asynchronous clock-select pins, synchronized into their domain before 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.wr_gray", "u_cmd_fifo.rd_gray", "u_cmd_fifo.rd_bin[3]", "u_wbuf.done_gray", "u_wbuf.done_bin", "u_rbuf.fill_gray", "u_rbuf.fill_bin"]
-reason = "Gray pointers of the command FIFO and of the buffer slots; synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, so those bits go by the binary register's name"
+from = ["u_cmd_fifo.wr_gray", "u_cmd_fifo.rd_gray", "u_cmd_fifo.rd_bin[3]",
+        "u_wbuf.done_gray", "u_wbuf.done_bin[5]", "u_wbuf.done_bin[11]", "u_wbuf.done_bin[17]", "u_wbuf.done_bin[23]",
+        "u_rbuf.fill_gray", "u_rbuf.fill_bin[5]", "u_rbuf.fill_bin[11]", "u_rbuf.fill_bin[17]", "u_rbuf.fill_bin[23]"]
+reason = "Gray pointers of the command FIFO and of the buffer slots (one 6-bit pointer for each port); synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, so only those top bits go by the binary register's name"
 
 [[crossing]]
 scheme = "synchroniser"
