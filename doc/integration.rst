@@ -70,8 +70,8 @@ Switch time and rate
 ====================
 
 Without a stall, a core switch completes in about 0.75 us to ``clk_safe`` and 0.37 us back. A memory
-switch waits for the bursts in flight and any refresh batch and completes in at most about 1.5 us to
-``clk_safe`` and 2.0 us back.
+switch waits for the bursts in flight and completes in at most about 1.3 us to ``clk_safe`` and
+1.6 us back, or 1.5 us and 2.0 us if it meets the end of a DRAM initialization.
 
 The refresh timer loses up to 0.1 us at each memory switch, and the refresh margin absorbs one
 switch per refresh interval. The controller must therefore switch the memory domain at most once in
@@ -160,6 +160,8 @@ PHY expectations
   the order of the RDs, each flagged by ``phy_rvalid``. Idle clocks between words are allowed.
 * ``phy_cke`` stays high, and the block drives NOP during reset, the initialization wait and every
   memory switch.
+* The PHY need not be reset with ``rst_mem_n``, because read words that arrive while the memory side
+  is in reset or initializing are ignored.
 
 
 Port timing budgets

@@ -214,7 +214,10 @@ that has ``pN_req_last`` set. Address, direction and size are taken from the fir
 
 Ready can stay low for any number of cycles, while the port's queue (``QUEUE_DEPTH`` requests) or
 its buffer ring (32 slots of 32 bytes) is full, during a clock switch, and during and after a reset.
-Ready can also fall between the beats of a write, and the master then holds the next beat.
+Besides its queue, a port holds the first beats of up to two more requests in its input skid buffer,
+where they wait for queue space and slots. With its responses held, a port therefore takes ten
+128-byte reads, although its ring has room for eight. Ready can also fall between the beats of a
+write, and the master then holds the next beat.
 
 A port handles its requests strictly in the order it accepted them.
 
@@ -255,7 +258,7 @@ have idle cycles between them.
 
 A write is answered only after it is complete in the DRAM, that is after the last word of its last
 burst has left ``phy_wdata`` and tWR has passed. A configuration write is answered once its
-memory-side values have been applied, or at once if it wrote only CFG2 or CFG3.
+memory-side values have been applied, or at once if it is a 16-byte packet at 0x10.
 
 
 Examples
@@ -346,8 +349,8 @@ On the PHY, counted in memory clocks from the first ACT with the default timings
      - 0x0000
      - The write is complete
 
-The response is one beat with ``p1_rsp_write`` 1, ``p1_rsp_last`` 1 and ``p1_rsp_err`` 0, a few
-core clocks after clock 19, once the completion has crossed to the core.
+The response is one beat with ``p1_rsp_write`` 1, ``p1_rsp_last`` 1 and ``p1_rsp_err`` 0, within
+ten core clocks after clock 19, once the completion has crossed to the core.
 
 A 16-byte read
 --------------
@@ -481,10 +484,11 @@ registers cannot be read.
      - 32 each
      - core
 
-Timing fields are in memory clocks at 100 MHz, and a value of 0 acts as 1. CAS latencies 0 and 1
-are not supported and must not be written, and neither must a refresh interval of 0. Bits not
-listed are ignored. A memory-side register keeps its value across a memory reset, because the core
-replays it, and every register returns to its reset value at a core reset.
+Timing fields are in memory clocks at 100 MHz, and a value of 0 acts as 1. A tRP below 2 acts as 2
+for the next ACT of the same bank. CAS latencies 0 and 1 are not supported and must not be written,
+and neither must a refresh interval below 100 units. Bits not listed are ignored. A memory-side
+register keeps its value across a memory reset, because the core replays it, and every register
+returns to its reset value at a core reset.
 
 A written CFG0 or CFG1 takes effect at the DRAM between the bursts granted before the packet and
 those granted after it. A written CFG2 or CFG3 takes effect at the next period boundary.
@@ -572,11 +576,11 @@ master stalls its responses or its write beats stalls only itself.
 Configuration packet under traffic
 ----------------------------------
 
-A packet that writes CFG0 or CFG1 is a barrier at the DRAM. Bursts granted before it run with the
-old values, and bursts granted after it with the new ones. The DRAM bus is idle while the bursts in
-flight finish and, for a new CAS latency, while PRECHARGE ALL and MRS go out. The packet's response
-follows in port 0's order, after the values are applied. A packet that writes only CFG2 or CFG3
-changes credits from the next period boundary and is answered once granted.
+A packet at 0x00 is a barrier at the DRAM, whatever its strobes. Bursts granted before it run with
+the old values, and bursts granted after it with the new ones. The DRAM bus is idle while the bursts
+in flight finish and, for a new CAS latency, while PRECHARGE ALL and MRS go out. The packet's
+response follows in port 0's order, after the values are applied. A packet at 0x10 changes credits
+from the next period boundary and is answered once granted.
 
 Refresh under traffic
 ---------------------
@@ -615,8 +619,10 @@ or the link between the domains is not running, so ``pN_req_ready`` is 0 then.
    * - Memory alone
      - Every request accepted before the reset gets its normal number of response beats, in order.
        A write is answered without error only if it was complete in the DRAM, and with
-       ``rsp_err`` otherwise. A read beat is either correct data with ``rsp_err`` 0 or zero with
-       ``rsp_err`` 1, and once one beat of a response is an error, every later beat of it is too.
+       ``rsp_err`` otherwise. A configuration write answered with ``rsp_err`` may or may not be in
+       force after the reset, so software writes it again. A read beat is either correct data with
+       ``rsp_err`` 0 or zero with ``rsp_err`` 1, and once one beat of a response is an error, every
+       later beat of it is too.
        Beats already offered are delivered unchanged. Error responses can go out while the memory
        side is still in reset. A write whose beats were interrupted gets its error response only
        after the port has reopened and taken and discarded its remaining beats through ``last``.

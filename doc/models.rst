@@ -44,8 +44,8 @@ returned. Each write carries a distinct value, so any stale or overwritten slot 
 wrong value. A configuration write on port 0 flips the one memory-side setting, and every burst
 carries the setting it was pushed under. Resets of either side can come at any step, and the
 link state machines restart the crossing as described below. The refresh timer ticks at any
-step, but at most once while a forced window is open, because the bursts in flight finish well
-inside one refresh interval.
+step, but at most once while a forced window is open. That holds at the default interval of
+7.5 us, because the drain and the batch of a forced window end in under 4 us.
 
 Checks
 ~~~~~~
@@ -79,7 +79,8 @@ Checks
      - From every state, a state with both links running and nothing outstanding can be
        reached. A rule that takes away the remaining resets makes this hold without resets.
    * - Refresh
-     - The debt never exceeds the limit plus one.
+     - With at most one tick while a forced window is open, the debt never exceeds the limit plus
+       one.
 
 The full model does not finish in five minutes, so ``make model`` runs it in two configurations.
 

@@ -133,7 +133,7 @@ are zero, so RD and WR always carry the column of word 0 of the burst.
 
 Requests are 16, 32, 64 or 128 bytes (``size`` 0 to 3) and aligned to their size. A request covers
 one burst per 32 bytes, rounded up. The bursts of one request are consecutive 32-byte blocks in the
-same row and column, in consecutive banks.
+same row and column, in consecutive banks, in address order.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +198,8 @@ pair, so one port's traffic never takes another port's space. Each region is a r
 32 bytes. Slot *s* is rows 4\ *s* to 4\ *s* + 3 of the region, and row 4\ *s* + *k* holds bytes
 8\ *k* to 8\ *k* + 7 of the burst.
 
-A DRAM request takes one slot per burst, in request order, when its first beat is accepted, and it
-is accepted only when its slots are free. A write commits its slots at its last beat. If the write
+A DRAM request takes one slot per burst, in request order, when it leaves the input skid buffer,
+which it does only when its slots are free. A write commits its slots at its last beat. If the write
 turns out to be badly framed, the allocation pointer is rolled back, so that no memory-side pointer
 has to pass slots that never reach the FIFO. Error requests and configuration packets take no slot.
 
@@ -212,8 +212,8 @@ For each port the memory side returns two Gray-coded pointers to the core. The w
 pointer passes a slot once the burst's last word has left ``phy_wdata`` and tWR has passed, so it
 both frees the slot and completes the write. The read-buffer write pointer passes a slot once its
 eight words are in the SRAM. A read slot is freed when the core has read its last needed row.
-Because slots are taken at acceptance, a master that holds its ``pN_rsp_ready`` low stalls only its
-own port.
+Because slots are taken before a request enters the queue, a master that holds its
+``pN_rsp_ready`` low stalls only its own port.
 
 SRAM read data is registered at the SRAM, in the pair's channel, before any logic. The SRAM's
 clock-to-output is about 5.3 ns at the slow corner, which leaves only about 1 ns of a 140 MHz
@@ -354,7 +354,9 @@ Each burst is precharged as early as timing allows, at max(ACT + tRAS, RD + 8) f
 max(ACT + tRAS, WR + 7 + tWR) for a write. SDR takes word 0 of a write with the WR command, and the
 SRAM read and the ``phy_wdata`` register take two clocks. The memory side therefore prefetches the
 first words of the head write burst from the SRAM into a small FIFO, and the scheduler issues WR
-only once they are there.
+only once they are there, so a WR comes at its earliest legal clock or two clocks after its ACT,
+whichever is later. At most four RDs wait for read data, and a further RD waits until the eighth
+word of the oldest one has arrived.
 
 Every counter counts memory clocks and its values are configured for 100 MHz. A slower clock only
 makes every wait longer, so DRAM timing stays legal in safe mode and across a switch.
@@ -387,7 +389,7 @@ tWR 15 ns, tRFC 66 ns and tMRD of 2 clocks, at CAS latency 3.
      - tRRD
      - 2
    * - PRE to ACT, same bank
-     - tRP
+     - tRP, at least 2
      - 2
    * - RD to RD, WR to WR, WR to RD
      - 8 (one BL8 burst on the bus)
@@ -425,8 +427,14 @@ units or 7.5 us by default) the refresh debt grows by one.
 The scheduler issues a REF when the debt is above zero, nothing is in flight and the FIFO is empty.
 When the debt reaches the postpone limit (CFG1, 8 by default) the refresh is forced. The scheduler
 then takes no new burst, lets the bursts in flight finish, and issues REF commands tRFC apart until
-the debt is zero. The debt therefore never exceeds the limit plus one. While the memory boundary is
-quiet during a switch the PHY sees only NOP, and refresh waits too.
+the debt is zero (a memory switch can come between two of them). While the memory boundary is quiet
+during a switch the PHY sees only NOP, and refresh waits too.
+
+With an interval of at least 100 units (1 us) the debt never exceeds the limit plus one. The first
+REF of a forced batch then comes less than two intervals after the debt reached the limit, because
+the drain, a switch and a barrier hold it off by at most 1.56 us (the table below). Every later REF
+comes less than one interval after the one before, because a switch between two REFs holds the next
+one off by at most about 0.9 us.
 
 The DRAM needs a refresh every 7.8 us on average and allows at most eight to be postponed. We
 refresh every 7.5 us, so each interval earns 0.3 us, and the eight intervals that may be postponed
@@ -491,14 +499,14 @@ Configuration registers). CFG2 and CFG3 belong to the core and are written when 
 granted. The period counter restarts from CFG2 at every boundary and the credit counters load from
 CFG3 there, so new values take effect from the next boundary.
 
-CFG0 and CFG1 belong to the memory side. A packet that writes either of them sends one
-configuration entry per written register through the command FIFO, carrying the whole register
-value after the write. The scheduler treats such an entry as a barrier. It takes no further burst
-and lets the bursts in flight finish (data done, PRE issued and tRP passed). It then loads the
-value. If the CAS latency changed it issues PRECHARGE ALL, waits tRP, issues MODE REGISTER SET and
-waits tMRD. Only then does it pop the entry. The core sends the packet's write response once the
-FIFO read pointer, synchronized into the core, has passed the packet's last entry, or at once if the
-packet wrote only CFG2 or CFG3.
+CFG0 and CFG1 belong to the memory side. A packet at 0x00 sends CFG0 and then CFG1 as two
+configuration entries, whatever its strobes, through the command FIFO, each carrying the whole
+register value after the write. The scheduler treats such an entry as a barrier. It takes no further
+burst and lets the bursts in flight finish (data done, PRE issued and tRP passed). It then loads the
+value. Distances that start at a command issued before the barrier keep the old values. If the CAS
+latency changed it issues PRECHARGE ALL, waits tRP, issues MODE REGISTER SET and waits tMRD. Only
+then does it pop the entry. The core sends the packet's write response once the FIFO read pointer,
+synchronized into the core, has passed the packet's last entry, or at once for a packet at 0x10.
 
 Whenever the crossing restarts after a reset, the core first pushes its complete memory-side
 configuration, CFG0 and then CFG1, as two entries, and only then opens its ports. After a memory
@@ -624,7 +632,8 @@ through SETTLE to OPEN without switching.
 The core is quiet when every ``pN_req_ready`` is low and no response beat is offered. A beat that
 is already offered (valid high) is held until it is accepted, and no new beat is offered. The
 memory side is quiet when it issues no new ACT, the bursts in flight have finished (data out, read
-data returned, PRE issued) and any refresh or MRS sequence has ended. The PHY then sees NOP.
+data returned, PRE issued) and any MRS sequence has ended. The PHY then sees NOP. A forced refresh
+batch can be split by the switch, and its remaining REFs follow it.
 
 The gap in the root during a switch is short. Switching to ``clk_safe``, the fast enable falls
 within two fast clocks and its gate closes, and then the safe chain needs two ``clk_safe`` edges and
@@ -634,8 +643,10 @@ period plus three fast periods, about 50 ns. We use 80 ns as the bound.
 A switch of the core takes about 3 root clocks to synchronize the select, the time until every
 offered response beat has been accepted, the gap, and 32 clocks of the new source. To ``clk_safe``
 that is about 0.75 us plus the interconnect's stall, and back about 0.37 us. The memory side drains
-for at most about 75 memory clocks (a refresh batch of nine tRFC, or four bursts and their read
-data), so its switch takes at most about 1.5 us to ``clk_safe`` and 2.0 us back.
+for at most about 55 memory clocks (four bursts and their read data), so its switch takes at most
+about 1.3 us to ``clk_safe`` and 1.6 us back. Only a switch that meets the end of an initialization
+waits longer, for its PRECHARGE ALL, nine REFs and MRS (about 75 clocks), and then takes up to
+1.5 us and 2.0 us.
 
 
 Resets
