@@ -155,14 +155,13 @@ estimate_parasitics -placement
 
 # SRAM clocks ahead of the registers
 # The core side's SRAMs give 5.6 ns of clock-to-output at the slow corner, and the tree builder
-# balances their clock pins to the registers with a chain of delay buffers. Extracted in r13,
-# the pins came 0.21 ns after the latest register, the read data missed setup by 0.47 ns, and
-# the SRAM inputs kept 2.4 ns or more. Chain buffers are taken out, the most closely spaced
-# first, until the pins arrive 0.5 ns earlier by this stage's estimate. The estimate reads both
-# the register tree and the chain differently from the extraction, so the cut is set by the
-# chain's own delay: in r14 a cut of 0.65 ns here came to 0.92 ns extracted, and the SRAM pins
-# then led the latest register by 0.70 ns, over the domain's 0.6 ns of skew. The read data
-# needs a lead of about 0.46 ns.
+# balances their clock pins to the registers with a chain of delay buffers. Extracted in r13, the
+# pins came 0.21 ns after the latest register and the read data missed setup by 0.47 ns. Chain
+# buffers are taken out, the most closely spaced first, for as long as the domain's skew with the
+# SRAM pins counted stays within 0.70 ns by this stage's estimate, so that the read data gets as
+# much of the period as the 0.6 ns skew limit allows. The extraction reads that skew about a fifth
+# lower than the estimate does (r19: 0.782 ns here, 0.620 ns extracted, after a fixed cut of
+# 0.5 ns that ignored the registers' own spread).
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
@@ -216,8 +215,16 @@ set chain_top [[[[lindex $chain 0] findITerm A] getNet] getFirstOutput]
 lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
 puts [format "cts: SRAM clock pins %.3f to %.3f ns, registers %.3f to %.3f ns, chain of %d" \
     $sram_earliest $sram_latest $register_earliest $register_latest [llength $chain]]
-set sram_target [expr {$sram_latest - 0.5}]
-while {[llength $chain] > 1 && $sram_latest > $sram_target} {
+proc chain_buffer_delay {inst} {
+    set delays {}
+    foreach pin {A X} {
+        set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+        lappend delays [dict get [::clock_arrival::at_vertex $vertex rise] clk_core_src slow]
+    }
+    return [expr {([lindex $delays 1] - [lindex $delays 0]) * 1e9}]
+}
+set skew_target 0.70
+while {[llength $chain] > 1} {
     set points [list [[$chain_top getInst] getLocation]]
     foreach inst $chain {
         lappend points [$inst getLocation]
@@ -239,12 +246,20 @@ while {[llength $chain] > 1 && $sram_latest > $sram_target} {
             set best_span $span
         }
     }
-    set name [[lindex $chain $best] getName]
+    set inst [lindex $chain $best]
+    set delay [chain_buffer_delay $inst]
+    set skew_after [expr {max($register_latest, $sram_latest - $delay) - min($register_earliest, $sram_earliest - $delay)}]
+    if {$skew_after > $skew_target} {
+        puts [format "cts: %s stays, skew with it out would be %.3f ns" [$inst getName] $skew_after]
+        break
+    }
+    set name [$inst getName]
     remove_buffers $name
     set chain [lreplace $chain $best $best]
     estimate_parasitics -placement
     lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
-    puts [format "cts: %s out, SRAM clock pins %.3f to %.3f ns" $name $sram_earliest $sram_latest]
+    puts [format "cts: %s out, SRAM clock pins %.3f to %.3f ns, skew %.3f ns" $name $sram_earliest $sram_latest \
+        [expr {max($register_latest, $sram_latest) - min($register_earliest, $sram_earliest)}]]
 }
 
 # Setup, then hold
