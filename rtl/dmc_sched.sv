@@ -228,7 +228,9 @@ module dmc_sched
   logic config_go;
   logic config_cas_change;
   logic finish_pop;
+  logic init_start;
 
+  assign init_start = seq == SEQ_POWER && init_count == 14'd0 && !hold_mem;
   assign seq_pall = seq == SEQ_PALL && cmd_wait == 4'd0 && table_empty && &bank_ready;
   assign seq_ref  = seq == SEQ_REF && cmd_wait == 4'd0;
   assign seq_mrs  = seq == SEQ_MRS && cmd_wait == 4'd0;
@@ -382,7 +384,7 @@ module dmc_sched
         SEQ_POWER: begin
           if (init_count != 14'd0) begin
             init_count <= init_count - 14'd1;
-          end else if (!hold_mem) begin
+          end else if (init_start) begin
             cmd_wait <= minus_one(timing.t_rfc);
             seq      <= SEQ_PALL;
           end
@@ -497,16 +499,23 @@ module dmc_sched
 
   // quiet and idle
   logic idle_now;
+  logic starting;
 
   assign idle_now = table_empty && !rd_busy && !wr_busy && cmd == CMD_NOP
                  && (seq == SEQ_RUN || seq == SEQ_POWER);
+
+  // The memory link acts on bus_idle one clock after it is registered, so the flag also counts a
+  // burst, configuration entry, refresh or initialization taken at this edge. Once the link has
+  // left RUN the FIFO shows no entry, and only refreshes and the initialization can start, which
+  // move no pointer.
+  assign starting = enter || config_go || run_ref || init_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_idle      <= 1'b0;
       quiet_ack_mem <= 1'b0;
     end else begin
-      bus_idle      <= idle_now;
+      bus_idle      <= idle_now && !starting;
       quiet_ack_mem <= hold_mem && idle_now;
     end
   end
