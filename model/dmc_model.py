@@ -327,9 +327,10 @@ def read64_interval(timing=None, interval=REFRESH_INTERVAL_DEFAULT, limit=POSTPO
     Each request is two BL8 reads on two banks, so the data bus needs 16 clocks a request. A bank is
     used every second request and must be free again by then. Refresh is forced every limit * interval
     clocks, when the debt reaches the limit: the last read's PRE, tRP, limit REFs tRFC apart, then tRFC
-    to the next ACT and tRCD to its read.
+    to the next ACT and tRCD to its read. A timing field of 0 counts as 1, as in the scheduler.
     """
-    t = {**TIMING_DEFAULT, **(timing or {})}
+    given = {**TIMING_DEFAULT, **(timing or {})}
+    t = {name: value if name == "cl" else max(value, 1) for name, value in given.items()}
     bus = 2 * BURST_LENGTH
     bank_cycle = max(t["rc"], max(t["ras"], t["rcd"] + BURST_LENGTH) + t["rp"])
     steady = max(bus, bank_cycle / 2, 2 * t["rrd"])

@@ -329,7 +329,7 @@ module dmc_sched
 
         // A read may close at RD + 8, a write only tWR after its last word at WR + 7.
         if (cas_bank[b]) begin
-          cpre_wait[b] <= is_write[b] ? 5'd6 + 5'(timing.t_wr) : 5'd7;
+          cpre_wait[b] <= is_write[b] ? 5'd7 + 5'(minus_one(timing.t_wr)) : 5'd7;
         end else if (cpre_wait[b] != 5'd0) begin
           cpre_wait[b] <= cpre_wait[b] - 5'd1;
         end
