@@ -696,8 +696,9 @@ asserted. A side clears its own crossing state synchronously, and only on the ed
      - RST once this side has stopped using the crossing
 
 Any state goes to RST asynchronously when the side's own reset is asserted. Only RUN uses the
-crossing. The core side stops at once. The memory side stops when the burst on the bus has finished,
-and it drops the rest of the FIFO and its pointer updates.
+crossing. The core side stops at once. The memory side stops once the bursts in the scheduler's
+table and any configuration barrier in progress have finished, and it drops the rest of the FIFO
+and its pointer updates.
 
 A few properties make this safe, and the protocol model checks them (see the protocol models page).
 
@@ -762,8 +763,8 @@ Core reset alone
 
 The core domain is cleared and every queued and outstanding request is dropped without a response,
 since the interconnect is reset with the core. The memory side sees the core's link in RST. It
-finishes the burst on the bus and any refresh in progress, drops the rest of the FIFO and keeps
-refreshing while idle, so DRAM contents survive. Each 32-byte burst of a write that was outstanding
+finishes the bursts in its table, any configuration barrier and any refresh in progress, drops the
+rest of the FIFO and keeps refreshing while idle, so DRAM contents survive. Each 32-byte burst of a write that was outstanding
 at the reset is written completely or not at all. After release the core starts on ``clk_safe``,
 the link restarts, the default configuration is replayed and the ports open.
 
