@@ -92,6 +92,11 @@ module dmc_port
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(QUEUE_DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(QUEUE_DEPTH);
 
+  // Slots free at completion, so while the responses are held every queued write can complete,
+  // four slots each, before the first is released. The completed counts therefore reach four times
+  // the queue depth, more than the ring's 32 slots.
+  localparam int COMPLETED_WIDTH = $clog2(4 * QUEUE_DEPTH + 1);
+
   // The address checks of a first beat are made as it enters the skid buffer and travel with it.
   typedef struct packed {
     logic [31:0] addr;
@@ -629,28 +634,28 @@ module dmc_port
   // ---------------------------------------------------------------------------------------------
   // Slot rings
 
-  logic [5:0] done_seen;
-  logic [5:0] fill_seen;
-  logic [5:0] done_step;
-  logic [5:0] fill_step;
-  logic [5:0] write_base;
-  logic [5:0] read_filled;
-  logic [5:0] filled_base;
-  logic [5:0] write_completed;
-  logic [5:0] fail_completed;
-  logic       fail_setting_done;
-  logic [2:0] release_bursts;
-  logic       release_write;
-  logic       fail_release;
-  logic       fail_keep;
-  logic [4:0] read_free;
-  logic       slot_done;
-  logic       write_response;
-  logic       failed_write_response;
-  logic       failed_write_ok;
-  logic       take_write;
-  logic       take_read;
-  logic [2:0] response_bursts;
+  logic [5:0]                 done_seen;
+  logic [5:0]                 fill_seen;
+  logic [5:0]                 done_step;
+  logic [5:0]                 fill_step;
+  logic [5:0]                 write_base;
+  logic [5:0]                 read_filled;
+  logic [5:0]                 filled_base;
+  logic [COMPLETED_WIDTH-1:0] write_completed;
+  logic [COMPLETED_WIDTH-1:0] fail_completed;
+  logic                       fail_setting_done;
+  logic [2:0]                 release_bursts;
+  logic                       release_write;
+  logic                       fail_release;
+  logic                       fail_keep;
+  logic [4:0]                 read_free;
+  logic                       slot_done;
+  logic                       write_response;
+  logic                       failed_write_response;
+  logic                       failed_write_ok;
+  logic                       take_write;
+  logic                       take_read;
+  logic [2:0]                 response_bursts;
 
   // Pointers are only meaningful while the link runs, and they restart at 0 after a clear.
   assign done_step = link_run_core ? wb_done_ptr - done_seen : 6'd0;
@@ -738,23 +743,23 @@ module dmc_port
   // count, which replaces the older one as the last older failed request loads, so that load
   // releases nothing. A third clear can add to the newer count only as the second clear adds to the
   // older one, and drops its slots otherwise.
-  logic [5:0]             released;
-  logic [5:0]             fail_remaining;
-  logic [5:0]             fail_carried;
-  logic                   fail_whole;
-  logic [COUNT_WIDTH-1:0] older_left;
-  logic [5:0]             newer_completed;
-  logic                   newer_whole;
-  logic                   older_done;
+  logic [COMPLETED_WIDTH-1:0] released;
+  logic [COMPLETED_WIDTH-1:0] fail_remaining;
+  logic [COMPLETED_WIDTH-1:0] fail_carried;
+  logic                       fail_whole;
+  logic [COUNT_WIDTH-1:0]     older_left;
+  logic [COMPLETED_WIDTH-1:0] newer_completed;
+  logic                       newer_whole;
+  logic                       older_done;
 
   assign older_done = response_load && older_left == COUNT_WIDTH'(1);
 
-  assign released = release_write ? {3'd0, release_bursts} : 6'd0;
+  assign released = release_write ? COMPLETED_WIDTH'(release_bursts) : '0;
 
   always_comb begin
     fail_remaining = fail_completed;
     if (fail_release) begin
-      fail_remaining = fail_keep ? fail_completed - {3'd0, release_bursts} : 6'd0;
+      fail_remaining = fail_keep ? fail_completed - COMPLETED_WIDTH'(release_bursts) : '0;
     end
   end
 
@@ -770,21 +775,21 @@ module dmc_port
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_completed <= 6'd0;
+      write_completed <= '0;
       release_bursts <= 3'd0;
       release_write <= 1'b0;
-      fail_completed <= 6'd0;
+      fail_completed <= '0;
       fail_release <= 1'b0;
       fail_keep <= 1'b0;
       fail_whole <= 1'b0;
       fail_setting_done <= 1'b0;
       older_left <= '0;
-      newer_completed <= 6'd0;
+      newer_completed <= '0;
       newer_whole <= 1'b0;
     end else begin
       release_bursts <= response_bursts;
       if (link_clear_core) begin
-        write_completed <= 6'd0;
+        write_completed <= '0;
         release_write <= 1'b0;
         fail_completed <= fail_carried;
         fail_release <= 1'b0;
@@ -801,7 +806,7 @@ module dmc_port
           newer_whole <= write_used == 6'd0;
         end
       end else begin
-        write_completed <= write_completed + done_step - released;
+        write_completed <= write_completed + COMPLETED_WIDTH'(done_step) - released;
         release_write <= write_response;
         fail_release <= failed_write_response && !older_done;
         fail_keep <= failed_write_ok;
@@ -842,7 +847,7 @@ module dmc_port
   assign good_read = !response_error && !response_request.write;
   assign good_write = !response_error && response_request.write && !response_request.setting;
   assign good_setting = !response_error && response_request.setting;
-  assign failed_write_ok = fail_completed >= {3'd0, response_bursts};
+  assign failed_write_ok = fail_completed >= COMPLETED_WIDTH'(response_bursts);
 
   always_comb begin
     response_ready = 1'b1;
@@ -851,7 +856,7 @@ module dmc_port
       response_ready = read_filled >= {3'd0, response_bursts};
       response_ok = 1'b1;
     end else if (good_write && !failed) begin
-      response_ready = write_completed >= {3'd0, response_bursts};
+      response_ready = write_completed >= COMPLETED_WIDTH'(response_bursts);
       response_ok = 1'b1;
     end else if (good_setting && !failed) begin
       response_ready = cfg_done;
