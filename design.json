@@ -15,6 +15,7 @@
     "rtl/dmc_port.sv",
     "rtl/dmc_rbuf.sv",
     "rtl/dmc_refresh.sv",
+    "rtl/dmc_reset_catch.sv",
     "rtl/dmc_reset_sync.sv",
     "rtl/dmc_sched.sv",
     "rtl/dmc_sram.sv",

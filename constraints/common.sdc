@@ -55,6 +55,14 @@ set_input_delay -clock $memory_clock 0.0 [get_ports {rst_mem_n safe_sel_mem}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_mem_n}]
 
+# Each domain also takes the other's reset pin into a catcher, a flop that the pin clears, ahead of
+# a two-flop synchronizer on its own root. The pin's path to the catcher is bounded well below the
+# shortest root period, so that the first stage holds the reset by the second root edge after the
+# pin falls. The timer does not follow the clear on to the first stage, which is the catcher's only
+# load.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_mem_n] -to [get_pins u_mem_reset_core.caught_n/RESET_B]
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_core_reset_mem.caught_n/RESET_B]
+
 # Clock selects and status
 # safe_sel_core and safe_sel_mem come asynchronously from the chip clock controller into a
 # two-flop synchronizer on the root. safe_active_core and safe_active_mem go back to it from the

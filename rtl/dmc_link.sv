@@ -38,8 +38,8 @@ module dmc_link #(
     .q     (peer_copy)
   );
 
-  // A short reset of the peer can come and go while our root is stopped for a switch, so its
-  // synchronized reset pin counts as RST too.
+  // A short reset of the peer can come and go while our root is stopped for a switch, so the peer's
+  // reset, caught and synchronized on our root, counts as RST too.
   assign peer = peer_reset_n ? peer_copy : LINK_RST;
 
   logic       peer_ready;

@@ -14,7 +14,6 @@ module dmc_port
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        ready_rst_n,
 
   // request channel
   input  logic        req_valid,
@@ -39,6 +38,7 @@ module dmc_port
   output logic        quiet_done,
   input  logic        link_run_core,
   input  logic        link_clear_core,
+  input  logic        mem_reset_core_n,
   input  logic        replay_done,
 
   // write buffer
@@ -211,13 +211,13 @@ module dmc_port
     end
   end
 
-  // Ready also clears at once on a memory reset, before the link has seen it, so that no beat is
-  // taken while the memory side is in reset.
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Ready falls on the synchronized memory reset, a clock ahead of the link's run flag. Beats taken
+  // before that fail with the other outstanding requests when the link clears.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= port_open && skid_count_next != 2'd2;
+      req_ready <= port_open && mem_reset_core_n && skid_count_next != 2'd2;
     end
   end
 

@@ -137,19 +137,17 @@ module dmc_top #(
     .rst_sync_n (rst_core_sync_n)
   );
 
-  // The memory reset also closes the request ports at once, through its own synchronizer on the core
-  // root, while the link takes a few clocks to see it.
+  // Each domain takes the other's reset as synchronized data. Only the catcher in front of the
+  // synchronizer sees the pin itself, so no other flop of a running domain sees it between two
+  // edges. The ports close on it too, a clock before the link leaves RUN.
   logic mem_reset_core_n;
-  logic port_ready_rst_n;
 
-  dmc_reset_sync u_mem_reset_core (
-    .clk        (clk_core),
-    .rst_n      (rst_mem_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (mem_reset_core_n)
+  dmc_reset_catch u_mem_reset_core (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .peer_rst_n   (rst_mem_n),
+    .peer_reset_n (mem_reset_core_n)
   );
-
-  assign port_ready_rst_n = rst_core_sync_n & mem_reset_core_n;
 
   dmc_reset_sync u_mem_reset (
     .clk        (clk_mem),
@@ -172,11 +170,11 @@ module dmc_top #(
   logic core_reset_mem_n;
   logic wr_copy_zero_mem;
 
-  dmc_reset_sync u_core_reset_mem (
-    .clk        (clk_mem),
-    .rst_n      (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_reset_mem_n)
+  dmc_reset_catch u_core_reset_mem (
+    .clk          (clk_mem),
+    .rst_n        (rst_mem_sync_n),
+    .peer_rst_n   (rst_core_n),
+    .peer_reset_n (core_reset_mem_n)
   );
 
   // The core's run flag comes in six registered copies: one for each port, one for the arbiter,
@@ -265,7 +263,6 @@ module dmc_top #(
   ) u_port0 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p0_req_valid),
     .req_ready       (p0_req_ready),
     .req_addr        (p0_req_addr),
@@ -284,6 +281,7 @@ module dmc_top #(
     .quiet_done      (port_quiet_done[0]),
     .link_run_core   (core_run_copy[0]),
     .link_clear_core (link_clear_core),
+    .mem_reset_core_n (mem_reset_core_n),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[0]),
     .wb_wr_row       (wb_wr_row[0]),
@@ -328,7 +326,6 @@ module dmc_top #(
   ) u_port1 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p1_req_valid),
     .req_ready       (p1_req_ready),
     .req_addr        (p1_req_addr),
@@ -347,6 +344,7 @@ module dmc_top #(
     .quiet_done      (port_quiet_done[1]),
     .link_run_core   (core_run_copy[1]),
     .link_clear_core (link_clear_core),
+    .mem_reset_core_n (mem_reset_core_n),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[1]),
     .wb_wr_row       (wb_wr_row[1]),
@@ -391,7 +389,6 @@ module dmc_top #(
   ) u_port2 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p2_req_valid),
     .req_ready       (p2_req_ready),
     .req_addr        (p2_req_addr),
@@ -410,6 +407,7 @@ module dmc_top #(
     .quiet_done      (port_quiet_done[2]),
     .link_run_core   (core_run_copy[2]),
     .link_clear_core (link_clear_core),
+    .mem_reset_core_n (mem_reset_core_n),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[2]),
     .wb_wr_row       (wb_wr_row[2]),
@@ -454,7 +452,6 @@ module dmc_top #(
   ) u_port3 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .ready_rst_n     (port_ready_rst_n),
     .req_valid       (p3_req_valid),
     .req_ready       (p3_req_ready),
     .req_addr        (p3_req_addr),
@@ -473,6 +470,7 @@ module dmc_top #(
     .quiet_done      (port_quiet_done[3]),
     .link_run_core   (core_run_copy[3]),
     .link_clear_core (link_clear_core),
+    .mem_reset_core_n (mem_reset_core_n),
     .replay_done     (replay_done),
     .wb_wr_valid     (wb_wr_valid[3]),
     .wb_wr_row       (wb_wr_row[3]),
