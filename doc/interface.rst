@@ -183,7 +183,8 @@ PHY ports are timed to the memory root in the same way.
    * - Output
      - Value
    * - ``pN_req_ready``, ``pN_rsp_valid``
-     - 0 while ``rst_core_n`` is low, and ready stays 0 until the port opens
+     - 0 while ``rst_core_n`` is low, and ready stays 0 until the port opens. After ``rst_mem_n``
+       falls, ready is 0 from the fourth rising edge of the core root at the latest
    * - ``pN_rsp_rdata``, ``pN_rsp_last``, ``pN_rsp_write``, ``pN_rsp_err``
      - 0
    * - ``phy_cke``, ``phy_cs_n``, ``phy_ras_n``, ``phy_cas_n``, ``phy_we_n``
@@ -601,8 +602,11 @@ slower clock. Only latency grows.
 Resets
 ------
 
-Each reset must be held low for at least 60 ns. No port accepts a beat while either reset is low
-or the link between the domains is not running, so ``pN_req_ready`` is 0 then.
+Each reset must be held low for at least 60 ns. No port accepts a beat while ``rst_core_n`` is low
+or the link between the domains is not running, so ``pN_req_ready`` is 0 then. ``rst_mem_n``
+reaches the ports through a synchronizer on the core root, so ready falls at a rising edge of the
+core root, at the latest the fourth after ``rst_mem_n`` falls. A request whose beats are taken at
+those edges is answered like any request outstanding at the memory reset.
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,7 @@ Units
      - sources
      - Glitch-free root mux of one domain, switch handshake, scan bypass
    * - ``dmc_clock_gate``, ``dmc_clock_gate_clear``, ``dmc_sync``, ``dmc_reset_sync``,
-       ``dmc_sram``
+       ``dmc_reset_catch``, ``dmc_sram``
      - any
      - Wrappers of the kit clock gate (``sg13g2_slgcp_1``), the clearable gate of the root mux
        (``sg13g2_dllrq_1`` and ``sg13g2_and2_1``), synchronizers and the SRAM
@@ -653,9 +653,12 @@ Resets
 ======
 
 ``rst_core_n`` and ``rst_mem_n`` are active low. Each asserts asynchronously and is released through
-``dmc_reset_sync`` on its domain's root. While either is asserted, or while the crossing is not
-running, no port accepts a request. In test mode the synchronizers are bypassed, so the pins control
-the flops directly.
+``dmc_reset_sync`` on its domain's root. The other domain takes it only as synchronized data (see
+the crossing handshake below). While ``rst_core_n`` is asserted, or while the crossing is not
+running, no port accepts a request. A memory reset therefore closes the ports at a core edge, the
+fourth after ``rst_mem_n`` falls at the latest, and the requests taken until then are failed with
+the others outstanding at the reset. In test mode the reset synchronizers are bypassed, so the
+pins control the flops directly.
 
 Crossing handshake
 ------------------
@@ -665,9 +668,13 @@ pointers and every synchronizer of them) is never reset by a domain reset. Clear
 asynchronously while the other domain reads it could hand the reader a mixture of two entries, or
 show a pointer that jumps past slots that were never written. Each side instead runs a link state
 machine (``dmc_link``) in its own domain and shows its state to the other side through a two-flop
-synchronizer per bit. Each side's copy of the peer's state resets to DRN. Each side also takes the
-peer's reset pin through a reset synchronizer of its own and reads the peer as RST while that pin is
-asserted. A side clears its own crossing state synchronously, and only on the edge that enters CLR.
+synchronizer per bit. Each side's copy of the peer's state resets to DRN. Each side also reads the
+peer as RST while the peer's reset pin is asserted. The pin clears a catcher flop
+(``dmc_reset_catch``), which sets again at the first edge of the side's own root after the pin is
+released, and a two-flop synchronizer on that root passes the catcher on as data. No other flop of
+a running side sees the pin between two edges, and a short reset of the peer while the side's root
+is stopped for a switch is still seen. A side clears its own crossing state synchronously, and only
+on the edge that enters CLR.
 
 .. list-table::
    :header-rows: 1
