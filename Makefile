@@ -27,6 +27,7 @@ help:
 	@echo "                 each SDC is then read back with the views alone and fails on any warning"
 	@echo "make clock-report  clock trees in every mode and corner, gathered into the views"
 	@echo "make crossing-assertions  sign-off bench with the clock mux crossing assertions bound in, on the switching runs"
+	@echo "make bench-depth  sign-off bench built at QUEUE_DEPTH 24, on the memory and core reset runs"
 	@echo "make eco-metal ECO_CASE=NAME  metal-only ECO of the final layout from tests/cases/NAME, on the spare cells"
 	@echo "make eco-metal-check ECO_CASE=NAME  the same, then every layer below Metal1 of its GDS against the base GDS"
 

@@ -1022,16 +1022,23 @@ that returns read data CL + 2 clocks after the RD.
        beats, sparse strobes, response back-pressure and shared addresses. Then the turns of each
        read-buffer pair, the arbiter's grant rate and a credit budget of 20 bursts.
    * - ``config``
-     - Configuration packets under traffic, with changes of CAS latency and timings
+     - Configuration packets under traffic, with changes of CAS latency and timings, and a tWR of
+       0, which must act as 1
    * - ``errors``
      - Every error case of the interface, mixed with configuration and DRAM requests on port 0
    * - ``core_reset``
      - Core reset at the minimum length in mid-traffic, in each cycle of a pointer transfer, and an
-       access in the first cycle after release
+       access in the first cycle after release. Then core resets swept in steps of 0.8 ns from 35
+       to 70 ns after the last beat of a 128-byte write and of a 128-byte read, across the command
+       FIFO crossing, each followed by a new request on the same port.
    * - ``mem_reset``
-     - The same for the memory reset, also in each beat of a write burst, in the middle of
-       multi-beat transfers and at the largest refresh debt. It ends with two memory resets close
-       together while every port holds a read response and has a write outstanding.
+     - First, ``QUEUE_DEPTH`` + 6 writes of 128 bytes on a port that holds its responses for
+       20 us, with and without a memory reset before they are released. Then the memory reset at
+       the minimum length in mid-traffic, in each cycle of a pointer transfer and with an access in
+       the first cycle after release, also in each beat of a write burst, in the middle of
+       multi-beat transfers, at the largest refresh debt and at several points between two core
+       edges while beats are offered. It ends with two memory resets close together while every port holds a read
+       response and has a write outstanding.
    * - ``both_resets``
      - Both resets at the minimum length, together and apart, from random start states. Then core
        resets timed to the last read or write word of a burst, and memory resets with accesses
@@ -1043,6 +1050,11 @@ that returns read data CL + 2 clocks after the RD.
    * - ``capture``
      - ``test_mode`` high with ``scan_en`` low, so both roots run from ``clk_scan`` and the reset
        pins act directly
+
+In every run the testbench also checks that each ``pN_req_ready`` changes only at a rising edge
+of the core root, except when ``rst_core_n`` clears it. The sign-off bench may not override a
+parameter, so it runs only the default depth. ``make bench-depth`` builds the same testbench at
+``QUEUE_DEPTH`` 24 and runs ``mem_reset`` and ``core_reset`` on it.
 
 A separate mode-switch testbench switches both domains from full rate to safe and back twice under
 traffic. It models the chip's interconnect and PHY muxes with their own synchronizers, driven by the

@@ -13,6 +13,14 @@ module dmc_tb;
   localparam longint unsigned RUN_LIMIT_NS = 3_000_000;
   localparam real RESET_NS = 60.0;
 
+  // The sign-off build keeps the design's own depth. The depth target builds the same bench with
+  // BENCH_QUEUE_DEPTH set.
+`ifdef BENCH_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = `BENCH_QUEUE_DEPTH;
+`else
+  localparam int QUEUE_DEPTH = 8;
+`endif
+
   // Clocks
   real  core_period = 7.1429;
   real  mem_period = 10.0;
@@ -126,7 +134,11 @@ module dmc_tb;
     .clk         (clk_phy)
   );
 
+`ifdef BENCH_QUEUE_DEPTH
+  dmc_top #(.QUEUE_DEPTH(QUEUE_DEPTH)) dut (
+`else
   dmc_top dut (
+`endif
     .clk_core_src     (clk_core_src),
     .clk_mem_src      (clk_mem_src),
     .clk_safe         (clk_safe),
@@ -327,6 +339,42 @@ module dmc_tb;
     interconnect_rise_time = $realtime;
     interconnect_rises++;
   end
+
+  // A master samples pN_req_ready at the end of its own path into the next edge, so ready may change
+  // only at a rising edge of the core root, or the master and the port can disagree about a beat.
+  // Only the core reset clears it between edges.
+  realtime core_source_rise = -1.0;
+  realtime safe_rise = -1.0;
+  realtime scan_rise = -1.0;
+
+  always @(posedge clk_core_src)
+    core_source_rise = $realtime;
+
+  always @(posedge clk_safe)
+    safe_rise = $realtime;
+
+  always @(posedge clk_scan)
+    scan_rise = $realtime;
+
+  function automatic void check_ready_edge(int port, logic ready);
+    realtime root_rise = test_mode ? scan_rise : safe_active_core ? safe_rise : core_source_rise;
+    if (!powered_on || !rst_core_n || $realtime == root_rise)
+      return;
+    fail($sformatf("p%0d_req_ready went to %b %.3f ns after a rising edge of the core root, rst_mem_n %b",
+                   port, ready, $realtime - root_rise, rst_mem_n));
+  endfunction
+
+  always @(p0_req_ready)
+    check_ready_edge(0, p0_req_ready);
+
+  always @(p1_req_ready)
+    check_ready_edge(1, p1_req_ready);
+
+  always @(p2_req_ready)
+    check_ready_edge(2, p2_req_ready);
+
+  always @(p3_req_ready)
+    check_ready_edge(3, p3_req_ready);
 
   // Watchdog
   function automatic string state_summary();
@@ -1076,6 +1124,55 @@ module dmc_tb;
     read_reference_data();
   endtask
 
+  // CFG0 with tWR 0 and every other field at its default, then one 32-byte write on an idle DRAM.
+  // A field of 0 acts as 1, so the PRE may come no earlier than WR + 8. One clock of tWR is shorter
+  // than the part's 15 ns, so the model's datasheet tWR rule is expected to fire and no other.
+  task automatic check_write_recovery_of_zero();
+    timing_t     no_recovery = TIMING_DEFAULT;
+    logic [31:0] address = 32'h0109_0060;
+    longint      write_fall;
+    realtime     write_edge;
+    realtime     response_time;
+    int          done;
+
+    no_recovery.wr = 0;
+    drain("traffic before the write with tWR 0", 100_000);
+    configure_timing(no_recovery, {48'b0, 4'd8, 12'd750}, 1'b0, "tWR 0");
+    #2_000;
+    forget_rules();
+    stop_on_error = 0;
+    done = u_port1.completed_requests;
+    u_port1.ready_percent = 100;
+    u_port1.push_write(address, 2'd1);
+    wait_phy_command(4'b0100, "the WR of the write with tWR 0", 5_000);
+    write_fall = phy_watch_fall;
+    write_edge = phy_rise_time;
+    wait_phy_command(4'b0010, "the PRE after the write with tWR 0", 1_000);
+    if (phy_ba != address[6:5] || phy_addr[10])
+      fail($sformatf("PRE of bank %0d with A10 %b after the write to bank %0d", phy_ba, phy_addr[10], address[6:5]));
+    $display("[%0t] tWR 0: PRE %0d memory clocks after the WR", $time, phy_watch_fall - write_fall);
+    if (phy_watch_fall - write_fall < 8)
+      fail($sformatf("PRE %0d memory clocks after the WR with tWR 0, which acts as 1, so the PRE is due at WR + 8",
+                     phy_watch_fall - write_fall));
+
+    expect_within("the response to the write with tWR 0", 5_000);
+    while (!p1_rsp_valid)
+      #0.5;
+    response_time = $realtime;
+    while (u_port1.completed_requests == done)
+      #10;
+    done_waiting();
+    if (response_time < write_edge + 8 * mem_period)
+      fail($sformatf("write with tWR 0 answered %.1f ns after its WR, before WR + 8 memory clocks",
+                     response_time - write_edge));
+    stop_on_error = 1;
+    for (int index = 0; index < fired_rules.size(); index++)
+      if (fired_rules[index] != "tWR")
+        fail($sformatf("model check %s fired on the write with tWR 0", fired_rules[index]));
+    forget_rules();
+    configure_timing(TIMING_DEFAULT, {48'b0, 4'd8, 12'd750}, 1'b0, "tWR back at its default");
+  endtask
+
   task automatic run_config();
     timing_t cl2 = TIMING_DEFAULT;
     timing_t slow;
@@ -1141,6 +1238,7 @@ module dmc_tb;
     if (u_phy.u_sdram.mode_set_count != mode_sets + 2)
       fail($sformatf("%0d mode register sets after initialization, the two CAS latency changes need one each",
                      u_phy.u_sdram.mode_set_count - mode_sets));
+    check_write_recovery_of_zero();
     check_barrier_at_refresh_limit();
     check_credits();
     finish_run();
@@ -1248,6 +1346,48 @@ module dmc_tb;
     return step * (core_period * 1.13 + 0.71) + 0.37;
   endfunction
 
+  // Core resets swept in steps of 0.8 ns across the command FIFO crossing of a 128-byte request on
+  // port 1, each followed by a 32-byte request of the same kind on that port. The first burst
+  // enters the scheduler 55 to 66 ns after the last beat, and a reset seen in the memory clock
+  // before that edge must not let the burst move a pointer of the restarted link. A stale write
+  // pointer hangs the port, and a stale read pointer answers the next read from an old slot.
+  task automatic core_resets_in_crossing(bit write);
+    string kind = write ? "write" : "read";
+    for (int step = 0; step < 44; step++) begin
+      logic [31:0] address = (write ? 32'h010A_0000 : 32'h010C_0000) + 256 * step;
+      real         delay = 35.0 + 0.8 * step;
+      realtime     beat_time;
+      int          done;
+
+      drain({"port 1 to empty before a core reset in the crossing of a ", kind}, 50_000);
+      beat_time = u_port1.last_beat_time;
+      if (write)
+        u_port1.push_write(address, 2'd3);
+      else
+        u_port1.push_read(address, 2'd3);
+      expect_within({"the last beat of a 128-byte ", kind, " on port 1"}, 20_000);
+      while (u_port1.last_beat_time == beat_time)
+        #0.5;
+      done_waiting();
+      #(u_port1.last_beat_time + delay - $realtime);
+      $display("[%0t] core reset %.1f ns after the last beat of a 128-byte %s", $time, delay, kind);
+      rst_core_n = 1'b0;
+      #(RESET_NS);
+      rst_core_n = 1'b1;
+
+      done = u_port1.completed_requests;
+      if (write)
+        u_port1.push_write(address + 128, 2'd1);
+      else
+        u_port1.push_read(address + 128, 2'd1);
+      expect_within($sformatf("the %s on port 1 after a core reset %.1f ns into the crossing", kind, delay), 20_000);
+      while (u_port1.completed_requests == done)
+        #10;
+      done_waiting();
+      check_dropped_bursts();
+    end
+  endtask
+
   task automatic run_core_reset();
     power_on();
     wait_initialized("DRAM initialization", 150_000);
@@ -1285,6 +1425,8 @@ module dmc_tb;
     done_waiting();
     #300;
     check_dropped_bursts();
+    core_resets_in_crossing(1'b1);
+    core_resets_in_crossing(1'b0);
 
     run_traffic(10_000);
     drain("traffic after the core resets", 100_000);
@@ -1305,10 +1447,80 @@ module dmc_tb;
     return in_write && gap_left >= 100;
   endfunction
 
+  // Port 3 holds its responses while QUEUE_DEPTH + 6 writes of 128 bytes are offered, and lets them
+  // go 20 us later. Slots free as writes complete, so about (QUEUE_DEPTH + 2) x 4 slots complete
+  // behind the held responses, more than 64 from a depth of 14 on. With a memory reset just before
+  // the release, every write that was complete in the DRAM must still be answered without error.
+  task automatic writes_behind_held_responses(bit memory_reset);
+    logic [31:0] base = memory_reset ? 32'h0309_0000 : 32'h0308_0000;
+    int          accepted;
+    int          done;
+    int          taken;
+    int          framed = 0;
+    int          complete = 0;
+
+    drain("traffic before the writes behind held responses", 100_000);
+    accepted = u_port3.accepted_requests;
+    done = u_port3.completed_requests;
+    u_port3.ready_percent = 100;
+    u_port3.hold_response = 1'b1;
+    for (int number = 0; number < QUEUE_DEPTH + 6; number++)
+      u_port3.push_write(base + 128 * number, 2'd3);
+    #20_000;
+    taken = u_port3.accepted_requests - accepted;
+
+    if (memory_reset) begin
+      pulse_memory_reset();
+      foreach (u_port3.outstanding[index]) begin
+        framed += u_port3.outstanding[index].framed;
+        complete += u_port3.outstanding[index].complete_at_reset;
+      end
+      $display("[%0t] memory reset with %0d of %0d writes taken on port 3, %0d complete in the DRAM, responses held",
+               $time, taken, QUEUE_DEPTH + 6, complete);
+      if (complete != framed)
+        fail($sformatf("%0d of the %0d writes taken whole on port 3 were complete in the DRAM 20 us after they were offered",
+                       complete, framed));
+    end else begin
+      $display("[%0t] %0d of %0d writes taken on port 3 with its responses held", $time, taken, QUEUE_DEPTH + 6);
+    end
+
+    u_port3.hold_response = 1'b0;
+    expect_within($sformatf("the responses to %0d writes taken on port 3 while its responses were held", taken), 20_000);
+    while (u_port3.completed_requests - done < taken)
+      #10;
+    done_waiting();
+    if (memory_reset)
+      wait_initialized("DRAM initialization after the writes behind held responses", 150_000);
+    drain("the writes behind held responses", 50_000);
+  endtask
+
+  // Memory resets at several points of the core clock, each while a port offers a beat with ready
+  // high, so that a ready cleared between edges would show
+  task automatic memory_resets_between_core_edges();
+    real before_edge [5] = '{1.5, 0.6, 3.1, 4.6, 6.2};
+    `EACH_PORT(ready_percent = 100)
+    foreach (before_edge[step]) begin
+      `EACH_PORT(auto_traffic = 1'b1)
+      expect_within("a beat offered while ready is high", 20_000);
+      do begin
+        @(posedge clk_core_src);
+        #(core_period - before_edge[step]);
+      end while (!(p0_req_valid && p0_req_ready || p1_req_valid && p1_req_ready || p2_req_valid && p2_req_ready ||
+                   p3_req_valid && p3_req_ready));
+      done_waiting();
+      $display("[%0t] memory reset %.1f ns before a core edge, valid %b%b%b%b, ready %b%b%b%b", $time, before_edge[step],
+               p0_req_valid, p1_req_valid, p2_req_valid, p3_req_valid, p0_req_ready, p1_req_ready, p2_req_ready,
+               p3_req_ready);
+      pulse_memory_reset();
+    end
+  endtask
+
   task automatic run_memory_reset();
     int error_beats [4];
     power_on();
     wait_initialized("DRAM initialization", 150_000);
+    writes_behind_held_responses(1'b0);
+    writes_behind_held_responses(1'b1);
     `EACH_PORT(ready_percent = 80)
 
     // one reset in each beat of a write burst, the WR clock counted as beat 0
@@ -1405,6 +1617,8 @@ module dmc_tb;
     #2_000;
     `EACH_PORT(hold_response = 1'b0)
     `EACH_PORT(offer_held = 1'b0)
+
+    memory_resets_between_core_edges();
 
     // Memory resets at each step of the link handshake, from the release of the one before until
     // after the ports have reopened and taken new requests

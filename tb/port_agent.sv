@@ -57,6 +57,7 @@ module port_agent #(
   bit              presenting = 1'b0;
   int              gap_left = 0;
   bit              ready_seen = 1'b0;
+  realtime         last_beat_time = 0;
   realtime         ready_fall_time = 0;
   realtime         rise_time = 0;
   realtime         fall_time = 0;
@@ -199,6 +200,8 @@ module port_agent #(
   // Framing of accepted beats
   function automatic void accept_beat(beat_t beat);
     request_t request;
+    if (beat.last)
+      last_beat_time = rise_time;
     case (frame_state)
       IDLE: begin
         request = '0;

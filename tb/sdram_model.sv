@@ -395,19 +395,24 @@ module sdram_model #(
     restart_contract_refresh(contract_interval_ns, contract_postpone);
   endfunction
 
+  // A configured timing field of 0 acts as 1
+  function automatic int clocks(int field);
+    return field < 1 ? 1 : field;
+  endfunction
+
   // Rules shared by every command but NOP
   function automatic void common_checks(string name, real now, longint now_cycle);
     too_soon("tRFC", {name, " after REF"}, now - last_ref_ns, T_RFC);
     too_few("tMRD", {name, " after MRS"}, now_cycle - mrs_cycle, T_MRD_CLOCKS);
-    too_few("configured tRFC", {name, " after REF"}, now_cycle - last_ref_cycle, contract.rfc);
-    too_few("configured tMRD", {name, " after MRS"}, now_cycle - mrs_cycle, contract.mrd);
+    too_few("configured tRFC", {name, " after REF"}, now_cycle - last_ref_cycle, clocks(contract.rfc));
+    too_few("configured tMRD", {name, " after MRS"}, now_cycle - mrs_cycle, clocks(contract.mrd));
   endfunction
 
   function automatic void precharge_bank(int bank, bit single, real now, longint now_cycle);
     if (!bank_open[bank])
       return;
     too_soon("tRAS", $sformatf("PRE of bank %0d, ACT", bank), now - act_ns[bank], T_RAS);
-    too_few("configured tRAS", $sformatf("PRE of bank %0d, ACT", bank), now_cycle - act_cycle[bank], contract.ras);
+    too_few("configured tRAS", $sformatf("PRE of bank %0d, ACT", bank), now_cycle - act_cycle[bank], clocks(contract.ras));
     // A row left open by a controller reset is closed by the PRECHARGE ALL of the initialization
     if (now - act_ns[bank] > T_RAS_MAX && init_state == READY)
       report_error("tRAS max", $sformatf("bank %0d open for %.1f us", bank, (now - act_ns[bank]) / 1000.0));
@@ -417,7 +422,7 @@ module sdram_model #(
       report_error("write burst", $sformatf("PRE of bank %0d during its write burst", bank));
     else if (bank_written[bank]) begin
       too_soon("tWR", $sformatf("PRE of bank %0d, last write beat", bank), now - write_end_ns[bank], T_WR);
-      too_few("configured tWR", $sformatf("PRE of bank %0d, last write beat", bank), now_cycle - write_end_cycle[bank], contract.wr);
+      too_few("configured tWR", $sformatf("PRE of bank %0d, last write beat", bank), now_cycle - write_end_cycle[bank], clocks(contract.wr));
     end
     if (single)
       check_precharge_time(bank, now_cycle);
@@ -435,13 +440,13 @@ module sdram_model #(
   // A burst is precharged at the first clock that its timing allows, unless each clock from then
   // on went to a command that ranks above PRE or to an older PRE
   function automatic void check_precharge_time(int bank, longint now_cycle);
-    longint earliest = act_cycle[bank] + contract.ras;
+    longint earliest = act_cycle[bank] + clocks(contract.ras);
     if (!contract_exact)
       return;
     if (read_cycle[bank] > act_cycle[bank] && read_cycle[bank] + BURST > earliest)
       earliest = read_cycle[bank] + BURST;
-    if (bank_written[bank] && write_end_cycle[bank] + contract.wr > earliest)
-      earliest = write_end_cycle[bank] + contract.wr;
+    if (bank_written[bank] && write_end_cycle[bank] + clocks(contract.wr) > earliest)
+      earliest = write_end_cycle[bank] + clocks(contract.wr);
     for (longint clock = earliest; clock < now_cycle; clock++)
       if (now_cycle - clock > 63 || !access_or_precharge(history[clock % 64])) begin
         report_error("late precharge", $sformatf("PRE of bank %0d %0d clocks after the first legal clock, which went unused",
@@ -464,11 +469,11 @@ module sdram_model #(
   // A queued burst is activated at the first clock that tRC, tRP, tRRD, tRFC and tMRD allow, unless
   // each clock from then on went to RD, WR or PRE, which rank above ACT
   function automatic void check_activate_time(int bank, longint now_cycle);
-    longint earliest = act_cycle[bank] + contract.rc;
-    earliest = later(earliest, pre_cycle[bank] + contract.rp);
-    earliest = later(earliest, last_act_cycle + contract.rrd);
-    earliest = later(earliest, last_ref_cycle + contract.rfc);
-    earliest = later(earliest, mrs_cycle + contract.mrd);
+    longint earliest = act_cycle[bank] + clocks(contract.rc);
+    earliest = later(earliest, pre_cycle[bank] + clocks(contract.rp));
+    earliest = later(earliest, last_act_cycle + clocks(contract.rrd));
+    earliest = later(earliest, last_ref_cycle + clocks(contract.rfc));
+    earliest = later(earliest, mrs_cycle + clocks(contract.mrd));
     for (longint clock = earliest; clock < now_cycle; clock++)
       if (now_cycle - clock > 63 || !access_or_precharge(history[clock % 64])) begin
         report_error("late activate", $sformatf("ACT of queued bank %0d %0d clocks after the first legal clock, which went unused",
@@ -479,11 +484,11 @@ module sdram_model #(
 
   // Its RD or WR comes at the first clock that tRCD and the data bus allow, since nothing ranks above them
   function automatic void check_access_time(bit is_read, int bank, longint now_cycle);
-    longint earliest = later(act_cycle[bank] + contract.rcd, bus_cycle + BURST);
+    longint earliest = later(act_cycle[bank] + clocks(contract.rcd), bus_cycle + BURST);
     if (!is_read && bus_read)
       earliest = later(earliest, bus_cycle + bus_cas_latency + BURST + 1);
-    earliest = later(earliest, last_ref_cycle + contract.rfc);
-    earliest = later(earliest, mrs_cycle + contract.mrd);
+    earliest = later(earliest, last_ref_cycle + clocks(contract.rfc));
+    earliest = later(earliest, mrs_cycle + clocks(contract.mrd));
     if (now_cycle > earliest)
       report_error("late access", $sformatf("%s of queued bank %0d %0d clocks after the first legal clock",
                                             is_read ? "RD" : "WR", bank, now_cycle - earliest));
@@ -494,7 +499,7 @@ module sdram_model #(
       if (bank_open[bank])
         report_error("bank open", $sformatf("%s while bank %0d has row %0d open", name, bank, bank_row[bank]));
       too_soon("tRP", $sformatf("%s, PRE of bank %0d", name, bank), now - pre_ns[bank], T_RP);
-      too_few("configured tRP", $sformatf("%s, PRE of bank %0d", name, bank), now_cycle - pre_cycle[bank], contract.rp);
+      too_few("configured tRP", $sformatf("%s, PRE of bank %0d", name, bank), now_cycle - pre_cycle[bank], clocks(contract.rp));
     end
   endfunction
 
@@ -507,9 +512,9 @@ module sdram_model #(
     too_soon("tRP", $sformatf("ACT to bank %0d, PRE", bank), now - pre_ns[bank], T_RP);
     too_soon("tRC", $sformatf("ACT to bank %0d, ACT", bank), now - act_ns[bank], T_RC);
     too_soon("tRRD", $sformatf("ACT to bank %0d, previous ACT", bank), now - last_act_ns, T_RRD);
-    too_few("configured tRP", $sformatf("ACT to bank %0d, PRE", bank), now_cycle - pre_cycle[bank], contract.rp);
-    too_few("configured tRC", $sformatf("ACT to bank %0d, ACT", bank), now_cycle - act_cycle[bank], contract.rc);
-    too_few("configured tRRD", $sformatf("ACT to bank %0d, previous ACT", bank), now_cycle - last_act_cycle, contract.rrd);
+    too_few("configured tRP", $sformatf("ACT to bank %0d, PRE", bank), now_cycle - pre_cycle[bank], clocks(contract.rp));
+    too_few("configured tRC", $sformatf("ACT to bank %0d, ACT", bank), now_cycle - act_cycle[bank], clocks(contract.rc));
+    too_few("configured tRRD", $sformatf("ACT to bank %0d, previous ACT", bank), now_cycle - last_act_cycle, clocks(contract.rrd));
     bank_open[bank] = 1'b1;
     bank_row[bank] = row;
     bank_accessed[bank] = 1'b0;
@@ -538,7 +543,7 @@ module sdram_model #(
     if (bank_accessed[bank])
       report_error("closed page", $sformatf("second %s to row %0d of bank %0d in one activation", name, bank_row[bank], bank));
     too_soon("tRCD", $sformatf("%s to bank %0d, ACT", name, bank), now - act_ns[bank], T_RCD);
-    too_few("configured tRCD", $sformatf("%s to bank %0d, ACT", name, bank), now_cycle - act_cycle[bank], contract.rcd);
+    too_few("configured tRCD", $sformatf("%s to bank %0d, ACT", name, bank), now_cycle - act_cycle[bank], clocks(contract.rcd));
     if (queued[bank] && queue_exact && contract_exact)
       check_access_time(is_read, bank, now_cycle);
     too_few("burst", {name, " interrupts the previous burst, its RD or WR"}, now_cycle - bus_cycle, BURST);

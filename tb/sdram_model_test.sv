@@ -130,6 +130,17 @@ module sdram_model_test;
     end
   endtask
 
+  task automatic expect_without(string name, string rule);
+    step(30);
+    if (!rule_counts.exists(rule)) begin
+      passed++;
+      $display("model check %-18s stays quiet on %s", rule, name);
+    end else begin
+      failed++;
+      $display("FAILED: %s fired the %s check", name, rule);
+    end
+  endtask
+
   task automatic expect_clean(string name);
     step(30);
     if (error_count == 0) begin
@@ -412,6 +423,16 @@ module sdram_model_test;
     step(2);
     issue(PRE, 0, 0);
     expect_rule("PRE inside the configured tWR", "configured tWR");
+
+    // A tWR of 0 acts as 1, so a PRE in the clock after the last write beat is neither early nor late
+    initialize();
+    u_phy.u_sdram.contract.wr = 0;
+    u_phy.u_sdram.contract_exact = 1'b1;
+    issue(ACT, 0, 13'd1, 4);
+    write_burst(0, 0, 32'h4);
+    issue(PRE, 0, 0);
+    expect_without("PRE one clock after the last write beat at a configured tWR of 0", "late precharge");
+    expect_without("PRE one clock after the last write beat at a configured tWR of 0", "configured tWR");
 
     initialize();
     u_phy.u_sdram.contract_exact = 1'b1;

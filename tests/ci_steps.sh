@@ -33,7 +33,7 @@ flow_start=$(date +%s)
 make --no-print-directory ci-flow > "$flow_log" 2>&1 &
 flow_job=$!
 
-for step in bench-models mutants clock-mux-test four-state modeswitch crossing-assertions; do
+for step in bench-models mutants bench-depth clock-mux-test four-state modeswitch crossing-assertions; do
   run_step "$step"
 done
 

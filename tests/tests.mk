@@ -300,3 +300,47 @@ crossing-assertions: $(CROSSING_BUILD)/obj/dmc_tb
 		fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "PASS crossing-assertions"; exit $$status
+
+# Sign-off testbench at the deepest request queue
+
+.PHONY: bench-depth
+
+# The sign-off bench may not override a parameter, so it runs only the design's default depth of 8.
+# Here the same bench is built with BENCH_QUEUE_DEPTH, which sets QUEUE_DEPTH on dut and in the
+# bench, at 24, the deepest the specification allows. A run passes only when its last line is
+# BENCH PASS, not counting the lines that Verilator itself prints after $finish. The C++ is compiled
+# without optimization, as for the crossing assertions, which takes half a minute against nearly four.
+BENCH_DEPTH ?= 24
+BENCH_DEPTH_BUILD := $(TESTS_ROOT)/build/depth$(BENCH_DEPTH)
+BENCH_DEPTH_RUNS := test=mem_reset test=core_reset
+BENCH_DEPTH_SOURCES := $(addprefix $(TESTS_ROOT)/,$(call design_field," ".join(design["files"] + design["bench"]["files"])))
+
+$(BENCH_DEPTH_BUILD)/obj/dmc_tb: $(BENCH_DEPTH_SOURCES) $(TESTS_ROOT)/build/crossing/kit_cells.v
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@verilator --binary --timing --timescale $(CROSSING_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
+		-DFUNCTIONAL -DBENCH_QUEUE_DEPTH=$(BENCH_DEPTH) --x-initial unique --x-assign unique -j 4 \
+		--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+		--Mdir $(dir $@) -o $(notdir $@) --top-module $(CROSSING_TOP) \
+		$(STDCELL_VERILOG)/sg13g2_udp.v $(TESTS_ROOT)/build/crossing/kit_cells.v \
+		$(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		$(BENCH_DEPTH_SOURCES) > $(BENCH_DEPTH_BUILD)/build.log 2>&1 \
+		|| { grep -iE 'error|not found' $(BENCH_DEPTH_BUILD)/build.log | head -n 20; \
+			echo "FAIL bench-depth: build, see $(BENCH_DEPTH_BUILD)/build.log"; exit 1; }
+
+bench-depth: $(BENCH_DEPTH_BUILD)/obj/dmc_tb
+	@cd $(TESTS_ROOT); status=0; \
+	for run in $(BENCH_DEPTH_RUNS); do \
+		log=$(BENCH_DEPTH_BUILD)/run.$$run.log; \
+		timeout 300 $< $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(CROSSING_PERIOD) +verilator+quiet > $$log 2>&1; \
+		code=$$?; \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		if [ $$code -eq 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$last" = "BENCH PASS" ]; then \
+			echo "$$run at QUEUE_DEPTH $(BENCH_DEPTH): BENCH PASS"; \
+		else \
+			grep -m 1 'BENCH FAIL\|%Error' $$log; \
+			echo "FAIL bench-depth $$run at QUEUE_DEPTH $(BENCH_DEPTH): last line '$$last', exit status $$code"; \
+			status=1; \
+		fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS bench-depth"; exit $$status
