@@ -29,9 +29,10 @@ module port_agent #(
 
   localparam int QUIET_CLOCKS = 32;
   localparam int SWITCH_QUIET_CLOCKS = 28;
-  // The memory reset reaches the ports through a synchronizer, so ready may stay high for a few
-  // clocks after it falls. A request taken then is answered like one outstanding at the reset.
-  localparam int MEMORY_RESET_GRACE = 3;
+  // The memory reset reaches the ports as synchronized data, so ready falls at a rising edge, at
+  // the latest the fourth after rst_mem_n falls. A beat taken up to that edge belongs to a request
+  // that is answered like one outstanding at the reset.
+  localparam int MEMORY_RESET_EDGES = 4;
   localparam int VECTOR_LINES = 4096;
 
   typedef enum logic [1:0] {IDLE, WRITE_DATA, DISCARD} frame_state_t;
@@ -76,7 +77,7 @@ module port_agent #(
   bit              armed = 1'b0;
   bit              core_reset_seen = 1'b0;
   int              clocks_since_core_release = 1000;
-  int              memory_grace_left = 0;
+  int              memory_reset_edges = MEMORY_RESET_EDGES + 1;
 
   // Counters for the run
   int              accepted_requests = 0;
@@ -210,9 +211,10 @@ module port_agent #(
         request.write = beat.write;
         request.size = beat.size;
         request.accepted_ns = longint'($time);
-        if (!rst_mem_n && memory_grace_left == 0)
-          fail($sformatf("%s: request 0x%h accepted while the memory reset is asserted", where(), beat.addr));
-        request.may_fail = !rst_mem_n || memory_grace_left > 0;
+        if (!rst_mem_n && memory_reset_edges > MEMORY_RESET_EDGES)
+          fail($sformatf("%s: request 0x%h accepted %0d core edges after the memory reset was asserted", where(),
+                         beat.addr, memory_reset_edges));
+        request.may_fail = !rst_mem_n || memory_reset_edges <= MEMORY_RESET_EDGES;
         request.framed_clock = clock_count;
         if (!beat.write) begin
           request.framed = 1'b1;
@@ -453,7 +455,7 @@ module port_agent #(
       if (outstanding[index].write && !outstanding[index].framed)
         outstanding[index].must_fail = 1'b1;
     end
-    memory_grace_left = MEMORY_RESET_GRACE;
+    memory_reset_edges = 0;
   end
 
   always @(posedge safe_active or negedge safe_active)
@@ -464,8 +466,11 @@ module port_agent #(
   always @(negedge req_ready)
     ready_fall_time = $realtime;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     rise_time = $realtime;
+    if (memory_reset_edges <= MEMORY_RESET_EDGES)
+      memory_reset_edges++;
+  end
 
   // One interconnect clock
   always @(negedge clk) begin
@@ -492,8 +497,6 @@ module port_agent #(
     end else begin
       if (clocks_since_core_release < 1000)
         clocks_since_core_release++;
-      if (memory_grace_left > 0)
-        memory_grace_left--;
 
       // transfers at the last rising edge
       if (presenting && ready_seen) begin
@@ -521,8 +524,9 @@ module port_agent #(
       if (req_ready && clocks_since_core_release <= QUIET_CLOCKS)
         fail($sformatf("%s: ready rose %0d clocks after the core reset ended, the boundary stays quiet for %0d",
                        where(), clocks_since_core_release, QUIET_CLOCKS));
-      if (req_ready && !rst_mem_n && memory_grace_left == 0)
-        fail($sformatf("%s: ready high while the memory reset is asserted", where()));
+      if (req_ready && !rst_mem_n && memory_reset_edges >= MEMORY_RESET_EDGES)
+        fail($sformatf("%s: ready still high %0d core edges after the memory reset was asserted", where(),
+                       memory_reset_edges));
       ready_seen = req_ready;
 
       // traffic of its own
