@@ -375,3 +375,54 @@ design or the flow, and the row names the run or test that covers it.
      - r19 (screen 133 gates before the round, none after the ECO
        round; the kit's deck on r19's GDS no longer flags net7246 but
        finds two nets at 226.6 and 223.8 inside the SRAMs, which stay open)
+   * - F20
+     - A 60 ns core reset about 45 ns after the last beat of a 128-byte write. The write's first
+       burst entered the scheduler's table at the memory edge that also set ``bus_idle``, so the
+       link left DRN and cleared the buffer pointers while the burst was still running. Its
+       completion then advanced port 1's pointer past the clear, and the port took one beat of
+       its next write and held ready low for good. With a read, the next read was answered with
+       an old slot. A CAS-latency change taken at that edge left the scheduler and the DRAM on the
+       packet's values after the replay.
+     - Serious
+     - ``bus_idle`` also requires that nothing starts in its clock: no burst entering the table,
+       no configuration entry, no refresh and no end of the initialization wait. The memory side
+       now drains its table and any barrier before its link leaves DRN.
+     - ``core_reset``, with core resets swept in 0.8 ns steps across the command FIFO crossing of
+       a write and of a read
+   * - F21
+     - At ``QUEUE_DEPTH`` 24 a port held its responses behind 28 writes of 128 bytes. Up to 96
+       slots completed meanwhile, and the port's 6-bit completed counts wrapped. 16 writes were
+       never answered, and after a memory reset a write complete in the DRAM got ``rsp_err``.
+     - Serious
+     - Every completed-slot count of the port is sized from ``QUEUE_DEPTH`` for 4 x
+       ``QUEUE_DEPTH`` slots (6 bits at depth 8, 7 bits at 24). The other counts of the port were
+       already sized from it or are bounded by the ring.
+     - ``mem_reset`` at depth 8, and ``make bench-depth`` at depth 24
+   * - F22
+     - CFG0 with tWR written as 0. The PRE came 7 clocks after the WR, in the clock of the last
+       data word, and the write was answered then.
+     - Medium
+     - tWR goes through the same 0-as-1 rule as every other timing field, so the PRE comes at WR +
+       8 at the earliest. The bench's SDRAM model applies the rule to its own checks.
+     - ``config``
+   * - F23
+     - ``rst_mem_n`` cleared every ``pN_req_ready`` through a reset synchronizer on the core root,
+       at any point of the core cycle. A master whose input path is 2.9 ns long could still see
+       ready high 1.5 ns before an edge while the port did not take the beat, so a read was lost
+       (or taken twice by a fast master), and the skid buffer's state flops saw the same edge. The
+       peer-reset input of each link acted on its state flops in the same way.
+     - Serious
+     - Each domain takes the other's reset pin through a catcher flop and a two-flop synchronizer
+       on its own root (``dmc_reset_catch``), and uses it only as data. The ports close at a core
+       edge, the fourth after ``rst_mem_n`` falls at the latest, and requests taken until then
+       fail with the others outstanding at the reset.
+     - Every bench run checks that each ``pN_req_ready`` changes only at a rising edge of the core
+       root. ``mem_reset`` asserts memory resets between core edges while beats are offered.
+   * - F24
+     - The crossing waiver of the buffer pointers named ``u_wbuf.done_bin`` and
+       ``u_rbuf.fill_bin`` whole, 24 bits each, so a binary count sent across later would have
+       passed as a Gray crossing.
+     - Low
+     - The waiver names only the top bit of each port's count, which synthesis merges with the
+       equal top Gray bit.
+     - crossings check of the sign-off
