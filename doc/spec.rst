@@ -1049,7 +1049,10 @@ that returns read data CL + 2 clocks after the RD.
      - Core reset at the minimum length in mid-traffic, in each cycle of a pointer transfer, and an
        access in the first cycle after release. Then core resets swept in steps of 0.8 ns from 35
        to 70 ns after the last beat of a 128-byte write and of a 128-byte read, across the command
-       FIFO crossing, each followed by a new request on the same port.
+       FIFO crossing, each followed by a new request on the same port. Last, with the memory root
+       on ``clk_safe``, core resets in steps of 2 ns from 30 to 80 ns after the last beat of a
+       packet at 0x00 with CL 2, tRP 15 and tMRD 15. The read and the write and read on one bank that
+       follow each must find CL 3 in the DRAM and the default tRP.
    * - ``mem_reset``
      - First, ``QUEUE_DEPTH`` + 6 writes of 128 bytes on a port that holds its responses for
        20 us, with and without a memory reset before they are released. Then the memory reset at

@@ -1388,6 +1388,81 @@ module dmc_tb;
     end
   endtask
 
+  // Core resets in steps of 2 ns across the command FIFO crossing of a CFG0 entry with CL 2, tRP 15
+  // and tMRD 15, with the memory root on clk_safe. The scheduler takes the entry about 85 to 105 ns
+  // after the packet's last beat, and resets from about 44 to 60 ns after it are seen at that edge. A
+  // memory link that left DRN there would run again before the barrier ended, and the barrier's
+  // last pop would take the replayed CFG0 without loading it, so the DRAM would keep CL 2 and the
+  // scheduler tRP 15.
+  task automatic core_resets_in_config_crossing();
+    timing_t     cl2 = TIMING_DEFAULT;
+    logic [63:0] words [4];
+    logic [7:0]  strobes [4];
+
+    cl2.cl = 2;
+    cl2.rp = 15;
+    cl2.mrd = 15;
+    words = '{timing_word(cl2), 64'h0, 64'h0, 64'h0};
+    strobes = '{8'hFF, 8'h00, 8'h00, 8'h00};
+    drain("traffic before the core resets in the crossing of a configuration entry", 100_000);
+    safe_sel_mem = 1'b1;
+    expect_within("the memory root on clk_safe", 20_000);
+    while (!safe_active_mem)
+      #10;
+    done_waiting();
+
+    for (int step = 0; step < 26; step++) begin
+      logic [31:0] address = 32'h010E_0000 + 32'(step) * 32'h2000;
+      real         delay = 30.0 + 2.0 * step;
+      realtime     beat_time = u_port0.last_beat_time;
+      int          done;
+
+      u_phy.u_sdram.contract = slower_of(TIMING_DEFAULT, cl2);
+      u_phy.u_sdram.contract_exact = 1'b0;
+      push_config(32'h8000_0000, 2'd0, words, strobes);
+      expect_within("the last beat of a packet with CAS latency 2", 20_000);
+      while (u_port0.last_beat_time == beat_time)
+        #0.5;
+      done_waiting();
+      #(u_port0.last_beat_time + delay - $realtime);
+      $display("[%0t] core reset %.1f ns after the last beat of a packet with CAS latency 2", $time, delay);
+      rst_core_n = 1'b0;
+      #(RESET_NS);
+      rst_core_n = 1'b1;
+
+      // The read is granted after the replay, so it completes only once the replay has been applied
+      done = u_port1.completed_requests;
+      u_port1.push_read(address, 2'd1);
+      expect_within($sformatf("a read after a core reset %.1f ns behind a packet with CAS latency 2", delay), 20_000);
+      while (u_port1.completed_requests == done)
+        #10;
+      done_waiting();
+      if (u_phy.u_sdram.cas_latency != TIMING_DEFAULT.cl)
+        fail($sformatf("the DRAM holds CAS latency %0d after a core reset %.1f ns behind a packet with CAS latency 2, the reset value is %0d",
+                       u_phy.u_sdram.cas_latency, delay, TIMING_DEFAULT.cl));
+
+      // write and read of one burst, the read's ACT due tRP after the PRE
+      u_phy.u_sdram.contract = TIMING_DEFAULT;
+      u_phy.u_sdram.contract_exact = 1'b1;
+      u_phy.u_sdram.follow_queue(1'b1);
+      done = u_port1.completed_requests;
+      u_port1.push_write(address + 32, 2'd1);
+      u_port1.push_read(address + 32, 2'd1);
+      expect_within($sformatf("a write and read after a core reset %.1f ns behind a packet with CAS latency 2", delay),
+                    20_000);
+      while (u_port1.completed_requests < done + 2)
+        #10;
+      done_waiting();
+      u_phy.u_sdram.follow_queue(1'b0);
+    end
+
+    safe_sel_mem = 1'b0;
+    expect_within("the memory root back on the fast source", 20_000);
+    while (safe_active_mem)
+      #10;
+    done_waiting();
+  endtask
+
   task automatic run_core_reset();
     power_on();
     wait_initialized("DRAM initialization", 150_000);
@@ -1427,6 +1502,7 @@ module dmc_tb;
     check_dropped_bursts();
     core_resets_in_crossing(1'b1);
     core_resets_in_crossing(1'b0);
+    core_resets_in_config_crossing();
 
     run_traffic(10_000);
     drain("traffic after the core resets", 100_000);
