@@ -388,7 +388,8 @@ design or the flow, and the row names the run or test that covers it.
        no configuration entry, no refresh and no end of the initialization wait. The memory side
        now drains its table and any barrier before its link leaves DRN.
      - ``core_reset``, with core resets swept in 0.8 ns steps across the command FIFO crossing of
-       a write and of a read
+       a write and of a read, and in 2 ns steps across that of a packet changing the CAS latency,
+       with the memory root on ``clk_safe``
    * - F21
      - At ``QUEUE_DEPTH`` 24 a port held its responses behind 28 writes of 128 bytes. Up to 96
        slots completed meanwhile, and the port's 6-bit completed counts wrapped. 16 writes were
