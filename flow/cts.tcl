@@ -1,6 +1,7 @@
 # Clock trees of dmc, one per domain below its root mux, then setup and hold repair
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] chains.tcl]
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 load_stage detail
 source $platform/setRC.tcl
@@ -158,71 +159,16 @@ estimate_parasitics -placement
 # balances their clock pins to the registers with a chain of delay buffers. Extracted in r13, the
 # pins came 0.21 ns after the latest register and the read data missed setup by 0.47 ns. Chain
 # buffers are taken out, the most closely spaced first, for as long as the domain's skew with the
-# SRAM pins counted stays within 0.70 ns by this stage's estimate, so that the read data gets as
-# much of the period as the 0.6 ns skew limit allows. The extraction reads that skew about a fifth
-# lower than the estimate does (r19: 0.782 ns here, 0.620 ns extracted, after a fixed cut of
-# 0.5 ns that ignored the registers' own spread).
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        set side [expr {[string match rb* [$inst getName]] ? "B_CLK" : "A_CLK"}]
-        lappend sram_clock_pins [$inst findITerm $side]
-    }
-}
-proc core_clock_arrivals {sram_clock_pins core_registers} {
-    set sram_names {}
-    foreach iterm $sram_clock_pins {
-        lappend sram_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    set registers {}
-    set srams {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core_src] {
-        set arrival [expr {[dict get $corners slow] * 1e9}]
-        set name [string map {\\ {}} [get_full_name $pin]]
-        if {$name in $sram_names} {
-            lappend srams $arrival
-        } elseif {[dict exists $core_registers [string range $name 0 [string last / $name]-1]]} {
-            lappend registers $arrival
-        }
-    }
-    return [list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
-        [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
-}
-set core_registers {}
-foreach inst [dict get [register_domains sg13g2_sdfrbp_*] core] {
-    dict set core_registers [string map {\\ {}} [$inst getName]] 1
-}
-set chain {}
-set iterm [lindex $sram_clock_pins 0]
-while {1} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        break
-    }
-    set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
-        break
-    }
-    if {[string match delaybuf_* [$inst getName]]} {
-        set chain [linsert $chain 0 $inst]
-    }
-    set iterm [$inst findITerm A]
-}
-if {![llength $chain]} {
-    error "cts: no delay chain above [[lindex $sram_clock_pins 0] getName]"
-}
+# SRAM pins counted stays within 0.70 ns by this stage's estimate. The extraction read that skew
+# from two thirds to four fifths of the estimate (r19 and its rerun from this stage), so the ECO
+# round sets the final lead on extracted parasitics.
+set sram_clock_pins [sram_clock_pins]
+set core_registers [core_register_names]
+set chain [sram_clock_chain $sram_clock_pins]
 set chain_top [[[[lindex $chain 0] findITerm A] getNet] getFirstOutput]
 lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
 puts [format "cts: SRAM clock pins %.3f to %.3f ns, registers %.3f to %.3f ns, chain of %d" \
     $sram_earliest $sram_latest $register_earliest $register_latest [llength $chain]]
-proc chain_buffer_delay {inst} {
-    set delays {}
-    foreach pin {A X} {
-        set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
-        lappend delays [dict get [::clock_arrival::at_vertex $vertex rise] clk_core_src slow]
-    }
-    return [expr {([lindex $delays 1] - [lindex $delays 0]) * 1e9}]
-}
 set skew_target 0.70
 while {[llength $chain] > 1} {
     set points [list [[$chain_top getInst] getLocation]]
@@ -259,7 +205,7 @@ while {[llength $chain] > 1} {
     estimate_parasitics -placement
     lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
     puts [format "cts: %s out, SRAM clock pins %.3f to %.3f ns, skew %.3f ns" $name $sram_earliest $sram_latest \
-        [expr {max($register_latest, $sram_latest) - min($register_earliest, $sram_earliest)}]]
+        [core_skew [list $register_earliest $register_latest $sram_earliest $sram_latest]]]
 }
 
 # Setup, then hold

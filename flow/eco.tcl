@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_lib.tcl]
 source $flow_dir/antenna_lib.tcl
+source $flow_dir/sram_clock.tcl
 
 load_stage droute
 source $platform/setRC.tcl
@@ -187,7 +188,114 @@ set misses [electrical_misses]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
     $setup_slack $hold_slack $misses]
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
+# SRAM clock lead
+# The tree stage sets the SRAM clock pins' lead on placement estimates, and the extraction then
+# moves the latest register by up to 0.07 ns either way. Here, on extracted parasitics, the SRAM
+# pins get the most lead that keeps the core skew with them within 0.57 ns at the slow corner,
+# 30 ps inside the limit for the routes that change. A chain buffer taken out gives about 0.10 ns,
+# and one made smaller takes back about 0.01 ns (buf_8), 0.06 ns (buf_4) or 0.09 ns (buf_2), so the
+# two together come within about 0.03 ns of the target. A buffer whose size moves any register
+# is left alone, and one buffer always stays.
+set sram_clock_pins [sram_clock_pins]
+set core_registers [core_register_names]
+set arrivals [core_clock_arrivals $sram_clock_pins $core_registers]
+set skew [core_skew $arrivals]
+set skew_target 0.57
+set smaller_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# The arrivals at single pins are those of the timer's last full update, so every buffer's delay
+# is read before the first trial of a smaller master.
+set chain [sram_clock_chain $sram_clock_pins]
+set buffer_delays {}
+foreach inst $chain {
+    dict set buffer_delays [$inst getName] [chain_buffer_delay $inst]
+}
+set chain_delays {}
+set resize_shifts {}
+foreach inst $chain {
+    set master [[$inst getMaster] getName]
+    set shifts {}
+    set shared 0
+    foreach smaller $smaller_masters {
+        replace_cell [$inst getName] $smaller
+        set trial [core_clock_arrivals $sram_clock_pins $core_registers]
+        replace_cell [$inst getName] $master
+        if {abs([lindex $trial 0] - [lindex $arrivals 0]) > 0.001 || abs([lindex $trial 1] - [lindex $arrivals 1]) > 0.001} {
+            set shared 1
+            break
+        }
+        dict set shifts $smaller [expr {[lindex $trial 2] - [lindex $arrivals 2]}]
+    }
+    if {$shared} {
+        puts "eco: chain buffer [$inst getName] also clocks registers"
+    } else {
+        dict set chain_delays [$inst getName] [dict get $buffer_delays [$inst getName]]
+        dict set resize_shifts [$inst getName] $shifts
+        puts [format "eco: chain buffer %s, %.3f ns, smaller %s" [$inst getName] \
+            [dict get $chain_delays [$inst getName]] $shifts]
+    }
+}
+
+foreach before $arrivals after [core_clock_arrivals $sram_clock_pins $core_registers] {
+    if {abs($after - $before) > 0.001} {
+        error "eco: the SRAM clock trials left the arrivals changed: $arrivals, now $after"
+    }
+}
+
+# Every plan takes out the k fastest chain buffers and makes at most one of the others smaller.
+proc skew_after_shift {arrivals shift} {
+    lassign $arrivals register_earliest register_latest sram_earliest sram_latest
+    return [core_skew [list $register_earliest $register_latest [expr {$sram_earliest + $shift}] \
+        [expr {$sram_latest + $shift}]]]
+}
+set by_delay [lsort -real -stride 2 -index 1 $chain_delays]
+set best_shift 0.0
+set best_plan {}
+for {set count 0} {$count < [dict size $chain_delays]} {incr count} {
+    set removed [dict keys [lrange $by_delay 0 [expr {2 * $count - 1}]]]
+    set shift 0.0
+    foreach name $removed {
+        set shift [expr {$shift - [dict get $chain_delays $name]}]
+    }
+    set options [list [list $shift {}]]
+    dict for {name shifts} $resize_shifts {
+        if {$name ni $removed} {
+            dict for {smaller resize} $shifts {
+                lappend options [list [expr {$shift + $resize}] [list $name $smaller]]
+            }
+        }
+    }
+    foreach option $options {
+        lassign $option total resize
+        if {[skew_after_shift $arrivals $total] <= $skew_target
+            && ($total < $best_shift || ($best_plan eq {} && $skew > $skew_target))} {
+            set best_shift $total
+            set best_plan [list $removed $resize]
+        }
+    }
+}
+if {$skew > $skew_target && $best_plan eq {}} {
+    foreach {name shifts} $resize_shifts {
+        set total [dict get $shifts sg13g2_buf_2]
+        if {$best_plan eq {} || $total > $best_shift} {
+            set best_shift $total
+            set best_plan [list {} [list $name sg13g2_buf_2]]
+        }
+    }
+}
+if {$skew <= $skew_target && $best_shift > -0.02} {
+    set best_plan {}
+}
+puts [format "eco: core skew with the SRAM clock pins %.3f ns, SRAM pins %.3f to %.3f ns, registers %.3f to %.3f ns" \
+    $skew [lindex $arrivals 2] [lindex $arrivals 3] [lindex $arrivals 0] [lindex $arrivals 1]]
+if {$best_plan eq {}} {
+    puts "eco: SRAM clock chain kept"
+} else {
+    lassign $best_plan removed resize
+    puts [format "eco: SRAM clock chain: out {%s}, smaller {%s}, pins move by %.3f ns, skew %.3f ns expected" \
+        [join $removed] [join $resize] $best_shift [skew_after_shift $arrivals $best_shift]]
+}
+
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0 && $best_plan eq {}} {
     puts "eco: nothing to repair"
 } else {
     remove_fillers
@@ -205,6 +313,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0} {
     write_guides $flow_out/eco.guide
     read_guides $flow_out/eco.guide
     global_route -start_incremental
+
+    if {$best_plan ne {}} {
+        lassign $best_plan removed resize
+        if {[llength $removed]} {
+            remove_buffers {*}$removed
+        }
+        if {[llength $resize]} {
+            replace_cell {*}$resize
+        }
+    }
 
     # Nets that the router detoured past the SRAM columns are the slew and capacitance misses, and
     # most of the setup misses: repeaters first, then sizing and buffering on the failing paths.

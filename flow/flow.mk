@@ -47,11 +47,11 @@ $(eval $(call openroad_stage,place,pdn.odb,flow/spares.tcl))
 $(eval $(call openroad_stage,stitch,place.odb))
 $(eval $(call openroad_stage,repair,stitch.odb,flow/layer_rc.tcl flow/chains.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,detail,repair.odb))
-$(eval $(call openroad_stage,cts,detail.odb,flow/layer_rc.tcl flow/chains.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,cts,detail.odb,flow/layer_rc.tcl flow/chains.tcl flow/sram_clock.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,groute,cts.odb,flow/layer_rc.tcl flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,route,groute.odb,flow/layer_rc.tcl flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,droute,route.odb,flow/antenna_lib.tcl))
-$(eval $(call openroad_stage,eco,droute.odb,flow/layer_rc.tcl flow/route_lib.tcl flow/extract.tcl flow/antenna_lib.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,eco,droute.odb,flow/layer_rc.tcl flow/route_lib.tcl flow/extract.tcl flow/antenna_lib.tcl flow/sram_clock.tcl $(wildcard constraints/*.sdc)))
 
 # Global route of a saved stage with other layer adjustments; nothing is saved
 TRIAL_STAGE ?= cts
