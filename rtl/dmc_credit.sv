@@ -38,15 +38,18 @@ module dmc_credit
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic [7:0] credit;
     logic [7:0] base;
-    logic [7:0] spent;
-    logic [8:0] difference;
+    logic       covered;
+    logic [7:0] left_after;
     logic [7:0] credit_next;
 
+    // Both outcomes are formed from flops alone and the take, which settles late in the clock,
+    // only selects between them, since has_credit_next feeds the arbiter's register in the same
+    // clock.
     assign base = reload ? cfg_budget[8*p +: 8] : credit;
-    assign spent = grant_take[p] ? {5'd0, grant_bursts} : 8'd0;
-    assign difference = {1'b0, base} - {1'b0, spent};
-    assign credit_next = difference[8] ? 8'd0 : difference[7:0];
-    assign has_credit_next[p] = credit_next != 8'd0;
+    assign covered = base > {5'd0, grant_bursts};
+    assign left_after = covered ? base - {5'd0, grant_bursts} : 8'd0;
+    assign credit_next = grant_take[p] ? left_after : base;
+    assign has_credit_next[p] = grant_take[p] ? covered : base != 8'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
