@@ -159,17 +159,19 @@ estimate_parasitics -placement
 # balances their clock pins to the registers with a chain of delay buffers. Extracted in r13, the
 # pins came 0.21 ns after the latest register and the read data missed setup by 0.47 ns. Chain
 # buffers are taken out, the most closely spaced first, for as long as the domain's skew with the
-# SRAM pins counted stays within 0.70 ns by this stage's estimate. The extraction read that skew
-# from two thirds to four fifths of the estimate (r19 and its rerun from this stage), so the ECO
-# round sets the final lead on extracted parasitics.
+# SRAM pins counted stays within 0.80 ns by this stage's estimate, and then chain buffers are made
+# smaller (buf_4, about 0.06 ns each) until it is within 0.70 ns. The extraction read that skew at
+# two thirds to four fifths of the estimate (r19 and its rerun from this stage), so the ECO round
+# sets the final lead on extracted parasitics, by sizing the chain's buffers alone.
 set sram_clock_pins [sram_clock_pins]
 set core_registers [core_register_names]
 set chain [sram_clock_chain $sram_clock_pins]
 set chain_top [[[[lindex $chain 0] findITerm A] getNet] getFirstOutput]
-lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
+set arrivals [core_clock_arrivals $sram_clock_pins $core_registers]
+lassign $arrivals register_earliest register_latest sram_earliest sram_latest
 puts [format "cts: SRAM clock pins %.3f to %.3f ns, registers %.3f to %.3f ns, chain of %d" \
     $sram_earliest $sram_latest $register_earliest $register_latest [llength $chain]]
-set skew_target 0.70
+set cut_target 0.80
 while {[llength $chain] > 1} {
     set points [list [[$chain_top getInst] getLocation]]
     foreach inst $chain {
@@ -195,7 +197,7 @@ while {[llength $chain] > 1} {
     set inst [lindex $chain $best]
     set delay [chain_buffer_delay $inst]
     set skew_after [expr {max($register_latest, $sram_latest - $delay) - min($register_earliest, $sram_earliest - $delay)}]
-    if {$skew_after > $skew_target} {
+    if {$skew_after > $cut_target} {
         puts [format "cts: %s stays, skew with it out would be %.3f ns" [$inst getName] $skew_after]
         break
     }
@@ -203,9 +205,30 @@ while {[llength $chain] > 1} {
     remove_buffers $name
     set chain [lreplace $chain $best $best]
     estimate_parasitics -placement
-    lassign [core_clock_arrivals $sram_clock_pins $core_registers] register_earliest register_latest sram_earliest sram_latest
+    set arrivals [core_clock_arrivals $sram_clock_pins $core_registers]
+    lassign $arrivals register_earliest register_latest sram_earliest sram_latest
     puts [format "cts: %s out, SRAM clock pins %.3f to %.3f ns, skew %.3f ns" $name $sram_earliest $sram_latest \
-        [core_skew [list $register_earliest $register_latest $sram_earliest $sram_latest]]]
+        [core_skew $arrivals]]
+}
+
+# A buffer whose size moves a register also clocks registers, and keeps its master.
+set skew_target 0.70
+foreach inst [lreverse $chain] {
+    if {[core_skew $arrivals] <= $skew_target} {
+        break
+    }
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] sg13g2_buf_4
+    estimate_parasitics -placement
+    set trial [core_clock_arrivals $sram_clock_pins $core_registers]
+    if {abs([lindex $trial 0] - $register_earliest) > 0.001 || abs([lindex $trial 1] - $register_latest) > 0.001} {
+        replace_cell [$inst getName] $master
+        estimate_parasitics -placement
+        continue
+    }
+    set arrivals $trial
+    puts [format "cts: %s made sg13g2_buf_4, SRAM clock pins %.3f to %.3f ns, skew %.3f ns" [$inst getName] \
+        [lindex $arrivals 2] [lindex $arrivals 3] [core_skew $arrivals]]
 }
 
 # Setup, then hold

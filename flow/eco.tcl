@@ -192,95 +192,102 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew or capacitance m
 # The tree stage sets the SRAM clock pins' lead on placement estimates, and the extraction then
 # moves the latest register by up to 0.07 ns either way. Here, on extracted parasitics, the SRAM
 # pins get the most lead that keeps the core skew with them within 0.57 ns at the slow corner,
-# 30 ps inside the limit for the routes that change. A chain buffer taken out gives about 0.10 ns,
-# and one made smaller takes back about 0.01 ns (buf_8), 0.06 ns (buf_4) or 0.09 ns (buf_2), so the
-# two together come within about 0.03 ns of the target. A buffer whose size moves any register
-# is left alone, and one buffer always stays.
+# 30 ps inside the limit for the routes that change. The tree stage left some chain buffers at
+# buf_4, and each made buf_16 again gives about 0.06 ns, while one made smaller takes back 0.01 to
+# 0.10 ns. Only sizes change: a chain buffer taken out under the global router's incremental mode
+# left a diagonal segment on the merged net, and the router stopped (GRT-0265, r19's rerun).
+# Every master of every chain buffer is tried in the timer first. A buffer whose size moves any
+# register also clocks registers and is left alone.
 set sram_clock_pins [sram_clock_pins]
 set core_registers [core_register_names]
 set arrivals [core_clock_arrivals $sram_clock_pins $core_registers]
 set skew [core_skew $arrivals]
 set skew_target 0.57
-set smaller_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-# The arrivals at single pins are those of the timer's last full update, so every buffer's delay
-# is read before the first trial of a smaller master.
-set chain [sram_clock_chain $sram_clock_pins]
-set buffer_delays {}
-foreach inst $chain {
-    dict set buffer_delays [$inst getName] [chain_buffer_delay $inst]
-}
-set chain_delays {}
-set resize_shifts {}
-foreach inst $chain {
+set chain_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set size_shifts {}
+foreach inst [sram_clock_chain $sram_clock_pins] {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
     set shifts {}
     set shared 0
-    foreach smaller $smaller_masters {
-        replace_cell [$inst getName] $smaller
+    foreach other $chain_masters {
+        if {$other eq $master} {
+            continue
+        }
+        replace_cell $name $other
         set trial [core_clock_arrivals $sram_clock_pins $core_registers]
-        replace_cell [$inst getName] $master
+        replace_cell $name $master
         if {abs([lindex $trial 0] - [lindex $arrivals 0]) > 0.001 || abs([lindex $trial 1] - [lindex $arrivals 1]) > 0.001} {
             set shared 1
             break
         }
-        dict set shifts $smaller [expr {[lindex $trial 2] - [lindex $arrivals 2]}]
+        dict set shifts $other [expr {[lindex $trial 2] - [lindex $arrivals 2]}]
     }
     if {$shared} {
-        puts "eco: chain buffer [$inst getName] also clocks registers"
+        puts "eco: chain buffer $name ($master) also clocks registers"
     } else {
-        dict set chain_delays [$inst getName] [dict get $buffer_delays [$inst getName]]
-        dict set resize_shifts [$inst getName] $shifts
-        puts [format "eco: chain buffer %s, %.3f ns, smaller %s" [$inst getName] \
-            [dict get $chain_delays [$inst getName]] $shifts]
+        dict set size_shifts $name $shifts
+        puts [format "eco: chain buffer %s (%s), SRAM pins move by %s" $name $master \
+            [join [lmap {other shift} $shifts {format "%.3f at %s" $shift $other}] ", "]]
     }
 }
-
 foreach before $arrivals after [core_clock_arrivals $sram_clock_pins $core_registers] {
     if {abs($after - $before) > 0.001} {
-        error "eco: the SRAM clock trials left the arrivals changed: $arrivals, now $after"
+        error "eco: the SRAM clock trials left the arrivals changed ($arrivals)"
     }
 }
 
-# Every plan takes out the k fastest chain buffers and makes at most one of the others smaller.
+# A plan makes the k buffers with the largest gain buf_16 and changes at most one other buffer.
 proc skew_after_shift {arrivals shift} {
     lassign $arrivals register_earliest register_latest sram_earliest sram_latest
     return [core_skew [list $register_earliest $register_latest [expr {$sram_earliest + $shift}] \
         [expr {$sram_latest + $shift}]]]
 }
-set by_delay [lsort -real -stride 2 -index 1 $chain_delays]
+set gains {}
+dict for {name shifts} $size_shifts {
+    if {[dict exists $shifts sg13g2_buf_16] && [dict get $shifts sg13g2_buf_16] < 0.0} {
+        lappend gains [list $name [dict get $shifts sg13g2_buf_16]]
+    }
+}
+set gains [lsort -real -index 1 $gains]
 set best_shift 0.0
 set best_plan {}
-for {set count 0} {$count < [dict size $chain_delays]} {incr count} {
-    set removed [dict keys [lrange $by_delay 0 [expr {2 * $count - 1}]]]
+set latest_shift 0.0
+set latest_plan {}
+for {set count 0} {$count <= [llength $gains]} {incr count} {
+    set changes {}
     set shift 0.0
-    foreach name $removed {
-        set shift [expr {$shift - [dict get $chain_delays $name]}]
+    foreach gain [lrange $gains 0 [expr {$count - 1}]] {
+        lappend changes [list [lindex $gain 0] sg13g2_buf_16]
+        set shift [expr {$shift + [lindex $gain 1]}]
     }
-    set options [list [list $shift {}]]
-    dict for {name shifts} $resize_shifts {
-        if {$name ni $removed} {
-            dict for {smaller resize} $shifts {
-                lappend options [list [expr {$shift + $resize}] [list $name $smaller]]
+    set options [list [list $shift $changes]]
+    dict for {name shifts} $size_shifts {
+        if {[lsearch -index 0 $changes $name] < 0} {
+            dict for {other resize} $shifts {
+                lappend options [list [expr {$shift + $resize}] [concat $changes [list [list $name $other]]]]
             }
         }
     }
     foreach option $options {
-        lassign $option total resize
-        if {[skew_after_shift $arrivals $total] <= $skew_target
-            && ($total < $best_shift || ($best_plan eq {} && $skew > $skew_target))} {
+        lassign $option total plan
+        if {[llength $plan] && $total > $latest_shift} {
+            set latest_shift $total
+            set latest_plan $plan
+        }
+        if {![llength $plan] || [skew_after_shift $arrivals $total] > $skew_target} {
+            continue
+        }
+        if {$total < $best_shift || ($best_plan eq {} && $skew > $skew_target)
+            || ($skew > $skew_target && $total < $best_shift)} {
             set best_shift $total
-            set best_plan [list $removed $resize]
+            set best_plan $plan
         }
     }
 }
 if {$skew > $skew_target && $best_plan eq {}} {
-    foreach {name shifts} $resize_shifts {
-        set total [dict get $shifts sg13g2_buf_2]
-        if {$best_plan eq {} || $total > $best_shift} {
-            set best_shift $total
-            set best_plan [list {} [list $name sg13g2_buf_2]]
-        }
-    }
+    set best_shift $latest_shift
+    set best_plan $latest_plan
 }
 if {$skew <= $skew_target && $best_shift > -0.02} {
     set best_plan {}
@@ -290,9 +297,8 @@ puts [format "eco: core skew with the SRAM clock pins %.3f ns, SRAM pins %.3f to
 if {$best_plan eq {}} {
     puts "eco: SRAM clock chain kept"
 } else {
-    lassign $best_plan removed resize
-    puts [format "eco: SRAM clock chain: out {%s}, smaller {%s}, pins move by %.3f ns, skew %.3f ns expected" \
-        [join $removed] [join $resize] $best_shift [skew_after_shift $arrivals $best_shift]]
+    puts [format "eco: SRAM clock chain sized %s, pins move by %.3f ns, skew %.3f ns expected" $best_plan \
+        $best_shift [skew_after_shift $arrivals $best_shift]]
 }
 
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0 && $best_plan eq {}} {
@@ -314,14 +320,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0 && $best_plan eq {
     read_guides $flow_out/eco.guide
     global_route -start_incremental
 
-    if {$best_plan ne {}} {
-        lassign $best_plan removed resize
-        if {[llength $removed]} {
-            remove_buffers {*}$removed
-        }
-        if {[llength $resize]} {
-            replace_cell {*}$resize
-        }
+    foreach change $best_plan {
+        replace_cell {*}$change
     }
 
     # Nets that the router detoured past the SRAM columns are the slew and capacitance misses, and
