@@ -183,25 +183,27 @@ while {[llength $chain] > 1} {
             break
         }
     }
-    set best -1
-    set best_span 0
+    set spans {}
     for {set index 0} {$index < [llength $chain]} {incr index} {
         lassign [lindex $points $index] x0 y0
         lassign [lindex $points [expr {$index + 2}]] x1 y1
-        set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$best < 0 || $span < $best_span} {
-            set best $index
-            set best_span $span
-        }
+        lappend spans [list $index [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
     }
-    set inst [lindex $chain $best]
-    set delay [chain_buffer_delay $inst]
-    set skew_after [expr {max($register_latest, $sram_latest - $delay) - min($register_earliest, $sram_earliest - $delay)}]
-    if {$skew_after > $cut_target} {
+    set best -1
+    foreach entry [lsort -integer -index 1 $spans] {
+        set inst [lindex $chain [lindex $entry 0]]
+        set delay [chain_buffer_delay $inst]
+        set skew_after [expr {max($register_latest, $sram_latest - $delay) - min($register_earliest, $sram_earliest - $delay)}]
+        if {$skew_after <= $cut_target} {
+            set best [lindex $entry 0]
+            break
+        }
         puts [format "cts: %s stays, skew with it out would be %.3f ns" [$inst getName] $skew_after]
+    }
+    if {$best < 0} {
         break
     }
-    set name [$inst getName]
+    set name [[lindex $chain $best] getName]
     remove_buffers $name
     set chain [lreplace $chain $best $best]
     estimate_parasitics -placement
