@@ -326,9 +326,12 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $misses == 0 && $best_plan eq {
 
     # Nets that the router detoured past the SRAM columns are the slew and capacitance misses, and
     # most of the setup misses: repeaters first, then sizing and buffering on the failing paths.
+    # The nets routed again came out up to 0.094 ns slower than the repair's estimate of them (r23:
+    # +0.031 ns estimated, -0.063 ns extracted afterwards, on the ports' mask selects), so the
+    # repair aims 0.1 ns above zero.
     repair_design
     if {$setup_slack < 0.0} {
-        repair_timing -setup -verbose
+        repair_timing -setup -setup_margin 0.1 -verbose
     }
 
     # Detoured nets

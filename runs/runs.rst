@@ -17,6 +17,33 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r22 <r20-repairs-trial.rst>`_
+     - f0776d2
+     - ``make signoff`` from a clean checkout; stopped in the ECO round, whose three routing calls kept one to three shorts of a core clock leaf net with VSS on Metal5
+     - -0.269 before the ECO round; +0.017 by the round's own repair estimate
+     - 
+     - +0.120 (the round's estimate)
+     - wire overflow 5 at global route, 2 at the fresh route
+     - 12 after detailed routing and its antenna round; 1 to 3 in the ECO round's routing
+     - 44,072-cell RTL plus the credit change; core skew with the SRAM pins 0.386 before the round, no buf_4 left in the chain
+   * - `r20 <r20-repairs-trial.rst>`_
+     - daa7254
+     - flow to the clock reports, the RTL repairs with the tree stage's skew-bounded cut
+     - -0.308 (ECO round, ``u_arbiter.holding``)
+     - 
+     - +0.119 (ECO round)
+     - wire overflow 6 at global route, 3 at the fresh route
+     - 15 after the antenna round, 0 after the ECO round; deck DRC not run
+     - 44,072 cells synthesized; core skew with the SRAM pins 0.399
+   * - `r19 rerun from the tree stage <r20-repairs-trial.rst>`_
+     - f4632b5 with 23b149f's tree stage
+     - flow to the clock reports from r19's placed database
+     - +0.025 (ECO round, SRAM read data)
+     - 
+     - +0.120 (ECO round)
+     - as r19
+     - 0 after the ECO round; deck DRC not run
+     - as r19; core skew with the SRAM pins 0.470
    * - `r19 ECO trial <r19-metal-eco-trial.rst>`_
      - 9a7f4d1
      - metal-only ECO of ``eco_trial_err_valid`` on r19's layout, with its own sign-off checks
