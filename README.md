@@ -14,30 +14,43 @@ a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three m
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
-**Status: SIGNOFF PASS for `dmc` in func, safe and shift, with one of the project's own checks
-missed.** Release 1.2 is run r19: `make signoff` ran from a clean checkout of commit 9a7f4d1 into
-an empty build folder (`build/r19`), through the flow, the views, the project's own checks and the
-sign-off command, which ended with SIGNOFF PASS, 29 checks passing with the lock check, and wrote
-runs/signoff.csv (record runs/r19-spares-decap.rst, release note doc/release-1.2.rst). The SDCs
-read back alone, the scan shift of the final netlist, the four-state test and the crossing
-assertions pass. The clock script fails: the core domain's skew with the SRAM clock pins counted
-is 0.620 ns at the slow corner against 0.6 ns (r17: 0.560 ns), so `make signoff` ended with an
-error after the sign-off's verdict. The mode-switch test on the final netlist also still misses
-its pulse limit (below).
+**Status: not signed off at this commit.** The RTL carries five repairs since release 1.2 (below),
+each with a bench test that fails on the former RTL and passes now, and the new layout of that RTL
+is run r23, whose `make signoff` (flow from the ECO round on, views, own checks and the sign-off)
+is still running at feac2a2. Until it ends, the figures below are release 1.2's, from run r19 on
+the former RTL, where `make signoff` from a clean checkout of commit 9a7f4d1 ended with SIGNOFF
+PASS (29 checks, lock compared) and the clock script failed on core skew with the SRAM clock pins
+(0.620 ns against 0.6 ns). The runs of the repaired RTL so far are in runs/r20-repairs-trial.rst:
+r20 and r22 missed setup after their ECO rounds (-0.308 ns and an unfinished round with shorts),
+and r23's first ECO round read -0.063 ns on three mask-select endpoints, which the round's new
+setup margin of 0.1 ns (feac2a2) takes up.
 
-Release 1.2 adds to the layout of 1.1, on the same RTL, outline and locked limits, 910 spare cells
-in 70 clusters for fixes in metal alone, decap cells in every gap of the fill that takes one, and an
-antenna screen below the kit's ratio (design review F17 to F19). A metal-only ECO stage (`make
-eco-metal`) maps a netlist edit onto the spares and routes only the changed nets, and was tried
-once on the release layout (runs/r19-metal-eco-trial.rst). Release 1.1 (r17, commit 8a3cbf9) and
-release 1.0 (r15, rebuilt byte for byte as r16 from c44ef5a) stay buildable from their commits.
-CI (`make test`) passed 9 of 9 steps on 9a7f4d1 in 24.5 minutes (1,472 s), beside a flow run,
-the ECO trial and r19's flow; on a quiet machine it took 19 minutes at 2924c5b.
+Repairs since release 1.2 (design review F20 to F24):
+
+- A core reset while a request's bursts crossed the command FIFO could leave a buffer pointer moved
+  after the link had cleared it (a hung port, or a read answered with another read's data). The
+  scheduler's `bus_idle` now also requires that nothing starts in its clock. Test: `core_reset`
+  sweeps the reset across the crossing of a write, a read and a CAS-latency packet.
+- The port's completed-slot counts are sized from `QUEUE_DEPTH` (7 bits at 24). Test: `mem_reset`
+  at depth 8 and `make bench-depth` at depth 24.
+- tWR written as 0 acts as 1 (PRE at WR + 8 at the earliest). Test: `config`.
+- The memory reset reaches the core as synchronized data (`dmc_reset_catch`), so every
+  `pN_req_ready` falls at a core edge, the fourth after `rst_mem_n` falls at the latest (interface,
+  Resets). Test: every run checks that ready changes only at a rising edge of the core root.
+- The crossing waiver of the buffer pointers names only the four merged top bits of each count.
+
+The credit counters were also restructured for timing (the grant's take selects between outcomes
+formed from the flops, 440ab7e, the same function by a Yosys equivalence proof), after r20 missed
+setup on the loop through them. The metal-only ECO stage and its trial case
+(`tests/cases/eco_trial_err_valid`, outside the build and CI) run at commit 9a7f4d1 on r19's
+layout, and the trial's patch is written against that commit's RTL.
+
+CI (`make test`) passed 10 of 10 steps at a308c72 in 16 minutes, beside a flow run.
 
 ## Targets and results
 
-Figures come from r19's sign-off (`build/signoff/dmc-r19`) unless the row names another run or
-test; runs/runs.rst gives every run's commit.
+Figures come from r19's sign-off (`build/signoff/dmc-r19`, release 1.2, the former RTL) unless the
+row names another run or test; runs/runs.rst gives every run's commit.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -69,8 +82,9 @@ Closed:
   notes and the review table (doc/). The Murphi models pass (`make model`).
 - The bench, coverage and mutant checks pass. Since 30e022c the scenarios of the former extra runs
   end `mixed` (read-pair turns, grant rate and a budget of 20 bursts), `mem_reset` (two memory
-  resets close together) and `both_resets` (resets timed to the last word of a burst), and the
-  main bench alone kills 30 of 30 mutants and 20 of 20 in control. The clock mux unit test, the
+  resets close together) and `both_resets` (resets timed to the last word of a burst). On the
+  repaired RTL the main bench kills 29 of 30 mutants and 20 of 20 in control (lines 98.9%, branches
+  98.7%; `make test` at a308c72). The clock mux unit test, the
   mode-switch test on the RTL, the crossing assertions and the four-state test pass.
 - The flow runs from synthesis to GDS in make stages keyed by content, and `make signoff` runs to
   its end from a clean checkout, with the views, the clock script in every mode and corner, the
@@ -84,6 +98,12 @@ Closed:
   r19, and the metal-only ECO stage has been tried once on it (runs/r19-metal-eco-trial.rst).
 
 Open:
+- The repaired RTL's layout is not signed off yet (r23 running at feac2a2, see Status).
+- Mutant 18 survives: `u_core_reset_mem.caught_n` stuck at 1, so the memory side never sees the
+  core reset through its catcher. The memory link also sees the core link fall to RST through its
+  synchronized copy of the core's state, in the same two memory clocks, and the core link leaves
+  RST only once it has seen the memory link in RST or CLR, so no output of the block changes. No
+  bench run can kill it, and the sign-off's proof did not settle it.
 - The clock script's skew with the SRAM clock pins counted is 0.620 ns in the core domain at the
   slow corner, against 0.6 ns, in r19 (r17: 0.560 ns). The spares moved the placement, and the
   core registers' arrivals now spread over 0.256 ns instead of 0.180 ns, while the SRAM clock pins
