@@ -82,6 +82,42 @@ from its flops, and the take only selects between them, as the ports' counts alr
 module's function is unchanged (yosys equivalence of the old and new module, all 121 points
 proven; a copy with ``>=`` in place of ``>`` fails it).
 
+r22 and the first ECO round of r23
+----------------------------------
+
+r22 (a clean checkout of f0776d2, with the credit change and the sizing step) met the arbiter loop:
+its placed timing read -0.22 ns on port 2's mask selects instead of -0.86 ns on the loop. Its tree
+stage cut four chain buffers and stopped at ``delaybuf_0`` (0.23 ns, over the target), so no
+``buf_4`` was left for the ECO round to size up, and the extracted skew with the SRAM pins was
+0.386 ns. The ECO round's three routing calls kept one to three shorts of a core clock leaf net
+with VSS on Metal5 near (2078, 766) um, and the run was stopped in its antenna rounds. The tree
+stage now skips a buffer whose cut would pass 0.80 ns and tries the next (b849b16).
+
+r23 (a clean checkout of b849b16) cut five chain buffers and made one ``buf_4`` (0.669 ns
+estimated). Its ECO round read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r23, first ECO round
+   * - Before: setup, hold, slew or capacitance misses
+     - -0.113, +0.068, 112
+   * - Core skew with the SRAM pins, extracted; sizing chosen
+     - 0.329 ns; ``delaybuf_11`` made ``buf_16`` again, 0.394 ns expected
+   * - Cells new and resized, nets routed again, routing violations
+     - 47 and 21, 197, none after the first call
+   * - After: setup, hold, misses
+     - -0.063 (``u_port2.mask_pick[9]`` and ``[25]``, ``u_port3.mask_pick[14]``), +0.105, 6
+
+The round's repair had read +0.031 ns before the changed nets were routed again. The ECO round now
+repairs to a margin of 0.1 ns (feac2a2), and r23's folder was run on from the ECO round at that
+commit, with every earlier stage kept by its content key.
+
+The extracted skew came to about half of the tree stage's estimate in r23 (0.329 against 0.669 ns),
+against two thirds to four fifths before, so the SRAM pins keep less lead than the limit would
+allow. The read data is not the worst path in r23.
+
 Other figures
 -------------
 
