@@ -214,14 +214,12 @@ Clock insertion
 
 Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
 ``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
-and PHY clocks against ours. The table gives what run r19 measured on its routed layout with the
+and PHY clocks against ours. The table gives what run r23 measured on its routed layout with the
 flow's own extraction, scaled at each corner as the sign-off scales it (``make clock-report``,
 ``dmc_top_clock.rpt`` among the views). "Through the mux" is the delay from the pin to the root mux output, and the insertion
 runs from the pin to the registers' clock pins. The core side's SRAM clock pins are placed ahead of
 the registers on purpose, to give their 5.6 ns read path more of the period, and the last column
-counts them in the skew. In r19 that column reads 0.620 ns for the core domain at the slow corner,
-over the 0.6 ns limit, because the core registers' arrivals spread further than in r17 (0.256 ns
-against 0.180). This is an open item of the release.
+counts them in the skew.
 
 .. list-table::
    :header-rows: 1
@@ -239,164 +237,164 @@ against 0.180). This is an open item of the release.
      - slow
      - core
      - ``clk_core_src``
-     - 0.733
-     - 2.121, 2.186, 2.377
-     - 0.256
-     - 1.757 to 1.796
-     - 0.620
+     - 0.747
+     - 2.197, 2.282, 2.370
+     - 0.173
+     - 1.985 to 2.020
+     - 0.385
    * - ``func``
      - slow
      - memory
      - ``clk_mem_src``
-     - 0.763
-     - 1.928, 1.970, 2.207
-     - 0.279
-     - 2.096 to 2.130
-     - 0.279
+     - 0.760
+     - 1.912, 1.977, 2.265
+     - 0.353
+     - 2.004 to 2.046
+     - 0.353
    * - ``func``
      - typ
      - core
      - ``clk_core_src``
-     - 0.446
-     - 1.337, 1.388, 1.547
-     - 0.210
-     - 1.091 to 1.124
-     - 0.456
+     - 0.453
+     - 1.382, 1.443, 1.518
+     - 0.136
+     - 1.237 to 1.267
+     - 0.281
    * - ``func``
      - typ
      - memory
      - ``clk_mem_src``
      - 0.469
-     - 1.209, 1.247, 1.417
-     - 0.208
-     - 1.316 to 1.347
-     - 0.208
+     - 1.200, 1.252, 1.475
+     - 0.275
+     - 1.260 to 1.293
+     - 0.275
    * - ``func``
      - fast
      - core
      - ``clk_core_src``
-     - 0.287
-     - 0.896, 0.945, 1.081
-     - 0.185
-     - 0.728 to 0.757
-     - 0.353
+     - 0.290
+     - 0.932, 0.979, 1.044
+     - 0.112
+     - 0.833 to 0.858
+     - 0.211
    * - ``func``
      - fast
      - memory
      - ``clk_mem_src``
-     - 0.303
-     - 0.807, 0.843, 0.984
-     - 0.177
-     - 0.893 to 0.920
-     - 0.177
+     - 0.305
+     - 0.804, 0.849, 1.029
+     - 0.225
+     - 0.855 to 0.882
+     - 0.225
    * - ``safe``
      - slow
      - core
      - ``clk_safe``
-     - 0.878
-     - 2.266, 2.330, 2.522
-     - 0.256
-     - 1.902 to 1.940
-     - 0.620
+     - 0.890
+     - 2.340, 2.425, 2.513
+     - 0.173
+     - 2.128 to 2.163
+     - 0.385
    * - ``safe``
      - slow
      - memory
      - ``clk_safe``
      - 1.091
-     - 2.255, 2.297, 2.534
-     - 0.279
-     - 2.423 to 2.457
-     - 0.279
-   * - ``safe``
-     - typ
-     - core
-     - ``clk_safe``
-     - 0.539
-     - 1.430, 1.481, 1.640
-     - 0.210
-     - 1.184 to 1.217
-     - 0.456
-   * - ``safe``
-     - typ
-     - memory
-     - ``clk_safe``
-     - 0.681
-     - 1.421, 1.459, 1.630
-     - 0.208
-     - 1.529 to 1.560
-     - 0.208
-   * - ``safe``
-     - fast
-     - core
-     - ``clk_safe``
-     - 0.349
-     - 0.958, 1.007, 1.144
-     - 0.185
-     - 0.791 to 0.820
+     - 2.243, 2.308, 2.596
+     - 0.353
+     - 2.335 to 2.377
      - 0.353
    * - ``safe``
+     - typ
+     - core
+     - ``clk_safe``
+     - 0.545
+     - 1.474, 1.535, 1.610
+     - 0.136
+     - 1.330 to 1.359
+     - 0.281
+   * - ``safe``
+     - typ
+     - memory
+     - ``clk_safe``
+     - 0.683
+     - 1.414, 1.467, 1.689
+     - 0.275
+     - 1.474 to 1.507
+     - 0.275
+   * - ``safe``
+     - fast
+     - core
+     - ``clk_safe``
+     - 0.352
+     - 0.994, 1.041, 1.106
+     - 0.112
+     - 0.895 to 0.920
+     - 0.211
+   * - ``safe``
      - fast
      - memory
      - ``clk_safe``
-     - 0.454
-     - 0.957, 0.994, 1.134
-     - 0.177
-     - 1.043 to 1.071
-     - 0.177
+     - 0.456
+     - 0.956, 1.000, 1.181
+     - 0.225
+     - 1.007 to 1.034
+     - 0.225
    * - ``shift``
      - slow
      - core
      - ``clk_scan``
-     - 0.825
-     - 2.213, 2.278, 2.469
-     - 0.256
-     - 1.849 to 1.887
-     - 0.620
+     - 0.885
+     - 2.335, 2.420, 2.508
+     - 0.173
+     - 2.123 to 2.158
+     - 0.385
    * - ``shift``
      - slow
      - memory
      - ``clk_scan``
-     - 0.765
-     - 1.930, 1.972, 2.209
-     - 0.279
-     - 2.098 to 2.132
-     - 0.279
-   * - ``shift``
-     - typ
-     - core
-     - ``clk_scan``
-     - 0.505
-     - 1.396, 1.448, 1.606
-     - 0.210
-     - 1.150 to 1.183
-     - 0.456
-   * - ``shift``
-     - typ
-     - memory
-     - ``clk_scan``
-     - 0.472
-     - 1.212, 1.250, 1.420
-     - 0.208
-     - 1.319 to 1.351
-     - 0.208
-   * - ``shift``
-     - fast
-     - core
-     - ``clk_scan``
-     - 0.325
-     - 0.934, 0.983, 1.119
-     - 0.185
-     - 0.767 to 0.796
+     - 0.823
+     - 1.975, 2.040, 2.328
+     - 0.353
+     - 2.067 to 2.109
      - 0.353
    * - ``shift``
+     - typ
+     - core
+     - ``clk_scan``
+     - 0.543
+     - 1.472, 1.533, 1.608
+     - 0.136
+     - 1.328 to 1.357
+     - 0.281
+   * - ``shift``
+     - typ
+     - memory
+     - ``clk_scan``
+     - 0.511
+     - 1.243, 1.295, 1.518
+     - 0.275
+     - 1.303 to 1.336
+     - 0.275
+   * - ``shift``
+     - fast
+     - core
+     - ``clk_scan``
+     - 0.348
+     - 0.991, 1.038, 1.103
+     - 0.112
+     - 0.892 to 0.917
+     - 0.211
+   * - ``shift``
      - fast
      - memory
      - ``clk_scan``
-     - 0.307
-     - 0.811, 0.847, 0.987
-     - 0.177
-     - 0.897 to 0.924
-     - 0.177
+     - 0.335
+     - 0.834, 0.878, 1.059
+     - 0.225
+     - 0.885 to 0.912
+     - 0.225
 
 Power and supply drop
 =====================

@@ -1,0 +1,79 @@
+r23: the new layout of the repaired RTL
+=======================================
+
+Folder ``build/r23``. The flow ran from a clean checkout of b849b16 into an empty folder through
+detailed routing. The ECO round then gave -0.063 ns (runs/r20-repairs-trial.rst), the round gained
+a setup margin of 0.1 ns at feac2a2, and ``make signoff FLOW_OUT=build/r23`` ran again in the same
+checkout at feac2a2. Synthesis to detailed routing were kept by their content keys, since
+feac2a2 changes nothing they read, and the ECO round, the final views, the project's own checks
+and the sign-off ran at feac2a2. Timing at the slow corner, hold at the fast corner, in ns.
+
+What is in it
+-------------
+
+The RTL carries the repairs of design review F20 to F24 and the credit counters' final select
+(440ab7e). The tree stage cuts the SRAM clock chain to 0.80 ns of estimated skew and makes chain
+buffers ``buf_4`` down to 0.70 ns, the ECO round sizes them on extracted parasitics, and the
+sign-off configuration names only the merged top bits of the buffer pointers among its Gray
+crossings.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19 (release 1.2)
+     - r23
+   * - Cells synthesized (Yosys count)
+     - 44,501
+     - 43,914
+   * - Spare clusters and cells
+     - 70 and 910
+     - 68 and 884
+   * - Utilization after detailed placement
+     - 59.3%
+     - 59%
+   * - Tree stage: chain buffers cut and made ``buf_4``, estimated skew with the SRAM pins
+     - 6 and none, 0.782
+     - 5 and 1, 0.669
+   * - Global route overflow, first and fresh
+     - 7
+     - 3 and 4
+   * - Detailed routing after the antenna round: violations, diodes and jumpers
+     - 14, 143 and 7
+     - 6, 141 and 2
+   * - ECO round before: setup, hold, slew or capacitance misses
+     - +0.111, +0.059, 112
+     - -0.113, +0.068, 112
+   * - ECO round: SRAM chain sizing, extracted skew with the SRAM pins
+     - none
+     - ``delaybuf_11`` made ``buf_16`` again, 0.329 to 0.394 expected
+   * - ECO round: cells new and resized, nets routed again, violations left
+     - 60 and 13, 187, none
+     - 47 and 21, 203, none
+   * - ECO round after: setup, hold, misses
+     - +0.114, +0.116, 18
+     - -0.048, +0.105, 6
+   * - Clock script, slow corner: core skew alone and with the SRAM pins, memory skew
+     - 0.256, 0.620 (fails), 0.279
+     - 0.173, 0.385, 0.353
+   * - Clock script: most insertion, func core and memory, safe core and memory
+     - 2.377, 2.207, 2.522, 2.534
+     - 2.370, 2.265, 2.513, 2.596
+   * - Decap cells at the end
+     - 74,377
+     - 74,624
+
+The clock script now passes in every mode and corner. The setup miss is on three mask-select
+endpoints of ports 2 and 3 (``u_port2.mask_pick[9]`` -0.05, ``[25]`` -0.04,
+``u_port3.mask_pick[14]`` 0.00), on paths from the command FIFO's full flag through the grant's
+take and the port's grant head to the mask select. The full flag's clock arrives late (2.395 ns
+against a mean of 2.28 ns). The round's repair read +0.102 ns with its margin, and the nets routed
+again read 0.15 ns slower extracted.
+
+Sign-off
+--------
+
+SIGN-OFF RESULT TO BE FILLED

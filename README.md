@@ -14,16 +14,17 @@ a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three m
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
-**Status: not signed off at this commit.** The RTL carries five repairs since release 1.2 (below),
-each with a bench test that fails on the former RTL and passes now, and the new layout of that RTL
-is run r23, whose `make signoff` (flow from the ECO round on, views, own checks and the sign-off)
-is still running at feac2a2. Until it ends, the figures below are release 1.2's, from run r19 on
-the former RTL, where `make signoff` from a clean checkout of commit 9a7f4d1 ended with SIGNOFF
-PASS (29 checks, lock compared) and the clock script failed on core skew with the SRAM clock pins
-(0.620 ns against 0.6 ns). The runs of the repaired RTL so far are in runs/r20-repairs-trial.rst:
-r20 and r22 missed setup after their ECO rounds (-0.308 ns and an unfinished round with shorts),
-and r23's first ECO round read -0.063 ns on three mask-select endpoints, which the round's new
-setup margin of 0.1 ns (feac2a2) takes up.
+**Status: not signed off.** The RTL carries five repairs since release 1.2 (below), each with a
+bench test that fails on the former RTL and passes now, and its new layout is run r23 (record
+runs/r23-new-layout.rst). `make signoff` ran on it at feac2a2 in func, safe and shift: the
+sign-off command fails only on setup, by 0.048 ns in func at the slow corner on three mask-select
+endpoints of ports 2 and 3, which stands in signoff/pending with its cause. Every other check
+reported so far passes, among them crossings (with the narrowed pointer waiver), equivalence,
+the gate-level bench, electrical, antenna and the other 62 timing items, and the project's own
+checks pass: the clock script (core skew with the SRAM clock pins 0.385 ns, which closes release
+1.2's miss of 0.620 ns), the scan shift of the final netlist, the four-state test and the
+crossing assertions. Release 1.2 (r19, commit 9a7f4d1, the former RTL) stays the last signed-off
+layout, and the targets table below still gives its figures where a row names r19.
 
 Repairs since release 1.2 (design review F20 to F24):
 
@@ -59,10 +60,10 @@ row names another run or test; runs/runs.rst gives every run's commit.
 | Bench, coverage and mutants | bench 17 of 17; lines 98.8%, branches 98.5%; mutants by the main bench 30 of 30 and control 20 of 20 | r19 |
 | Gate-level bench | passes (22 of 22), spares included | r19 |
 | Final netlist equal to the synthesized one | equiv passes, spares included | r19 |
-| Setup slack at the slow corner, every mode | func +0.114 ns, safe +2.807 ns, shift +2.859 ns (r17: +0.164, +2.806, +2.843) | r19 |
+| Setup slack at the slow corner, every mode | **missed** in func: -0.048 ns on 3 of 20,528 endpoints (safe and shift pass); r19 on the former RTL: func +0.114 ns, safe +2.807 ns, shift +2.859 ns | r23; r19 |
 | Hold slack, every mode and corner | met everywhere, worst +0.094 ns (shift, fast; r17 +0.071) | r19 |
-| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.377 ns core, 2.207 ns memory; safe 2.522 ns core, 2.534 ns memory | r19 |
-| Skew within each domain at most 0.6 ns (clock script, SRAM clock pins counted) | **missed**: core 0.620 ns at the slow corner (registers alone 0.256 ns); memory 0.279 ns at most (r17: 0.560 and 0.259) | r19 |
+| Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.370 ns core, 2.265 ns memory; safe 2.513 ns core, 2.596 ns memory | r23 |
+| Skew within each domain at most 0.6 ns (clock script, SRAM clock pins counted) | core 0.385 ns at the slow corner (registers alone 0.173 ns), memory 0.353 ns; r19 missed it with 0.620 ns | r23 |
 | Clock-pin slew (sign-off) at most 150 ps | clocks check passes | r19 |
 | Slew, capacitance and fanout | electrical check passes | r19 |
 | Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan (spares come later), 59.3% after placement with 910 spares (r17 58.8%), 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r19 |
@@ -93,23 +94,26 @@ Closed:
 - Every check of the sign-off in func, safe and shift (r19 for release 1.2, r17 for 1.1, r16 for
   release 1.0).
 - Global-route overflow fell from 370 to 13, and the fresh global route no longer reads worse
-  than the repair before it (r17). It is 7 in r19.
+  than the repair before it (r17). It is 7 in r19 and 4 in r23.
 - Spare cells (910 in 70 clusters), decap in the fill and the antenna screen are in the layout of
   r19, and the metal-only ECO stage has been tried once on it (runs/r19-metal-eco-trial.rst).
+- The clock script passes in every mode and corner on r23: the ECO round sets the SRAM clock
+  pins' lead on extracted parasitics by sizing the chain's buffers, and the core skew with the
+  SRAM pins is 0.385 ns (r19: 0.620 ns).
 
 Open:
-- The repaired RTL's layout is not signed off yet (r23 running at feac2a2, see Status).
+- Setup in func at the slow corner misses by 0.048 ns on r23 (3 of 20,528 endpoints, the mask
+  selects of ports 2 and 3). The paths start at the command FIFO's full flag, whose clock comes
+  0.11 ns after the core mean, and run through the grant's take and the port's grant head, and
+  the nets that the ECO round routes again come out about 0.15 ns slower than its repair reads
+  them. Three attempts missed it (runs/r20-repairs-trial.rst, runs/r23-new-layout.rst); an
+  earlier clock leaf for the full flag or a second ECO round has not been tried. Listed in
+  signoff/pending.
 - Mutant 18 survives: `u_core_reset_mem.caught_n` stuck at 1, so the memory side never sees the
   core reset through its catcher. The memory link also sees the core link fall to RST through its
   synchronized copy of the core's state, in the same two memory clocks, and the core link leaves
   RST only once it has seen the memory link in RST or CLR, so no output of the block changes. No
   bench run can kill it, and the sign-off's proof did not settle it.
-- The clock script's skew with the SRAM clock pins counted is 0.620 ns in the core domain at the
-  slow corner, against 0.6 ns, in r19 (r17: 0.560 ns). The spares moved the placement, and the
-  core registers' arrivals now spread over 0.256 ns instead of 0.180 ns, while the SRAM clock pins
-  keep the lead that their read data needs (design review F11). The sign-off's own clock check
-  passes. The tree step's cut of the SRAM clock chain is the place to take it up. The item stands in
-  signoff/pending.
 - The mode-switch run on the final netlist fails its pulse check on every low pulse of both fast
   sources, switching or not: the root mux path falls later than it rises, by 0.09 ns at the slow
   corner (runs/modeswitch.rst, on r17's netlist; r19's netlist was not run). No switch adds a
