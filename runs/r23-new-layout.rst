@@ -76,4 +76,14 @@ again read 0.15 ns slower extracted.
 Sign-off
 --------
 
-SIGN-OFF RESULT TO BE FILLED
+``make signoff`` ran the views, the clock script (every mode and corner within limits), the scan
+shift of the final netlist (8 chains, 10,057 registers), the four-state test and the crossing
+assertions, all passing, and then the sign-off command. Its slack check fails on one item::
+
+    FAIL  slack        62 of 63 items passed
+          fail setup/func/slow_1p08V_125C: -0.047636 ns (at least 0), u_cmd_fifo.full_flag/Q to
+          u_port2.mask_pick[9]/D; 3 of 20528 endpoints miss, by 0.09242 ns in all
+
+Lock, design, size, placement, structure, antenna, bench (17 of 17), coverage, crossings (11 of
+11, with the narrowed waiver), grid, equiv, macros, parasitics, electrical, corners, power and
+gatesim (22 of 22) pass.
