@@ -84,6 +84,43 @@ assertions, all passing, and then the sign-off command. Its slack check fails on
           fail setup/func/slow_1p08V_125C: -0.047636 ns (at least 0), u_cmd_fifo.full_flag/Q to
           u_port2.mask_pick[9]/D; 3 of 20528 endpoints miss, by 0.09242 ns in all
 
-Lock, design, size, placement, structure, antenna, bench (17 of 17), coverage, crossings (11 of
-11, with the narrowed waiver), grid, equiv, macros, parasitics, electrical, corners, power and
-gatesim (22 of 22) pass.
+The whole run ended with::
+
+    PASS  drc          3 of 3 items passed, 2228 s
+    SIGNOFF FAIL dmc (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, placement, structure, antenna, bench (17 of 17),
+coverage, mutants (29 of 30 and 20 of 20), crossings (11 of 11, with the narrowed waiver), grid,
+equiv, macros, parasitics, electrical, corners, power, gatesim (22 of 22), rtl, ir, lvs, routing,
+sdc, constrained, clocks, exceptions and drc (0 violations). ``make signoff`` took 68 minutes
+from the ECO round on and ended with an error because of the slack check. The record file that
+the command wrote in the checkout was not taken into runs/signoff.csv, which keeps release 1.2's
+recorded run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - r19 (release 1.2)
+     - r23
+   * - Setup, func, safe and shift at the slow corner
+     - +0.114, +2.807, +2.859
+     - -0.048, +2.758, +2.758
+   * - Hold, worst
+     - +0.094 (shift fast)
+     - +0.099 (func fast, ``phy_rdata[30]``)
+   * - Power at the workload (clock, sequential, SRAMs, combinational)
+     - 126.8 mW (57.3, 59.5, 7.2, 3.0)
+     - 129.8 mW (60.4, 59.5, 7.2, 2.8)
+   * - Static drop, worst rail
+     - 0.58% (7.0 mV)
+     - 0.46% (5.6 mV)
+   * - Cells synthesized (sign-off), placed, utilization
+     - 44,493, 62,547, 62.67%
+     - 43,906, 61,860, 62.61%
+   * - Wire, vias
+     - 5.244 m, 619,625
+     - 5.121 m, 614,562
+
+Not run on r23: the mode-switch test on the final netlist, the stricter kit antenna deck, and a
+dynamic drop.

@@ -16,15 +16,16 @@ grey.*
 
 **Status: not signed off.** The RTL carries five repairs since release 1.2 (below), each with a
 bench test that fails on the former RTL and passes now, and its new layout is run r23 (record
-runs/r23-new-layout.rst). `make signoff` ran on it at feac2a2 in func, safe and shift: the
-sign-off command fails only on setup, by 0.048 ns in func at the slow corner on three mask-select
-endpoints of ports 2 and 3, which stands in signoff/pending with its cause. Every other check
-reported so far passes, among them crossings (with the narrowed pointer waiver), equivalence,
-the gate-level bench, electrical, antenna and the other 62 timing items, and the project's own
-checks pass: the clock script (core skew with the SRAM clock pins 0.385 ns, which closes release
-1.2's miss of 0.620 ns), the scan shift of the final netlist, the four-state test and the
-crossing assertions. Release 1.2 (r19, commit 9a7f4d1, the former RTL) stays the last signed-off
-layout, and the targets table below still gives its figures where a row names r19.
+runs/r23-new-layout.rst). `make signoff` ran on it at feac2a2 in func, safe and shift and ended
+with SIGNOFF FAIL: 28 checks pass and the slack check fails on setup alone, by 0.048 ns in func at
+the slow corner on three mask-select endpoints of ports 2 and 3, which stands in signoff/pending
+with its cause. Crossings (with the narrowed pointer waiver), equivalence, the gate-level bench,
+DRC (0), LVS, routing, antenna, drop and every hold item pass, and so do the project's own checks:
+the clock script (core skew with the SRAM clock pins 0.385 ns, which closes release 1.2's miss of
+0.620 ns), the scan shift of the final netlist, the four-state test and the crossing assertions.
+A skew stage after the ECO round (flow/skew.tcl, at the head of main) gives the full flag that
+launches those paths an earlier clock; it has not yet run inside `make signoff`. Release 1.2
+(r19, commit 9a7f4d1, the former RTL) stays the last signed-off layout.
 
 Repairs since release 1.2 (design review F20 to F24):
 
@@ -61,20 +62,20 @@ row names another run or test; runs/runs.rst gives every run's commit.
 | Gate-level bench | passes (22 of 22), spares included | r19 |
 | Final netlist equal to the synthesized one | equiv passes, spares included | r19 |
 | Setup slack at the slow corner, every mode | **missed** in func: -0.048 ns on 3 of 20,528 endpoints (safe and shift pass); r19 on the former RTL: func +0.114 ns, safe +2.807 ns, shift +2.859 ns | r23; r19 |
-| Hold slack, every mode and corner | met everywhere, worst +0.094 ns (shift, fast; r17 +0.071) | r19 |
+| Hold slack, every mode and corner | met everywhere, worst +0.099 ns (func, fast; r19 +0.094) | r23 |
 | Clock insertion at most 2.7 ns, func and safe (clock script, slow corner) | func 2.370 ns core, 2.265 ns memory; safe 2.513 ns core, 2.596 ns memory | r23 |
 | Skew within each domain at most 0.6 ns (clock script, SRAM clock pins counted) | core 0.385 ns at the slow corner (registers alone 0.173 ns), memory 0.353 ns; r19 missed it with 0.620 ns | r23 |
 | Clock-pin slew (sign-off) at most 150 ps | clocks check passes | r19 |
 | Slew, capacitance and fanout | electrical check passes | r19 |
 | Starting utilization 53%, 1.5:1 outline | 53.2% at the floorplan (spares come later), 59.3% after placement with 910 spares (r17 58.8%), 2262.24 x 1508.22 um die (3,411,956 um², goal at most 3,412,000) | r19 |
-| Cells, at most 60,000 (planned about 30,000) | 44,493 synthesized (sign-off's count) | r19 |
-| Routing, DRC and LVS clean | routing, deck DRC (0 violations) and LVS pass, decap and spares included | r19 |
+| Cells, at most 60,000 (planned about 30,000) | 43,906 synthesized (sign-off's count), 61,860 placed | r23 |
+| Routing, DRC and LVS clean | routing, deck DRC (0 violations) and LVS pass, decap and spares included | r23 |
 | Antenna rules | antenna check passes; flow screen at a ratio of 180 leaves no gate over it | r19 |
-| Static IR drop at most 3% per rail | 0.39% VDD, 0.58% VSS (7.0 mV) at 126.8 mW | r19 |
+| Static IR drop at most 3% per rail | 0.46% worst rail (5.6 mV) at 129.8 mW (r19: 0.58%, 7.0 mV at 126.8 mW) | r23 |
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory). Final netlist with SDF from the corner SPEFs: every switch completes and every request is answered in order at the slow and fast corners, but every low pulse of the fast sources is short, 3.480 and 3.535 ns core, 4.903 and 4.975 ns memory, from duty-cycle distortion of the root mux path | r17 netlist (runs/modeswitch.rst); r19's netlist not run |
 | Spare cells for metal-only fixes (no target in the specification) | 910 in 70 clusters, 14,987 um², every input tied and every output open | r19 (`spares.rpt`) |
 | Metal-only ECO stage and its base-layer check | `make eco-metal-check` on r19's layout: 2 spares, 5 nets, no cell moved; base layers equal; sign-off checks on the ECO database: equiv against the patched RTL's synthesis, frozen (base layers, placement), antenna, routing, DRC, LVS and every timing check pass, as do its goals of no cell added, moved or resized | r19 ECO trial |
-| Sign-off in func, safe and shift | SIGNOFF PASS, 29 checks | r19 |
+| Sign-off in func, safe and shift | **SIGNOFF FAIL**: 28 checks pass, slack fails on func setup (-0.048 ns); r19 on the former RTL: SIGNOFF PASS, 29 checks | r23; r19 |
 
 ## What is closed and what is open
 
