@@ -1,7 +1,7 @@
-# Final views of dmc from the database after the ECO round
+# Final views of dmc from the database after the ECO round and the skew stage
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage eco
+load_stage skew
 set final_dir $flow_out/final
 file mkdir $final_dir
 

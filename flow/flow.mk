@@ -52,6 +52,7 @@ $(eval $(call openroad_stage,groute,cts.odb,flow/layer_rc.tcl flow/route_lib.tcl
 $(eval $(call openroad_stage,route,groute.odb,flow/layer_rc.tcl flow/route_lib.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call openroad_stage,droute,route.odb,flow/antenna_lib.tcl))
 $(eval $(call openroad_stage,eco,droute.odb,flow/layer_rc.tcl flow/route_lib.tcl flow/extract.tcl flow/antenna_lib.tcl flow/sram_clock.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call openroad_stage,skew,eco.odb,flow/layer_rc.tcl flow/route_lib.tcl $(FLOW_OUT)/eco_after_slow.spef $(FLOW_OUT)/eco_after_fast.spef $(wildcard constraints/*.sdc)))
 
 # Global route of a saved stage with other layer adjustments; nothing is saved
 TRIAL_STAGE ?= cts
@@ -126,8 +127,8 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
-$(FLOW_OUT)/final.key: $(FLOW_OUT)/eco.odb FORCE
-	@$(STAMP) $@ flow/setup.tcl flow/final.tcl $(FLOW_OUT)/eco.odb
+$(FLOW_OUT)/final.key: $(FLOW_OUT)/skew.odb FORCE
+	@$(STAMP) $@ flow/setup.tcl flow/final.tcl $(FLOW_OUT)/skew.odb
 
 $(FINAL)/dmc_top.odb: $(FLOW_OUT)/final.key
 	$(FLOW_ENV) $(OPENROAD) -no_init -exit flow/final.tcl > $(FLOW_OUT)/final.log 2>&1 \
