@@ -67,13 +67,17 @@ set moves {}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_slack < 0.0} {
     ::clock_arrival::latencies
+    # Startpoints are read before anything else asks the timer, which frees its path objects.
+    set starts {}
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
                       -endpoint_path_count 1 -slack_max 0.0] {
         set start [get_property $path startpoint]
-        set name [get_full_name [$start instance]]
-        if {[dict exists $moves $name]} {
+        if {[$start is_top_level_port]} {
             continue
         }
+        lappend starts [get_full_name [$start instance]]
+    }
+    foreach name [lsort -unique $starts] {
         set flop [$block findInst [string map {\\ {}} $name]]
         if {$flop eq "NULL" || [set clock_pin [$flop findITerm CLK]] eq "NULL" || [$flop findITerm D] eq "NULL"} {
             continue
