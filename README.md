@@ -107,9 +107,10 @@ Open:
   selects of ports 2 and 3). The paths start at the command FIFO's full flag, whose clock comes
   0.11 ns after the core mean, and run through the grant's take and the port's grant head, and
   the nets that the ECO round routes again come out about 0.15 ns slower than its repair reads
-  them. Three attempts missed it (runs/r20-repairs-trial.rst, runs/r23-new-layout.rst); an
-  earlier clock leaf for the full flag or a second ECO round has not been tried. Listed in
-  signoff/pending.
+  them. Three attempts missed it (runs/r20-repairs-trial.rst, runs/r23-new-layout.rst). The skew
+  stage gives the full flag the net above its leaf buffer (0.121 ns earlier), and a scratch trial
+  of that change on r23's ECO database read +0.029 ns setup and +0.105 ns hold with the flow's
+  extraction. Listed in signoff/pending until a `make signoff` with the stage passes.
 - Mutant 18 survives: `u_core_reset_mem.caught_n` stuck at 1, so the memory side never sees the
   core reset through its catcher. The memory link also sees the core link fall to RST through its
   synchronized copy of the core's state, in the same two memory clocks, and the core link leaves
