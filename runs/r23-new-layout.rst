@@ -124,3 +124,16 @@ recorded run.
 
 Not run on r23: the mode-switch test on the final netlist, the stricter kit antenna deck, and a
 dynamic drop.
+
+Skew stage
+----------
+
+All three failing paths start at ``u_cmd_fifo.full_flag``, which has 3.133 ns of setup at its
+input and 0.249 ns of hold at its output, and whose leaf buffer (``clkbuf_leaf_473``) adds 0.121 ns.
+Its clock pin was moved onto the branch net above that buffer (five loads, six with the flop), and
+the two clock nets were routed again, in a scratch copy of r23's ECO database. Detailed routing
+ended with no violation, and the flow's extraction then read +0.029 ns of setup and +0.105 ns of
+hold. flow/skew.tcl makes that move a stage after the ECO round, for every register that
+launches a remaining miss and has the slack for it. Its first run inside ``make signoff``
+(2ac9a90) stopped in OpenSTA on a freed path object, and the stage now reads the startpoints first
+(0093a3c).
