@@ -137,3 +137,24 @@ hold. flow/skew.tcl makes that move a stage after the ECO round, for every regis
 launches a remaining miss and has the slack for it. Its first run inside ``make signoff``
 (2ac9a90) stopped in OpenSTA on a freed path object, and the stage now reads the startpoints first
 (0093a3c).
+
+The stage inside ``make signoff``
+--------------------------------
+
+``make signoff FLOW_OUT=build/r23`` then ran once more in the same checkout at 0093a3c, from the
+skew stage on. The stage moved the full flag and routed the two nets with no violation. The clock
+script failed in every mode and corner on its own rule::
+
+    clock: func slow: register clock pin u_cmd_fifo.full_flag/CLK on net clknet_8_98__leaf_clk_core_regs, which drives 5 tree buffers
+
+Its limits held (core skew with the SRAM pins 0.385 ns, least register arrival 2.161 ns against
+2.197 ns before the move). The scan shift, the four-state test and the crossing assertions passed.
+The sign-off passed every check that had ended by this record (all but the deck DRC) but one item of slack, which was the pending row for the setup
+miss, now with nothing under it::
+
+    FAIL  slack        63 of 64 items passed, 219 s
+          fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row dmc:slack:setup/func/slow_1p08V_125C: remove the row
+
+The row was removed, and ``signoff run --only lock,design,parasitics,slack`` on the same database
+(out ``build/signoff/dmc-r23-slack``) passed 63 of 63 items with setup +0.029 ns and hold
++0.099 ns. That run is partial, so no run has printed SIGNOFF PASS on this layout yet.

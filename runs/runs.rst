@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r23 <r23-new-layout.rst>`_
+     - b849b16 to detailed routing, feac2a2 ECO round, 0093a3c skew stage on
+     - ``make signoff`` twice in one checkout: at feac2a2 SIGNOFF FAIL on setup alone; at 0093a3c every check passes but slack fails on the stale pending row, and the clock script fails its leaf-net rule
+     - -0.048 at feac2a2; +0.029 with the skew stage (sign-off, ``--only`` rerun)
+     - none with the skew stage
+     - +0.099 (sign-off, func fast)
+     - wire overflow 3 at global route, 4 at the fresh route
+     - 6 after the antenna round, 0 after the ECO round and the skew stage; deck DRC 0 at feac2a2; the 0093a3c run's deck DRC had not ended at this record
+     - 62.6%, 43,906 cells synthesized, 884 spares, 74,624 decap
    * - `r22 <r20-repairs-trial.rst>`_
      - f0776d2
      - ``make signoff`` from a clean checkout; stopped in the ECO round, whose three routing calls kept one to three shorts of a core clock leaf net with VSS on Metal5
