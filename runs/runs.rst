@@ -24,7 +24,7 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - none with the skew stage
      - +0.099 (sign-off, func fast)
      - wire overflow 3 at global route, 4 at the fresh route
-     - 6 after the antenna round, 0 after the ECO round and the skew stage; deck DRC 0 at feac2a2; the 0093a3c run's deck DRC had not ended at this record
+     - 6 after the antenna round, 0 after the ECO round and the skew stage; deck DRC 0 at both commits
      - 62.6%, 43,906 cells synthesized, 884 spares, 74,624 decap
    * - `r22 <r20-repairs-trial.rst>`_
      - f0776d2
