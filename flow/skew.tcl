@@ -1,9 +1,14 @@
 # Earlier clocks for registers that launch the last setup misses, on the routed database
 # A register that starts a failing path, has setup slack to spare at its own input and hold to
-# spare at its output is taken off its leaf buffer and put on the branch net that feeds that
-# buffer, so its clock comes one leaf buffer earlier. The branch net must stay within the kit's
-# fanout limit of eight. In r23 the command FIFO's full flag came 0.11 ns after the core mean and
-# launched the three misses of -0.048 ns; a trial of this change read +0.029 ns.
+# spare at its output gets a leaf buffer of its own, hung on a net higher up its branch of the
+# tree, so that its clock skips one or more tree buffers. The register stays on a leaf net, as
+# the clock script asks, and the net that takes the new buffer stays within the kit's fanout limit
+# of eight. In r23 the command FIFO's full flag came 0.11 ns after the core mean and launched the
+# three misses of -0.048 ns. Put on the branch net above its leaf buffer, it read +0.029 ns, but
+# then sat on a net that drives tree buffers, against the clock script's leaf-net rule. With a
+# leaf buffer of its own two levels up (an estimated 0.137 ns earlier), sign-off's slack check on
+# r23's ECO database read +0.029 ns again, now bound by other paths into the same mask selects,
+# and the clock script found no register on a branch net.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_lib.tcl]
 
@@ -63,6 +68,12 @@ proc vertex_arrival {pin} {
 }
 
 # Candidates
+# The buffers above the register are walked up from its leaf buffer. A new buffer hung on the
+# input net of the k-th of them skips k tree buffers and adds one, and the gain is estimated as the
+# arrival at the leaf buffer's input less that at the input of the k-th buffer: the new buffer,
+# with one load beside it, is taken to be as slow as the leaf buffer with its eight. The nearest
+# net whose gain covers the register's miss and 0.05 ns is taken, within its setup slack at D
+# less 0.1 ns and its hold slack at Q less 0.05 ns, or else the highest net within those bounds.
 set moves {}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_slack < 0.0} {
@@ -75,9 +86,14 @@ if {$setup_slack < 0.0} {
         if {[$start is_top_level_port]} {
             continue
         }
-        lappend starts [get_full_name [$start instance]]
+        set name [get_full_name [$start instance]]
+        set slack [get_property $path slack]
+        if {![dict exists $starts $name] || $slack < [dict get $starts $name]} {
+            dict set starts $name $slack
+        }
     }
-    foreach name [lsort -unique $starts] {
+    foreach name [lsort [dict keys $starts]] {
+        set miss [expr {-[dict get $starts $name]}]
         set flop [$block findInst [string map {\\ {}} $name]]
         if {$flop eq "NULL" || [set clock_pin [$flop findITerm CLK]] eq "NULL" || [$flop findITerm D] eq "NULL"} {
             continue
@@ -87,20 +103,38 @@ if {$setup_slack < 0.0} {
         if {![string match clkbuf_* [$buffer getName]]} {
             continue
         }
-        set branch [[$buffer findITerm A] getNet]
-        set loads 0
-        foreach iterm [$branch getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        set gain [expr {[vertex_arrival [$buffer getName]/X] - [vertex_arrival [$buffer getName]/A]}]
         set setup_in [get_property [get_pins $name/D] slack_max]
         set hold_out [get_property [get_pins $name/Q] slack_min]
-        puts [format "skew: %s on %s, leaf buffer %.3f ns, setup at D %.3f ns, hold at Q %.3f ns, branch loads %d" \
-            $name [$leaf getName] $gain $setup_in $hold_out $loads]
-        if {$loads < 8 && $setup_in > $gain + 0.1 && $hold_out > $gain} {
-            dict set moves $name [list $clock_pin $leaf $branch]
+        set bound [expr {min($setup_in - 0.1, $hold_out - 0.05)}]
+        set leaf_in [vertex_arrival [$buffer getName]/A]
+        set chosen {}
+        for {set level 1} {$level <= 4} {incr level} {
+            set net [[$buffer findITerm A] getNet]
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            set gain [expr {$leaf_in - [vertex_arrival [$buffer getName]/A]}]
+            puts [format "skew: %s, miss %.3f ns, net %s (%d loads), gain %.3f ns, setup at D %.3f ns, hold at Q %.3f ns" \
+                $name $miss [$net getName] $loads $gain $setup_in $hold_out]
+            if {$gain > $bound} {
+                break
+            }
+            if {$loads < 8 && $gain > 0.0} {
+                set chosen [list $clock_pin $leaf $net $gain]
+                if {$gain >= $miss + 0.05} {
+                    break
+                }
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[set buffer [$driver getInst]] getName]]} {
+                break
+            }
+        }
+        if {[llength $chosen]} {
+            dict set moves $name $chosen
         }
     }
 }
@@ -114,12 +148,44 @@ if {[dict size $moves]} {
     write_guides $flow_out/skew.guide
     read_guides $flow_out/skew.guide
     global_route -start_incremental
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set dbu [$block getDbUnitsPerMicron]
     set changed {}
+    set index 0
     dict for {name move} $moves {
-        lassign $move clock_pin leaf branch
+        lassign $move clock_pin leaf net gain
+        set before_arrival [vertex_arrival $name/CLK]
         $clock_pin disconnect
-        $clock_pin connect $branch
-        lappend changed [$leaf getName] [$branch getName]
+        $clock_pin connect $net
+        lassign [[$clock_pin getInst] getLocation] x y
+        insert_buffer -net [$net getName] -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_16 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkbuf_skew_$index -net_name clknet_skew_$index
+        set own [$clock_pin getNet]
+        ::clock_arrival::latencies
+        puts [format "skew: %s takes %s on %s, clock %.3f ns before, %.3f ns with the new net unextracted (%.3f estimated)" \
+            $name [[[$own getFirstOutput] getInst] getName] [$net getName] $before_arrival [vertex_arrival $name/CLK] \
+            [expr {$before_arrival - $gain}]]
+        lappend changed [$leaf getName] [$net getName] [$own getName]
+        incr index
+    }
+
+    # Only the new buffers move: every other cell is locked around the legalisation.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     foreach name [lsort -unique $changed] {
         set net [$block findNet $name]
@@ -137,6 +203,8 @@ if {[dict size $moves]} {
         }
     }
     puts "skew: $restored untouched nets given back their guides"
+    filler_placement $fill_masters
+    global_connect
     set_thread_count 12
     detailed_route -output_drc $flow_out/skew_drc.rpt -droute_end_iter 30 -verbose 1
     set violations [llength [regexp -all -inline {violation type} [read [set file [open $flow_out/skew_drc.rpt]]]]]
