@@ -214,12 +214,14 @@ Clock insertion
 
 Insertion delay from each clock pin through our mux to a flop is at most 2.7 ns in ``func`` and
 ``safe``, with at most 0.6 ns of skew in each domain, so that the chip can balance its interconnect
-and PHY clocks against ours. The table gives what run r23 measured on its routed layout with the
+and PHY clocks against ours. The table gives what run r24 measured on its routed layout with the
 flow's own extraction, scaled at each corner as the sign-off scales it (``make clock-report``,
 ``dmc_top_clock.rpt`` among the views). "Through the mux" is the delay from the pin to the root mux output, and the insertion
 runs from the pin to the registers' clock pins. The core side's SRAM clock pins are placed ahead of
 the registers on purpose, to give their 5.6 ns read path more of the period, and the last column
-counts them in the skew.
+counts them in the skew. The core's least register insertion is that of the command FIFO's full
+flag, which the flow's skew stage clocks about 0.14 ns early on purpose, for setup on its paths
+into the ports' mask selects.
 
 .. list-table::
    :header-rows: 1
@@ -238,16 +240,16 @@ counts them in the skew.
      - core
      - ``clk_core_src``
      - 0.747
-     - 2.197, 2.282, 2.370
-     - 0.173
-     - 1.985 to 2.020
+     - 2.142, 2.281, 2.370
+     - 0.228
+     - 1.984 to 2.020
      - 0.385
    * - ``func``
      - slow
      - memory
      - ``clk_mem_src``
      - 0.760
-     - 1.912, 1.977, 2.265
+     - 1.912, 1.976, 2.265
      - 0.353
      - 2.004 to 2.046
      - 0.353
@@ -256,8 +258,8 @@ counts them in the skew.
      - core
      - ``clk_core_src``
      - 0.453
-     - 1.382, 1.443, 1.518
-     - 0.136
+     - 1.346, 1.442, 1.518
+     - 0.172
      - 1.237 to 1.267
      - 0.281
    * - ``func``
@@ -274,8 +276,8 @@ counts them in the skew.
      - core
      - ``clk_core_src``
      - 0.290
-     - 0.932, 0.979, 1.044
-     - 0.112
+     - 0.907, 0.979, 1.044
+     - 0.137
      - 0.833 to 0.858
      - 0.211
    * - ``func``
@@ -283,7 +285,7 @@ counts them in the skew.
      - memory
      - ``clk_mem_src``
      - 0.305
-     - 0.804, 0.849, 1.029
+     - 0.804, 0.848, 1.029
      - 0.225
      - 0.855 to 0.882
      - 0.225
@@ -291,81 +293,81 @@ counts them in the skew.
      - slow
      - core
      - ``clk_safe``
-     - 0.890
-     - 2.340, 2.425, 2.513
-     - 0.173
-     - 2.128 to 2.163
+     - 0.888
+     - 2.283, 2.423, 2.511
+     - 0.228
+     - 2.126 to 2.161
      - 0.385
    * - ``safe``
      - slow
      - memory
      - ``clk_safe``
-     - 1.091
-     - 2.243, 2.308, 2.596
+     - 1.089
+     - 2.241, 2.306, 2.594
      - 0.353
-     - 2.335 to 2.377
+     - 2.333 to 2.375
      - 0.353
    * - ``safe``
      - typ
      - core
      - ``clk_safe``
-     - 0.545
-     - 1.474, 1.535, 1.610
-     - 0.136
-     - 1.330 to 1.359
+     - 0.544
+     - 1.437, 1.533, 1.609
+     - 0.172
+     - 1.328 to 1.358
      - 0.281
    * - ``safe``
      - typ
      - memory
      - ``clk_safe``
-     - 0.683
-     - 1.414, 1.467, 1.689
+     - 0.682
+     - 1.413, 1.465, 1.688
      - 0.275
-     - 1.474 to 1.507
+     - 1.473 to 1.506
      - 0.275
    * - ``safe``
      - fast
      - core
      - ``clk_safe``
-     - 0.352
-     - 0.994, 1.041, 1.106
-     - 0.112
-     - 0.895 to 0.920
+     - 0.350
+     - 0.968, 1.040, 1.105
+     - 0.137
+     - 0.894 to 0.919
      - 0.211
    * - ``safe``
      - fast
      - memory
      - ``clk_safe``
      - 0.456
-     - 0.956, 1.000, 1.181
+     - 0.955, 0.999, 1.180
      - 0.225
-     - 1.007 to 1.034
+     - 1.006 to 1.033
      - 0.225
    * - ``shift``
      - slow
      - core
      - ``clk_scan``
      - 0.885
-     - 2.335, 2.420, 2.508
-     - 0.173
+     - 2.280, 2.420, 2.508
+     - 0.228
      - 2.123 to 2.158
      - 0.385
    * - ``shift``
      - slow
      - memory
      - ``clk_scan``
-     - 0.823
-     - 1.975, 2.040, 2.328
+     - 0.822
+     - 1.974, 2.039, 2.327
      - 0.353
-     - 2.067 to 2.109
+     - 2.066 to 2.108
      - 0.353
    * - ``shift``
      - typ
      - core
      - ``clk_scan``
      - 0.543
-     - 1.472, 1.533, 1.608
-     - 0.136
+     - 1.436, 1.533, 1.608
+     - 0.172
      - 1.328 to 1.357
      - 0.281
    * - ``shift``
@@ -373,17 +375,17 @@ counts them in the skew.
      - memory
      - ``clk_scan``
      - 0.511
-     - 1.243, 1.295, 1.518
+     - 1.242, 1.295, 1.517
      - 0.275
-     - 1.303 to 1.336
+     - 1.302 to 1.336
      - 0.275
    * - ``shift``
      - fast
      - core
      - ``clk_scan``
      - 0.348
-     - 0.991, 1.038, 1.103
-     - 0.112
+     - 0.966, 1.038, 1.103
+     - 0.137
      - 0.892 to 0.917
      - 0.211
    * - ``shift``

@@ -333,6 +333,9 @@ the build folder.
   Icarus prints an SDF error. The copy puts the minimum in its place.
 * Escaped names (``u_core_clock.root_mux``) are renamed to plain ones, because Icarus reads every
   unescaped dot in an SDF name as a level of hierarchy.
+* Since r24, a wrapped register whose output is unknown and that would load an unknown D outside
+  shift loads a start value of its own (``tests/modeswitch/netlist_cells.v``), so that a register
+  without reset whose next state reads its own output twice does not stay unknown for good.
 
 Icarus also looks up every SDF cell by a linear search. With every cell annotated (56,500 cells)
 the slow run of r09 took 43 minutes from SDF to end, most of it annotation.
@@ -505,6 +508,73 @@ select, and the only failures are ``PULSE`` on the low pulses of the fast source
      - 5.025
      - 4.975
      - 5.000
+
+Final netlist of r24
+--------------------
+
+r24's final netlist (the repaired RTL, byte for byte r23's with the skew stage's leaf buffer) was
+run with ``make modeswitch-netlist NETLIST=/work/r24/build/r24/final/dmc_top.v`` at the slow and
+fast corners, seed 1, every cell annotated.
+
+At c22ba3a, before the two test changes below, the run failed more than the pulse check. At both
+corners port 1's first read (0x01002340, 2.969 us) was answered with unknown data. The trace, on a
+dump of every net of the flat netlist from 1.4 to 2.975 us: the read of ``rb0`` had bit 6 of its
+address unknown, which is ``rb_rd_row[13]``, port 1's active row bit 6, a register without reset.
+Its next state is ``a21o`` of ``a21oi`` gates that read its own output twice, so an unknown output
+stays unknown in four-state simulation, where the chip loads a value. This is the pessimism that
+r09's run found on port 3's bit of the same row (above); r13 to r17 did not show it. At the fast
+corner the memory root's monitor also failed ``WHOLE`` at the first move to ``clk_safe``
+(3.706 us), then ``LOCK`` at 4.445 us and ``COVERAGE`` (no memory root switch seen): the root rose
+0.47 ns after each ``clk_safe`` edge and so 1.998 ns after a ``clk_mem_src`` edge, inside the
+2.0 ns window, on every pulse; no lag for ``clk_safe`` had been learnt, and the monitor gave each
+``clk_safe`` pulse to the fast source. The LOCK check reads the monitor's source edge, so it
+followed.
+
+Test changes (tests/modeswitch):
+
+* Start values. In the register wrappers, a register whose output is unknown and that would load
+  an unknown D outside shift loads a start value of its own instead, drawn once per register, as
+  the RTL bench draws start values. A register with a known value loads unknown data as it is.
+* Monitor. Where both sources have an edge in the window, a source whose lag is known and more
+  than 0.25 ns off the measured delay is not taken, and the other is taken and its lag learnt.
+
+With both, the RTL run and the RTL self-test pass (every fault still caught), and the netlist run
+at both corners fails only ``PULSE``, on every low pulse of the fast sources as in r14 and r17.
+Every switch completed (four per root) and every request was answered in order: 37, 37, 35 and 35
+at the slow corner, 36, 38, 34 and 34 at the fast one, with four response beats held at a core
+select.
+
+.. list-table:: r24 final netlist, seed 1, narrowest pulses of the run (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Root
+     - Narrowest high
+     - Narrowest low
+     - Limit
+   * - slow
+     - core
+     - 3.652
+     - 3.480
+     - 3.571
+   * - slow
+     - memory
+     - 5.086
+     - 4.914
+     - 5.000
+   * - fast
+     - core
+     - 3.606
+     - 3.536
+     - 3.571
+   * - fast
+     - memory
+     - 5.034
+     - 4.966
+     - 5.000
+
+The netlist self-test (``make modeswitch-netlist-self-test``, root muxes without their interlock)
+has not yet ended with the changed monitor.
 
 Root paths timed alone
 ----------------------

@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r24 <r24-signoff.rst>`_
+     - 01779b6 to the ECO round from a clean checkout, c22ba3a skew stage on
+     - ``make signoff``: SIGNOFF PASS, 29 checks; the project's own checks pass
+     - +0.029 (sign-off, func)
+     - none
+     - +0.099 (sign-off, func fast)
+     - wire overflow 3 at global route, 4 at the fresh route
+     - 6 after the antenna round, 0 after the ECO round and the skew stage; deck DRC 0
+     - 62.6%, 43,906 cells synthesized, 884 spares; databases byte for byte r23's
    * - `r23 <r23-new-layout.rst>`_
      - b849b16 to detailed routing, feac2a2 ECO round, 0093a3c skew stage on
      - ``make signoff`` twice in one checkout: at feac2a2 SIGNOFF FAIL on setup alone; at 0093a3c every check passes but slack fails on the stale pending row, and the clock script fails its leaf-net rule

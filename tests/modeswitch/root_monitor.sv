@@ -44,9 +44,14 @@ module root_monitor #(
 
   // Source edge behind a root edge. A netlist root lags each source by the delay of its gate, OR
   // and mux, so the edge is looked for up to FAST_DELAY or SAFE_DELAY earlier. Where both sources
-  // have an edge in that window, the one nearer its own lag for that edge, as measured on the
-  // unambiguous edges, is taken. On a tie the source that the root runs from is taken, and
-  // clk_safe before the first whole pulse, since every reset starts the root there.
+  // have an edge in that window, a source whose lag for that edge is known and more than
+  // LAG_SPREAD away from the measured delay is not the one, and the other is taken and its lag
+  // learnt. Otherwise the one nearer its own lag, as measured on the unambiguous edges, is taken.
+  // On a tie the source that the root runs from is taken, and clk_safe before the first whole
+  // pulse, since every reset starts the root there. At the fast corner of r23 the memory root
+  // rose 0.47 ns after clk_safe and so 2.0 ns after a clk_mem_src edge on every pulse, no safe lag
+  // was ever learnt, and the nearer-lag rule gave every clk_safe pulse to the fast source.
+  localparam real LAG_SPREAD = 0.25;
   realtime fast_lag [0:1] = '{-1.0, -1.0};
   realtime safe_lag [0:1] = '{-1.0, -1.0};
 
@@ -63,6 +68,16 @@ module root_monitor #(
     from_fast = now - fast_edge <= FAST_DELAY && fast_level === level;
     from_safe = now - safe_edge <= SAFE_DELAY && safe_level === level;
     if (from_fast && from_safe) begin
+      if (fast_lag[level] >= 0.0 && distance(fast_lag[level], now - fast_edge) > LAG_SPREAD
+          && (safe_lag[level] < 0.0 || distance(safe_lag[level], now - safe_edge) <= LAG_SPREAD)) begin
+        safe_lag[level] = now - safe_edge;
+        return FROM_SAFE;
+      end
+      if (safe_lag[level] >= 0.0 && distance(safe_lag[level], now - safe_edge) > LAG_SPREAD
+          && (fast_lag[level] < 0.0 || distance(fast_lag[level], now - fast_edge) <= LAG_SPREAD)) begin
+        fast_lag[level] = now - fast_edge;
+        return FROM_FAST;
+      end
       if (distance(fast_lag[level], now - fast_edge) < distance(safe_lag[level], now - safe_edge)) begin
         return FROM_FAST;
       end
