@@ -573,8 +573,11 @@ select.
      - 4.966
      - 5.000
 
-The netlist self-test (``make modeswitch-netlist-self-test``, root muxes without their interlock)
-has not yet ended with the changed monitor.
+The netlist self-test with the changed monitor and start values (``make
+modeswitch-netlist-self-test NETLIST=/work/r24/build/r24/final/dmc_top.v``, root muxes without
+their interlock, slow corner, every cell annotated) fails as it should: ``WHOLE`` at 0.976 us (a
+core root pulse from 964.714 to 975.646 ns that no source made whole) and ``PULSE`` with a core low
+pulse of 1.926 ns at 0.985 us.
 
 Root paths timed alone
 ----------------------
