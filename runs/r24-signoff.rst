@@ -90,4 +90,12 @@ corners is in runs/modeswitch.rst (Final netlist of r24). Every switch completes
 request is answered in order; the pulse check fails on every low pulse of the fast sources, as in
 r14 and r17.
 
-Not run on r24: the stricter kit antenna deck and a dynamic drop.
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck in its stricter reading (small diodes not counted, the copy made as in
+the sign-off command's help on closing) ran on ``build/r24/final/dmc_top.gds`` in 23 minutes and
+wrote a report with no item. r19's GDS had two nets over the ratio of 200, on gates inside the
+SRAMs ``wb3`` and ``wb2``.
+
+Not run on r24: a dynamic drop.

@@ -46,7 +46,7 @@ setup on the loop through them. The metal-only ECO stage and its trial case
 (`tests/cases/eco_trial_err_valid`, outside the build and CI) run at commit 9a7f4d1 on r19's
 layout, and the trial's patch is written against that commit's RTL.
 
-CI (`make test`, through `.ci/run` with an empty HOME) passed 10 of 10 steps at c22ba3a in 24 minutes, beside a flow run.
+CI (`make test`, through `.ci/run` with an empty HOME) passed 10 of 10 steps at b4a7ea2 in 15 minutes, beside a flow run (and at c22ba3a).
 
 ## Targets and results
 
@@ -128,11 +128,11 @@ Open:
   through two DRAM initializations.
 - RTL simulation with random start values cannot check the ports during the power-on reset, since
   the reset flops clear only on a clock edge there. The bench checks them from the first reset on.
-- The kit's antenna deck in its stricter reading, which is not a sign-off check, no longer finds
-  r17's net (202 against 200) on r19's GDS, since the screen gave it a diode. It finds two nets at
-  226.6 and 223.8 on gates inside the SRAMs ``wb3`` and ``wb2``, as it found one at 229 inside
-  ``rb0`` in r15. That wiring is inside the SRAM, which the flow's checker cannot see, and the
-  SRAM's inputs get no diode of their own yet.
+- The kit's antenna deck in its stricter reading, which is not a sign-off check, flags nothing on
+  r24's GDS (23 minutes). On r19's it had found two nets at 226.6 and 223.8 against 200 on gates
+  inside the SRAMs ``wb3`` and ``wb2``, reached through the SRAM's own wiring, which the flow's
+  checker cannot see; the SRAM inputs still get no diode of their own, so a later layout can
+  bring such a net back.
 - A dynamic supply drop, where the decap counts, has not been measured.
 
 ## RTL freeze
