@@ -99,3 +99,14 @@ wrote a report with no item. r19's GDS had two nets over the ratio of 200, on ga
 SRAMs ``wb3`` and ``wb2``.
 
 Not run on r24: a dynamic drop.
+
+r25: the same from one clean checkout
+-------------------------------------
+
+``make signoff FLOW_OUT=build/r25 SIGNOFF_ARGS="-j 12"`` ran from a clean checkout of b4a7ea2 into
+an empty folder, synthesis to sign-off in one command, in 2 hours (00:41 to 02:41, beside CI and
+other runs). It printed ``SIGNOFF PASS dmc: 29 passed`` (deck DRC 2302 s), every project check in
+``make signoff`` passed, and ``make`` ended without error. Synthesis, every stage database through
+the final one and the final netlist are byte for byte r24's; the GDS differs only in its time
+stamps (1,952 bytes of date fields, equal size). The clock report and the sign-off's record
+(runs/signoff.csv) are the same as r24's. Release 1.3 is this run (doc/release-1.3.rst).

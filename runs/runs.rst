@@ -17,6 +17,15 @@ parasitics and ideal clocks. Overflow and DRC are blank until a run reaches rout
      - Overflow
      - DRC
      - Cells, utilization
+   * - `r25 <r24-signoff.rst>`_
+     - b4a7ea2, clean checkout, one ``make signoff``
+     - SIGNOFF PASS, 29 checks; release 1.3
+     - +0.029 (sign-off, func)
+     - none
+     - +0.099 (sign-off, func fast)
+     - wire overflow 3 at global route, 4 at the fresh route
+     - 0 after the ECO round and the skew stage; deck DRC 0
+     - databases byte for byte r24's
    * - `r24 <r24-signoff.rst>`_
      - 01779b6 to the ECO round from a clean checkout, c22ba3a skew stage on
      - ``make signoff``: SIGNOFF PASS, 29 checks; the project's own checks pass

@@ -14,17 +14,17 @@ a glitch-free root mux onto a 50 MHz safe clock, and the block closes in three m
 and purple, other core logic blue, buffer control cyan, memory side brown, clock muxes pink, SRAMs
 grey.*
 
-**Status: signed off. The repaired RTL's layout, run r24, printed `SIGNOFF PASS dmc: 29 passed`
-in func, safe and shift.** The flow ran from a clean checkout of 01779b6 into an empty folder
-through the ECO round, and `make signoff FLOW_OUT=build/r24` ran in that checkout at c22ba3a, whose
-only flow change is the skew stage; the earlier stages were kept by their content keys (record
-runs/r24-signoff.rst). Every check passed, deck DRC (0 violations) included: setup +0.029 ns in
-func at the slow corner, hold +0.099 ns, static drop 0.46%, 129.9 mW. The project's own checks in
-`make signoff` passed: the clock script in every mode and corner (core skew with the SRAM clock
-pins 0.385 ns, which closes release 1.2's miss of 0.620 ns, and no register on a branch net), the
-scan shift of the final netlist, the four-state test and the crossing assertions. r24 rebuilt
-r23's databases byte for byte. The RTL carries five repairs since release 1.2 (below), each with a
-bench test that fails on the former RTL and passes now.
+**Status: signed off, release 1.3 (doc/release-1.3.rst). `make signoff` from a clean checkout of
+b4a7ea2 into an empty folder (run r25) printed `SIGNOFF PASS dmc: 29 passed` in func, safe and
+shift, and every project check in it passed.** Every sign-off check passed, deck DRC (0
+violations) included: setup +0.029 ns in func at the slow corner, hold +0.099 ns, static drop
+0.46%, 129.9 mW. The project's own checks in `make signoff` passed: the clock script in every mode
+and corner (core skew with the SRAM clock pins 0.385 ns, which closes release 1.2's miss of 0.620
+ns, and no register on a branch net), the scan shift of the final netlist, the four-state test and
+the crossing assertions. r25 rebuilt run r24's databases byte for byte; r24 (a clean checkout of
+01779b6 through the ECO round, then `make signoff` at c22ba3a) is the run whose figures the
+tables give, and they are r25's too (records runs/r24-signoff.rst). The RTL carries five repairs
+since release 1.2 (below), each with a bench test that fails on the former RTL and passes now.
 
 Repairs since release 1.2 (design review F20 to F24):
 
@@ -50,8 +50,8 @@ CI (`make test`, through `.ci/run` with an empty HOME) passed 10 of 10 steps at 
 
 ## Targets and results
 
-Figures come from r24's sign-off (`build/signoff/dmc-r24`, commit c22ba3a) unless the row names
-another run or test; runs/runs.rst gives every run's commit. Release 1.2 (r19) was on the former RTL.
+Figures come from r24's sign-off (`build/signoff/dmc-r24`, commit c22ba3a; r25 at b4a7ea2 gave the
+same) unless the row names another run or test; runs/runs.rst gives every run's commit. Release 1.2 (r19) was on the former RTL.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -74,7 +74,7 @@ another run or test; runs/runs.rst gives every run's commit. Release 1.2 (r19) w
 | Mode switch: no pulse narrower than half the faster period, nothing lost | RTL passes (narrowest 3.571 ns core, 5.000 ns memory). Final netlist with SDF from the corner SPEFs: every switch completes and every request is answered in order at the slow and fast corners, but every low pulse of the fast sources is short, 3.480 and 3.536 ns core, 4.914 and 4.966 ns memory, from duty-cycle distortion of the root mux path (fails) | r24 netlist (runs/modeswitch.rst) |
 | Spare cells for metal-only fixes (no target in the specification) | 884 in 68 clusters, 14,559 um², every input tied and every output open | r24 (`spares.rpt`) |
 | Metal-only ECO stage and its base-layer check | `make eco-metal-check` on r19's layout: 2 spares, 5 nets, no cell moved; base layers equal; sign-off checks on the ECO database: equiv against the patched RTL's synthesis, frozen (base layers, placement), antenna, routing, DRC, LVS and every timing check pass, as do its goals of no cell added, moved or resized | r19 ECO trial |
-| Sign-off in func, safe and shift | SIGNOFF PASS, 29 checks (r19 on the former RTL: SIGNOFF PASS, 29 checks) | r24 |
+| Sign-off in func, safe and shift | SIGNOFF PASS, 29 checks (r19 on the former RTL: SIGNOFF PASS, 29 checks) | r24; r25 (clean checkout, release 1.3) |
 
 ## What is closed and what is open
 
@@ -90,9 +90,10 @@ Closed:
 - The flow runs from synthesis to GDS in make stages keyed by content, and `make signoff` runs to
   its end from a clean checkout, with the views, the clock script in every mode and corner, the
   scan shift of the final netlist, the four-state test, the crossing assertions and the whole
-  sign-off. It repeats exactly: r16 rebuilt r15's databases byte for byte, and r24 r23's.
-- Every check of the sign-off in func, safe and shift on the repaired RTL (r24, SIGNOFF PASS), as
-  before for release 1.2 (r19), 1.1 (r17) and 1.0 (r16).
+  sign-off. It repeats exactly: r16 rebuilt r15's databases byte for byte, r24 r23's and r25
+  r24's.
+- Every check of the sign-off in func, safe and shift on the repaired RTL (r24, and r25 from a
+  clean checkout for release 1.3), as before for release 1.2 (r19), 1.1 (r17) and 1.0 (r16).
 - Global-route overflow fell from 370 to 13, and the fresh global route no longer reads worse
   than the repair before it (r17). It is 7 in r19 and 4 in r23 and r24.
 - Spare cells (884 in 68 clusters in r24), decap in the fill and the antenna screen are in the
